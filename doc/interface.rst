@@ -99,8 +99,9 @@ be accepted at one every two cycles without a break.
 Rows are grouped into output blocks of 64 rows. A block closes after its 64th
 row, or early when a weight load begins. Each block is written to one half of
 the replay buffer as it arrives. A half is reused only when every row of the
-block it holds has retired. A row is retired when it has left the checker and
-no replay of its block is pending, whatever its outcome.
+block it holds has retired. A row is retired when it has left the checker with
+any outcome but discarded and no replay of its block is pending. A discarded
+row is not retired, and its re-sent copy retires in its place.
 
 4 Weight port
 =============
@@ -202,8 +203,9 @@ Every row is checked against its check sum. A row whose difference exceeds the
 bound is a miss. On a miss the engine stops input after the current row,
 finishes the rows in flight and marks them discarded, then re-issues the failed
 block from its row 0, followed by every row accepted after it, in order, with
-the replayed bit set. Input resumes after the last of them. A replayed block
-can miss again, and is replayed again.
+the replayed bit set. Re-issued rows wait for room in the output queue as new
+rows do. Input resumes after the last of them. A replayed block can miss
+again, and is replayed again.
 
 6.2 Consecutive misses and the fault flag
 -----------------------------------------
@@ -216,7 +218,9 @@ complete a block. When a miss takes the counter to the miss limit or above
 miss: it neither stops input nor discards rows. While ``fault_flag`` is high,
 no block is replayed and every row is checked and marked pass or kept miss.
 ``fault_flag`` stays high until a write of the control register's clear bit
-or ``rst_n``. The clearing write also sets the counter to 0.
+or ``rst_n``. The clearing write also sets the counter to 0 and forgets a
+miss already seen in the open block attempt, so the next miss of that block
+is replayed and the receiver drops the block, kept rows included.
 
 7 Register ring
 ===============
