@@ -6,9 +6,10 @@ Wineberry-GEMM engine: interface
 ==========
 
 The engine ``gemm_engine`` multiplies MXFP8 activation rows by a stationary
-256-by-4 MXFP8 weight panel. A row enters on the west in two beats, and its
-four FP32 results leave on the east in two beats, one row every two cycles of
-``clk``. Configuration and status are reached over a parallel register ring
+MXFP8 weight panel of 256 rows and C columns, where C is the number of
+columns per tile (``COLUMNS``, 2 in this release, allowed from 2 to 4). A row
+enters on the west in two beats, and its C FP32 results leave on the east in
+two beats, one row every two cycles of ``clk``. Configuration and status are reached over a parallel register ring
 clocked by ``ring_clk``. This document gives everything that can be observed
 at the ports and in the ring registers. The arithmetic that produces the
 results is defined in the specification's section on formats and arithmetic.
@@ -109,12 +110,13 @@ row is not retired, and its re-sent copy retires in its place.
 4.1 Panel format
 ----------------
 
-A panel is 33 beats on ``wgt_data[255:0]``, sent in this order.
+A panel is 1 + 8C beats (17 in this release) on ``wgt_data[255:0]``, sent in
+this order.
 
 =================  ==============================================================
 Beat               Contents
 =================  ==============================================================
-0                  scale beat: scale of tile t, column j at byte 4t + j (t 0 to 7, j 0 to 3)
+0                  scale beat: scale of tile t, column j at byte 4t + j (t 0 to 7, j below C); other bytes are ignored
 1 + 8c + t         element beat: the 32 weights of column c of tile t, weight k at byte k
 =================  ==============================================================
 
@@ -133,7 +135,7 @@ proceeds as follows.
 2. ``wgt_ready`` rises once no row is half accepted, no replay is pending and
    every accepted row has retired. A row accepted before ``wgt_ready`` rises is
    computed with the old panel throughout, scales included.
-3. The 33 beats are transferred. ``wgt_ready`` may stay high between them.
+3. The 1 + 8C beats are transferred. ``wgt_ready`` may stay high between them.
 4. After the last beat ``wgt_ready`` falls. Rows are accepted again 20 cycles
    after the last beat, once the tiles' check vectors are complete.
 
@@ -155,10 +157,10 @@ miss was found.
 Beat   ``res_data[31:0]``          ``res_data[63:32]``         ``res_status[3:0]``
 =====  ==========================  ==========================  ===============================================
 0      column 0                    column 1                    {0, first row of block, replayed row, 0}
-1      column 2                    column 3                    {1, outcome[2:0]}
+1      column 2, or 0              column 3, or 0              {1, outcome[2:0]}
 =====  ==========================  ==========================  ===============================================
 
-``res_status[3]`` marks the last beat of a row. The first-row bit is set on row
+A column beyond C reads as 0. ``res_status[3]`` marks the last beat of a row. The first-row bit is set on row
 0 of every block, and again on row 0 of a replay of that block. The replayed bit
 is set on every row re-issued from the replay buffer. The outcome is one of the
 following.
@@ -257,7 +259,7 @@ writes to them or to read-only registers have no effect.
 =======  ===============  ======  =======  ==================================================
 Addr     Register         Access  Reset    Fields
 =======  ===============  ======  =======  ==================================================
-0x00     identity         R       0x0104   [15:8] revision (0x01), [3:0] columns per tile
+0x00     identity         R       0x0102   [15:8] revision (0x01), [3:0] columns per tile (C)
 0x01     control          W       0x0000   [0] clear ``fault_flag`` and the consecutive-miss counter; reads 0
 0x02     miss limit       RW      0x0003   [3:0] consecutive failed attempts that raise ``fault_flag``
 0x03     fault injection  RW      0x0000   [15] persistent, [14] once (reads 0), [13:11] tile, [10:8] sum, [5:0] bit

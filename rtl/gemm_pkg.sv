@@ -7,7 +7,9 @@ package gemm_pkg;
   // ---------------------------------------------------------------------------
   // Sizing
   // ---------------------------------------------------------------------------
-  localparam int COLUMNS       = 4;     // weight columns per tile, 2 to 4
+  // Set from the first synthesis: 68,600 cells at 4 columns, 58,365 at 3 and
+  // 48,019 at 2, so 2 comes nearest the planned 27,000.
+  localparam int COLUMNS       = 2;     // weight columns per tile, 2 to 4
   localparam int TILES         = 8;     // K blocks per row
   localparam int BLOCK         = 32;    // elements per K block
   localparam int BEAT_ELEMENTS = 16;    // elements of one block per beat
