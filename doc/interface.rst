@@ -277,7 +277,8 @@ arrives in the ``clk`` domain.
 
 The status, miss count and replay count registers are copies of ``clk``-domain
 state, refreshed continuously by the status transfer. A read returns a value at
-most 16 ``ring_clk`` cycles old. The counters are cleared by ``rst_n`` only.
+most 8 ``ring_clk`` plus 4 ``clk`` cycles old (under 9 ``ring_clk`` cycles at
+the functional clocks). The counters are cleared by ``rst_n`` only.
 
 7.3 Transfer between clocks
 ---------------------------
@@ -286,14 +287,21 @@ The writable registers cross to the ``clk`` domain, and the status back to the
 ``ring_clk`` domain, by a toggle request and acknowledge, each through a
 two-flop synchronizer, with the data held stable while a request is open. The
 ring side repeats the configuration transfer continuously, so the ``clk`` side
-holds the ring registers' values within 16 ``ring_clk`` cycles of any write or
-of a reset of either side.
+holds the ring registers' values within 4 ``ring_clk`` plus 8 ``clk`` cycles
+of any write (under 5 ``ring_clk`` cycles at the functional clocks), and within
+4 ``ring_clk`` plus 4 ``clk`` cycles of the release of either reset. One
+request and acknowledge pair carries both words: the status word returns with
+the acknowledge.
 
 The control register's clear bit and the fault injection register's once bit
 are one-shot commands. Each is carried as a toggle bit in the transferred word.
 A command written again before the previous toggle of that command has been
 carried by an acknowledged transfer is held and applied after it, so two writes
-always give two actions. After ``ring_rst_n`` the ring side marks its transfers
+always give two actions. Up to three commands of one kind can wait, and a
+fourth written while three wait merges with them. A single injection uses the
+injection fields carried with its command. A one-shot command whose transfer
+is acknowledged during ``rst_n``, or that rides in the first transfer after
+it, is dropped. After ``ring_rst_n`` the ring side marks its transfers
 as fresh until one has been acknowledged, and the ``clk`` side adopts the
 toggle bits of a fresh transfer, and of its own first transfer after
 ``rst_n``, without acting on them.
@@ -329,18 +337,23 @@ synchronizer, the reset distribution register and every pipeline stage.
 ``ring_rst_n`` alone returns the ring registers to their reset values and
 clears the ring side of both transfers. The ``clk`` domain keeps running with
 the configuration it holds until the continuous transfer brings the reset
-values, within 16 ``ring_clk`` cycles of the release. One-shot toggles carried
+values, within 3 ``ring_clk`` plus 4 ``clk`` cycles of the release. One-shot toggles carried
 by the first transfers after the ring reset are adopted without action.
-Frames that enter during the reset are lost, and ``ring_out`` carries no valid
-frame until the second ``ring_clk`` cycle after the release.
+Frames that enter during the reset are lost. The node serves the frame it
+samples at the third ``ring_clk`` edge after the release, so ``ring_out`` can
+first carry a valid frame in the fourth cycle after it.
 
-``ring_rst_n`` must be held low for at least 4 cycles of ``ring_clk``.
+``ring_rst_n`` must be held low for at least one ``ring_clk`` cycle plus 4
+``clk`` cycles (13.6 ns at the functional clocks, 50 ns in shift mode), so
+that the ``clk`` side sees the cleared request. Status reads return 0 until
+the second transfer after a ring reset.
 
 8.3 Both resets
 ---------------
 
 When both resets are asserted together, each domain behaves as in 8.1 and 8.2,
-in either order of release.
+in either order of release. At power-up both must be held low together for at
+least the ring reset's minimum length.
 
 9 Order where requests meet
 ===========================

@@ -1,0 +1,184 @@
+==========================================
+Wineberry-GEMM engine: specification
+==========================================
+
+1 Design
+========
+
+Wineberry-GEMM is a checksum-verified MXFP8 matrix engine for an inference
+accelerator that carries 512 such engines. Each engine sits between an
+activation buffer on the west and a vector unit on the east. It multiplies a
+stream of 256-element activation rows by a stationary weight panel of 256 rows
+and ``COLUMNS`` columns and returns ``COLUMNS`` FP32 results per row, one row
+every two cycles of the 1.125 GHz main clock. A check column, carried through
+the same datapath, catches arithmetic faults. A row whose results disagree
+with its check sum marks its 64-row output block, and the block is replayed
+from an SRAM buffer while input stalls.
+
+The design has two hardened levels.
+
+==========  ===============  ======  =====================================================
+Level       Module           Copies  Contents
+==========  ===============  ======  =====================================================
+Tile        ``gemm_tile``    8       weight and check store, 16 x (COLUMNS + 1) products, block-sum trees
+Engine      ``gemm_engine``  1       input stage and replay buffer, center reduction, checker, output queue, ring node
+==========  ===============  ======  =====================================================
+
+Everything seen at the ports is specified in the interface document. The
+sections included at the end of this document specify the tile, the
+arithmetic, the replay protocol, the engine's control and the ring node.
+
+2 Sizing
+========
+
+``COLUMNS`` is a package parameter, allowed from 2 to 4, and was set once
+after the first synthesis of the tile to the value whose cell count came
+nearest the planned 27,000 cells. The counts below come from that synthesis
+(ORFS Yosys flow, LVT cells at SS, before scan and repair).
+
+=========  ===========  ==========  ===================
+COLUMNS    Tile cells   Area (um2)  MAC per cycle
+=========  ===========  ==========  ===================
+4          68,600       8,410       512
+3          58,365       7,223       384
+2          48,019       5,949       256
+=========  ===========  ==========  ===================
+
+No value reaches 27,000, so ``COLUMNS`` is 2 and the planned tile size is
+corrected to the measured one. The check lane alone is about a third of the
+tile at any column count, because each of its 16 products multiplies a 25-bit
+check-vector entry by a 4-bit significand. The design is neither padded nor
+cut. The engine's own cells are counted by unit in the run records.
+
+3 Clocks and modes
+==================
+
+The design has two clocks and two modes.
+
+============  ==========  ==========  ============================================
+Clock         ``func``    ``shift``   Notes
+============  ==========  ==========  ============================================
+``clk``       889 ps      10 ns       main clock; setup uncertainty 27 ps, hold 8 ps
+``ring_clk``  10 ns       10 ns       asynchronous to ``clk``; setup uncertainty 300 ps, hold 8 ps
+============  ==========  ==========  ============================================
+
+Timing is signed off at SS (0.63 V, 100 C) with 5% OCV on cells and nets, and
+hold at SS and FF. The SRAM views are typical only and carry a 10% derate. In
+``shift`` mode ``scan_en`` is 1 and both clocks run at 100 MHz.
+
+The two clocks meet only in the ring node's transfers, which are toggle
+handshakes through two-flop synchronizers with the data held stable while a
+request is open. Each is bounded by a maximum delay of one ``clk`` period in
+the constraints, so that the held word settles before its request toggle can
+be sampled.
+
+4 Pipeline and latency
+======================
+
+Latency counts clock edges from the edge that captures a row's beat 1 in the
+input register (for a replayed row, in the SRAM read register) to the edge
+that transfers its last result beat with ``res_ready`` high. The
+specification's limit is 17. The implemented pipeline takes 15, as the table
+shows with beat 1 at edge 1.
+
+=====  ==========================================================================
+Edge   Stage
+=====  ==========================================================================
+0      input register, beat 0 (beat 1 at 1)
+2      tile input register (beat 1)
+3      products as sign, significand and exponent
+4      fixed-point conversion and carry-save tree, 16 to 2
+5      half-block sum of beat 1 (beat 0's half sum is held)
+6      block sum in the tile output register
+7      aligned sums in the center, after the spine wire
+8-10   eight-way sum, normalization and rounding to FP32
+12     checker sum in carry-save form
+13     checker final addition and comparison with the bound
+14     output register, beat 0, with status (beat 1 at 15)
+16     last result beat transferred
+=====  ==========================================================================
+
+Every tile port is registered at the tile boundary, so the spine wires between
+the tiles and the center get nearly a full cycle.
+
+5 Floorplan
+===========
+
+5.1 Tile
+--------
+
+The tile is square at 58% utilization. Its signal and clock pins are on its
+south edge, so that every copy faces the spine: the north row is placed R0
+and the south row MX. Signals use M1 to M6, and the supply pins are on M6.
+
+5.2 Engine
+----------
+
+The outline is 1.6 times as wide as it is tall. The tiles stand in two rows
+of four, north and south of a horizontal spine, with channels between tiles of
+at most 12 um. Data flows from west to east. The west band holds the act and
+wgt pins, the input register and the replay buffer: four element SRAMs in a
+row beside the north tiles, four beside the south tiles and the scale SRAM at
+the spine, each R0 or MY with its M4 pin edge facing a channel of at least
+10 um. The spine carries the activation and weight buses east and the block
+sums to the center between tile columns 1 and 2. The east band holds the
+output queue and the res pins. Clocks, resets, ring, ``fault_flag`` and scan
+pins are on the north edge. Engine signals use M1 to M7.
+
+The outline's derivation from the tile size stands in the run records of the
+first engine placement.
+
+6 Power and layers
+==================
+
+The engine's grid is an M8 and M9 mesh with M7 and M8 straps over the tiles
+and M5 straps over the SRAMs to reach their M4 supply pins. The tiles have M6
+supply pins. Static IR drop is within 3% per rail in total, split as 1.0%
+inside a tile, fed at its M6 pins, and 2.0% in the engine, fed at its M9
+pins, with each ``fakeram_256x128`` taken as 3 mW and the
+``fakeram7_128x64`` as 1 mW. The split gives the tile its own, smaller share
+because its grid is short and dense, while the engine's grid carries the
+whole engine's current.
+
+7 Scan and clock gating
+=======================
+
+Every register but the reset synchronizers is a scan flop. The tile has 8
+chains. The engine has ``scan_in[15:0]`` and ``scan_out[15:0]``: chains 0 to
+14 are ``clk`` chains, each through four or five tile chains and the engine's
+own flops, and chain 15 holds the ``ring_clk`` flops. Clock gates are the
+wrapped ICG cell with ``scan_en`` as its test enable. They gate the tile's
+weight and check store (enabled only during a load), the tile and center
+pipeline stages (by valid), the input register and the output queue.
+
+8 Decisions on the second reading of the plan
+=============================================
+
+The second reading of the plan found six cases (S1 to S6 in the design
+review). They are settled as follows, and the interface document states each
+rule where it is seen.
+
+1. ``act_ready`` falls in the cycle after ``wgt_valid`` is first seen, and
+   ``wgt_ready`` rises only after every accepted row has retired, so a row and
+   a panel are never accepted on one edge and a row uses one panel throughout.
+2. A node forwards a frame it took with hop count 511, which no later node of
+   a 512-engine ring can count down to 0.
+3. Unchecked rows (a NaN operand or an infinite result) are left out of the
+   running maxima of the bound.
+4. Transfers after a ring reset are marked fresh and their toggle bits are
+   adopted without action, and a repeated one-shot command is held until the
+   previous toggle has been acknowledged.
+5. Discarded rows neither count as misses nor complete a block, and the
+   consecutive-miss counter advances once per failed block attempt.
+6. A miss that no replay follows has its own outcome code, kept miss, and the
+   receiver keeps that block's rows.
+
+.. include:: spec/tile.rst
+
+.. include:: spec/arithmetic.rst
+
+.. include:: spec/protocol.rst
+
+.. include:: spec/engine.rst
+
+.. include:: spec/ring.rst
