@@ -29,7 +29,7 @@ package gemm_pkg;
   localparam int WGT_W        = 256;
   localparam int RES_W        = 64;
   localparam int TILE_ACT_W   = BEAT_ELEMENTS * ELEM_W;   // 128
-  localparam int WGT_BEATS    = 1 + TILES * COLUMNS;      // 33
+  localparam int WGT_BEATS    = 1 + TILES * COLUMNS;      // 17 at 2 columns
 
   // ---------------------------------------------------------------------------
   // Block sums leaving a tile
