@@ -10,11 +10,29 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.889, "target_ns": 0.889},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "gemm_engine_tb",
     "files": [
@@ -28,7 +46,9 @@
       "tb/gemm_engine_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases/*/expected.hex"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
@@ -41,14 +61,34 @@
       "+test=resets +seed=8",
       "+test=crossings +seed=9",
       "+test=ring +seed=10",
-      "+test=directed +seed=11"
+      "+test=directed +seed=11",
+      "+test=mixed +seed=12"
     ]
   },
-  "spec": ["doc/specification.rst", "doc/spec/*.rst", "doc/interface.rst"],
+  "spec": [
+    "doc/specification.rst",
+    "doc/spec/*.rst",
+    "doc/interface.rst"
+  ],
   "model": "model/gemm_model.py",
-  "macros": ["gemm_tile", "fakeram_256x128", "fakeram7_128x64"],
+  "macros": [
+    "gemm_tile",
+    "fakeram_256x128",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/gemm_engine/config.mk", "sdc": ["constraints/gemm_engine_flow.sdc"]},
-  "goal": {"figure": "bench_cycles_per_row", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/gemm_engine/config.mk",
+    "sdc": [
+      "constraints/gemm_engine_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_row",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

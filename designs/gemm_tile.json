@@ -1,9 +1,23 @@
 {
   "top": "gemm_tile",
-  "files": ["rtl/gemm_pkg.sv", "rtl/lib/clock_gate.sv", "rtl/tile/*.sv"],
+  "files": [
+    "rtl/gemm_pkg.sv",
+    "rtl/lib/clock_gate.sv",
+    "rtl/tile/*.sv"
+  ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.889, "target_ns": 0.889}],
-  "reset": {"port": "rst", "active": "high", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    }
+  ],
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
   "bench": {
     "top": "gemm_engine_tb",
     "files": [
@@ -22,7 +36,9 @@
       "tb/gemm_engine_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases/*/expected.hex"],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_tile_0",
     "seconds": 40,
     "plusargs": [
@@ -36,14 +52,30 @@
       "+test=resets +seed=8",
       "+test=crossings +seed=9",
       "+test=ring +seed=10",
-      "+test=directed +seed=11"
+      "+test=directed +seed=11",
+      "+test=mixed +seed=12"
     ]
   },
-  "spec": ["doc/specification.rst", "doc/spec/*.rst", "doc/interface.rst"],
+  "spec": [
+    "doc/specification.rst",
+    "doc/spec/*.rst",
+    "doc/interface.rst"
+  ],
   "model": "model/gemm_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/gemm_tile/config.mk", "sdc": ["constraints/gemm_tile_flow.sdc"]},
-  "goal": {"figure": "bench_cycles_per_row", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/gemm_tile/config.mk",
+    "sdc": [
+      "constraints/gemm_tile_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_row",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,264 @@
+.. =============================================================================
+.. verification.rst : engine testbench runs and their coverage
+.. =============================================================================
+
+===========================
+Wineberry-GEMM verification
+===========================
+
+1 Testbench
+===========
+
+The engine testbench ``gemm_engine_tb`` drives ``gemm_engine`` through its
+ports alone and checks every result against the case sets that the reference
+model writes into ``tests/cases/``. The eight tiles are tested where they
+stand, inside the engine. The bench was written from the interface
+specification and the specification's sections on arithmetic, the replay
+protocol and the engine, and not from the RTL.
+
+The bench is built by Verilator with ``--binary --timing``. It uses no DPI,
+writes no file, overrides no parameter and reads no signal inside the engine.
+``clk`` runs at the period given by ``+period_ns`` and ``ring_clk`` at 10 ns,
+with a random phase between them. Random choices come from ``$urandom``,
+seeded by ``+seed``. A watchdog ends a run after 400 us of simulated time
+(``+watchdog_us`` changes it), and every wait for traffic has its own limit,
+so a hung engine ends with ``BENCH FAIL``. A run prints one line for every
+failed check, a summary, and ``BENCH PASS`` as its last line only when no
+check failed.
+
+The units of the bench are listed below.
+
+=========================  ====================================================
+Module                     Function
+=========================  ====================================================
+``gemm_engine_tb``         clocks, resets, the engine and the twelve runs
+``bench_pkg``              case sets, accepted rows, settings and counters
+``activation_driver``      rows on the activation port, with gaps between and within rows
+``weight_driver``          panels on the weight port
+``result_receiver``        result port pace and the receiver's status rules
+``ring_controller``        ring frames on ``ring_clk``, forwarding rules, a loop of two nodes
+``scoreboard``             outcome and results of every kept row against the case set
+``latency_monitor``        edges from beat 1 in to the last result beat of every row
+=========================  ====================================================
+
+2 Checks in every run
+=====================
+
+The following rules are checked at every edge of every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Rule
+     - Source
+   * - every kept row has the case set's outcome and results
+     - arithmetic, section 6
+   * - every row was accepted with its own set's panel
+     - interface, section 4.2
+   * - ``act_ready`` stays high between the two beats of a row
+     - interface, section 3.2
+   * - ``act_ready`` and ``wgt_ready`` are never high together
+     - interface, section 4.2
+   * - no row is accepted within 20 edges of a panel's last beat
+     - interface, section 4.2
+   * - ``wgt_ready`` does not fall without a transfer
+     - interface, section 2
+   * - ``act_ready`` falls without a transfer only after ``wgt_valid`` or a miss
+     - interface, sections 2, 4.2, 6.1
+   * - a waiting result beat and its status do not change
+     - interface, section 5.3
+   * - beat 0 status is ``{0, first, replayed, 0}``, beat 1 is ``{1, outcome}``
+     - interface, section 5.1
+   * - the first-row bit is set on row 0 of every block and of its replays
+     - interface, section 5.1
+   * - the replayed bit is set on exactly the re-issued rows
+     - interface, section 5.1
+   * - a discarded row comes only after a miss
+     - replay protocol, section 2.5
+   * - after a miss the next kept row is row 0 of the replay
+     - replay protocol, section 2.5
+   * - every accepted row is taken exactly once, in order
+     - replay protocol, section 2.5
+   * - latency at most 17 edges for every row timed at the ports
+     - interface, section 5.2
+   * - ``act_ready``, ``wgt_ready``, ``res_valid``, ``fault_flag`` low 1 ps after ``rst_n`` falls and at every edge while it is low
+     - interface, section 8
+   * - valid bit of ``ring_out`` low during ``ring_rst_n`` and in the first cycle after it
+     - interface, sections 8, 8.2
+   * - every frame is forwarded by the hop rule, and a read returns data
+     - interface, section 7.1
+
+The receiver model names each result row by its position in the order of
+acceptance. After a miss of row r, the discarded rows that follow are r + 1
+onwards, and the replay starts at row 0 of r's block and re-issues every row
+whose beat 0 was accepted up to the edge at which the miss left the engine.
+A row is timed when the output queue has drained since the last cycle in
+which a result beat waited for ``res_ready``, and no beat waited since.
+
+Fault injection inverts bit 47 of the check sum of the tile whose largest
+column scale is the panel's largest. The results of such a row are exact, so
+they are compared as well. In the random sets the activation scales lie
+within 4 of 127, so the inverted bit is at least twice the bound in every
+checked row (arithmetic, section 5). A row with a NaN activation scale is
+unchecked and immune to injection, and the bench makes such rows from any
+case by writing 8'hFF into one scale, which lets it choose the rows that an
+injection can hit.
+
+3 Runs
+======
+
+The runs and their plusargs are listed in ``tb/runs.txt``. Each run is listed
+below with what it adds to the checks of section 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 20 18
+
+   * - Run
+     - Checks
+     - Covers
+     - Status
+   * - ``workload``
+     - The 256 rows of ``workload`` back to back with ``res_ready`` high.
+       Prints ``FIGURE cycles_per_row`` (from row 16 to the last row) and
+       ``FIGURE latency_cycles`` (largest latency), and gives the activity
+       for power.
+     - throughput goal, latency limit
+     - passes, 2.000 cycles per row, 15 edges
+   * - ``operands``
+     - Sets ``random`` and ``special``: NaN elements and scales, subnormal and
+       zero results, the largest elements, overflow.
+     - arithmetic, sections 1 to 4
+     - fails: NaN rows
+   * - ``stalls``
+     - Gaps before rows and between beats with every row timed (R4), then
+       random ``res_ready``, then ``res_ready`` held low until input stops,
+       then every row timed again.
+     - R4, interface 5.3
+     - passes
+   * - ``weights``
+     - A load inside a block with rows waiting (they resume exactly 20 edges
+       after the last beat), a load between blocks, ``tile_scales`` (R3), a
+       panel with scales in the bytes of absent columns, two panels back to
+       back, and ``wgt_valid`` raised on the edge of a beat 0 (that row uses
+       the old panel, then ``second_panel``).
+     - R3, interface 4.1, 4.2, 9
+     - fails: ignored scale bytes
+   * - ``inject_once``
+     - One injected row in a stream with gaps between beats: one miss,
+       discarded rows, a replay, every row taken once, counters. Then an
+       injection aimed at a chosen row and a load raised during its replay.
+     - acceptance, interface 6.1, 9
+     - passes
+   * - ``inject_persistent``
+     - A NaN row followed by two blocks and a load (R2). Persistent injection
+       with limit 3 (two misses, then the flag and kept misses, R5), a clear
+       with injection on (three misses again, R6), limit 1, and three blocks
+       with NaN rows and a load after the flag (R2).
+     - R2, R5, R6, acceptance
+     - fails: NaN rows
+   * - ``nan_bound``
+     - ``nan_block``: an injection aimed at row 4 after the NaN row 0 misses,
+       and with limit 1 every checked row after row 0 is a kept miss.
+     - arithmetic 4.2
+     - fails: NaN rows
+   * - ``resets``
+     - ``rst_n`` in each of 20 cycles from beat 0 of a row and in each cycle of
+       a panel load and its 20 settling cycles, valid held high, then an
+       access in the first cycle after release (R7). ``ring_rst_n`` alone in
+       traffic, with a write during it that is lost. 16 trials from random
+       traffic, both resets together or ``rst_n`` alone, released in either
+       order. Every reset at the minimum of 4 cycles.
+     - R7, interface 8, 9
+     - passes
+   * - ``crossings``
+     - ``rst_n`` after 2 to 5 ring writes: the first row sees the ring's limit
+       and injection (R8). ``rst_n`` in each of 64 ``clk`` cycles after a ring
+       edge, with the configuration and with a once command pending (adopted
+       without action). ``ring_rst_n`` in each of 8 ring cycles with both
+       toggles set and the flag high (no clear, no injection). A clear and a
+       once command each written twice in adjacent ring cycles (two actions).
+     - R8, interface 7.3
+     - passes
+   * - ``ring``
+     - Reset values, read-back of every field, unused addresses, writes to
+       read-only registers, a frame for another node, injections without
+       effect (sum 5, bits beyond a sum), status and counters under
+       injection, counters across ``ring_rst_n``, replay pending while the
+       receiver stalls, and two chained nodes (hop 1 taken on the second
+       pass, a taken once command acts once).
+     - interface 7.1, 7.2
+     - passes
+   * - ``directed``
+     - The three range sets with injection off (R1). Discarded rows neither
+       counted nor completing a block (limit 2, one miss then a kept miss).
+       Kept misses after the flag. Counterexamples P1a and P1b of the replay
+       protocol.
+     - R1, P1a, P1b, interface 6.2
+     - fails: NaN rows
+   * - ``mixed``
+     - 24 rounds of random rows, gaps, receiver stalls, once commands, loads,
+       panel changes, ``rst_n`` and ``ring_rst_n``.
+     - all of section 2
+     - passes
+
+P1b is run with persistent injection on a block in which only row 0 is
+checked. Row 0 misses, the replay re-issues it, input resumes, and the
+replayed row 0 misses again with ``wgt_valid`` raised in between, as the
+replay protocol's table asks. The limit of 3 then turns the third miss into
+a kept miss, which lets the load go ahead after exactly two replays.
+
+4 Status
+========
+
+The status in section 3 was measured with case sets written by the model at
+two columns per tile, the value of ``COLUMNS`` in this release. The sets in
+``tests/cases/`` hold four columns (33 weight beats and four results), so
+every run fails its first check until they are written again. The runs take
+about 2 s of processor time together.
+
+The failures that remain are listed below.
+
+====================  ==========================================================  =========================
+Failure               Seen at the ports                                           Rule
+====================  ==========================================================  =========================
+NaN rows              a row with a NaN operand leaves 0x7FC00000 in columns 2     interface 5.1: a column
+                      and 3 (``res_data`` of beat 1), where 0 is expected         beyond C reads as 0
+ignored scale bytes   with nonzero scale bytes for columns 2 and 3, every         interface 4.1: other
+                      correct row misses, is replayed and becomes a kept miss     bytes are ignored
+====================  ==========================================================  =========================
+
+5 Not tested
+============
+
+The following points are not tested by the bench.
+
+* The latency of a replayed row. It is counted from the replay buffer's read
+  register, which the ports do not show, so only rows with the replayed bit
+  clear are timed.
+* Saturation of the miss and replay counts at 16'hFFFF, which needs 65,535
+  misses.
+* The value read from bits that the register table does not list (miss limit
+  [15:4], fault injection [7:6]). The bench prints them only.
+* Whether a ring frame that enters in the first ``ring_clk`` cycle after
+  ``ring_rst_n`` is taken. The interface does not say, and the bench prints
+  what happens.
+* Injection into sums 2 and 3 with two columns per tile.
+* Scan shift, which has its own simulation.
+* The engine on a netlist. The same runs serve the gate-level check.
+
+6 Specification points
+======================
+
+The bench takes the following readings where the specification leaves room.
+
+* The interface's rule that a ready output is never taken back without a
+  transfer is read together with section 4.2, which lowers ``act_ready`` after
+  ``wgt_valid``, and section 6.1, which stops input on a miss. A fall of
+  ``act_ready`` with neither is a failure.
+* The consecutive-miss counter is 4 bits and saturates at 15 (interface 6.2,
+  engine 5.3), also after the flag has risen. The replay protocol's section
+  2.4 says that it saturates at the limit, which the bench does not follow.
+* ``wgt_valid`` is held from the scale beat to the last beat, as decision D11
+  of the replay protocol requires of the sender.

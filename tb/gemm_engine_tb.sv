@@ -1,0 +1,1391 @@
+// =============================================================================
+// gemm_engine_tb.sv : self-checking engine testbench
+// =============================================================================
+
+module gemm_engine_tb;
+
+  import gemm_pkg::*;
+  import bench_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Clocks and resets
+  // ---------------------------------------------------------------------------
+  localparam real RING_PERIOD_NS = 10.0;
+
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+
+  real period_ns = 0.889;
+  real high_ns;
+  real low_ns;
+  int  seed = 1;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.889;
+    end
+    // whole picoseconds, so that the period is exact
+    high_ns = real'(int'(period_ns * 500.0)) / 1000.0;
+    low_ns = period_ns - high_ns;
+    forever begin
+      #(low_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  real ring_start_ns;
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    ring_start_ns = 1.0 + real'($urandom_range(4000)) / 1000.0;
+    #(ring_start_ns);
+    forever begin
+      #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Engine
+  // ---------------------------------------------------------------------------
+  logic              act_valid;
+  logic [ACT_W-1:0]  act_data;
+  logic              act_ready;
+  logic              wgt_valid;
+  logic [WGT_W-1:0]  wgt_data;
+  logic              wgt_ready;
+  logic              res_valid;
+  logic [RES_W-1:0]  res_data;
+  logic [3:0]        res_status;
+  logic              res_ready;
+  logic              fault_flag;
+  logic [RING_W-1:0] ring_in;
+  logic [RING_W-1:0] ring_out;
+  logic [15:0]       scan_out;
+
+  gemm_engine dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .ring_clk   (ring_clk),
+    .ring_rst_n (ring_rst_n),
+    .act_valid  (act_valid),
+    .act_data   (act_data),
+    .act_ready  (act_ready),
+    .wgt_valid  (wgt_valid),
+    .wgt_data   (wgt_data),
+    .wgt_ready  (wgt_ready),
+    .res_valid  (res_valid),
+    .res_data   (res_data),
+    .res_status (res_status),
+    .res_ready  (res_ready),
+    .fault_flag (fault_flag),
+    .ring_in    (ring_in),
+    .ring_out   (ring_out),
+    .scan_en    (1'b0),
+    .scan_in    (16'h0000),
+    .scan_out   (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Bench units
+  // ---------------------------------------------------------------------------
+  activation_driver u_act (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .act_ready (act_ready),
+    .wgt_valid (wgt_valid),
+    .act_valid (act_valid),
+    .act_data  (act_data)
+  );
+
+  weight_driver u_wgt (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .wgt_ready (wgt_ready),
+    .act_ready (act_ready),
+    .wgt_valid (wgt_valid),
+    .wgt_data  (wgt_data)
+  );
+
+  result_receiver u_res (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .res_valid  (res_valid),
+    .res_data   (res_data),
+    .res_status (res_status),
+    .fault_flag (fault_flag),
+    .res_ready  (res_ready)
+  );
+
+  ring_controller u_ring (
+    .ring_clk   (ring_clk),
+    .ring_rst_n (ring_rst_n),
+    .ring_out   (ring_out),
+    .ring_in    (ring_in)
+  );
+
+  scoreboard u_score (
+    .clk (clk)
+  );
+
+  latency_monitor u_latency (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .act_valid  (act_valid),
+    .act_ready  (act_ready),
+    .res_valid  (res_valid),
+    .res_ready  (res_ready),
+    .res_status (res_status)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Edge count, fault flag and reset rules
+  // ---------------------------------------------------------------------------
+  logic   flag_before = 1'b0;
+  bit     started = 1'b0;
+
+  always @(posedge clk) begin
+    edge_count <= edge_count + 1;
+    if (!rst_n) begin
+      check(!fault_flag, "fault_flag high during rst_n");
+    end
+    if (fault_flag && !flag_before) begin
+      flag_rises++;
+    end
+    if (!fault_flag && flag_before && rst_n) begin
+      flag_falls++;
+    end
+    flag_before <= fault_flag;
+  end
+
+  // Outputs are forced low from the moment a reset is asserted.
+  always @(negedge rst_n) begin
+    if (started) begin
+      #0.001;
+      check(!act_ready && !wgt_ready && !res_valid && !fault_flag,
+            $sformatf("1 ps after rst_n fell: act_ready %b wgt_ready %b res_valid %b fault_flag %b",
+                      act_ready, wgt_ready, res_valid, fault_flag));
+    end
+  end
+
+  always @(negedge ring_rst_n) begin
+    if (started) begin
+      #0.001;
+      check(!ring_out[31], "ring_out valid 1 ps after ring_rst_n fell");
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sequencing tasks
+  // ---------------------------------------------------------------------------
+  task automatic clk_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic ring_cycles(input int count);
+    repeat (count) @(negedge ring_clk);
+  endtask
+
+  // The clk side holds the ring registers within 16 ring_clk cycles.
+  task automatic config_settle();
+    ring_cycles(20);
+  endtask
+
+  function automatic void summary();
+    $display("SUMMARY checks %0d failures %0d rows compared %0d latency rows %0d (not timed %0d) largest latency %0d",
+             checks, failures, rows_compared, latency_rows, latency_skipped, latency_max);
+    $display("SUMMARY outcomes pass %0d miss %0d discarded %0d unchecked %0d kept miss %0d",
+             outcome_count[0], outcome_count[1], outcome_count[2], outcome_count[3], outcome_count[4]);
+  endfunction
+
+  // Each fall of act_ready without a transfer and with wgt_valid low must
+  // come from a miss, which then leaves the engine.
+  function automatic void match_ready_falls();
+    bit found;
+    foreach (ready_falls[i]) begin
+      found = 1'b0;
+      foreach (result_rows[j]) begin
+        if (result_rows[j].outcome == MISS && result_rows[j].edge_number >= ready_falls[i] - 4
+            && result_rows[j].edge_number <= ready_falls[i] + 400) begin
+          found = 1'b1;
+        end
+      end
+      check(found, $sformatf("act_ready fell at edge %0d without a transfer, a weight load or a miss", ready_falls[i]));
+    end
+  endfunction
+
+  task automatic finish_run();
+    match_ready_falls();
+    summary();
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d failed checks)", failures);
+    end
+    $finish;
+  endtask
+
+  task automatic give_up(input string what);
+    check(1'b0, what);
+    finish_run();
+  endtask
+
+  task automatic wait_settled(input string what, input int limit = 40000);
+    int cycles;
+    cycles = 0;
+    while (!rows_settled()) begin
+      @(negedge clk);
+      cycles++;
+      if (cycles >= limit) begin
+        give_up($sformatf("%s: traffic not finished after %0d cycles (%0d queued, %0d accepted, %0d taken, panel queue %0d)",
+                          what, limit, act_queue.size(), accepted.size(), taken, panel_queue.size()));
+      end
+    end
+    clk_cycles(2);
+  endtask
+
+  task automatic wait_accepted(input int count, input string what, input int limit = 20000);
+    int cycles;
+    cycles = 0;
+    while (accepted.size() < count || (accepted.size() == count && accepted[count - 1].beat1_edge < 0)) begin
+      @(negedge clk);
+      cycles++;
+      if (cycles >= limit) begin
+        give_up($sformatf("%s: %0d rows accepted after %0d cycles, %0d wanted", what, accepted.size(), limit, count));
+      end
+    end
+  endtask
+
+  task automatic wait_panel(input int set, input string what);
+    int cycles;
+    cycles = 0;
+    while (loaded_panel != set || wgt_busy || panel_queue.size() > 0) begin
+      @(negedge clk);
+      cycles++;
+      if (cycles >= 20000) begin
+        give_up($sformatf("%s: panel %s not loaded", what, set_name(set)));
+      end
+    end
+  endtask
+
+  task automatic wait_outcome(input logic [2:0] outcome, input int from, input string what, input int limit = 20000);
+    int cycles;
+    cycles = 0;
+    while (count_outcome(from, outcome) == 0) begin
+      @(negedge clk);
+      cycles++;
+      if (cycles >= limit) begin
+        give_up($sformatf("%s: no row with outcome %0d after %0d cycles", what, outcome, limit));
+      end
+    end
+  endtask
+
+  task automatic wait_flag(input bit level, input string what, input int limit = 20000);
+    int cycles;
+    cycles = 0;
+    while (fault_flag !== level) begin
+      @(negedge clk);
+      cycles++;
+      if (cycles >= limit) begin
+        give_up($sformatf("%s: fault_flag not %0d after %0d cycles", what, level, limit));
+      end
+    end
+  endtask
+
+  task automatic load(input int set);
+    panel_queue.push_back(set);
+    wait_panel(set, {"load ", set_name(set)});
+  endtask
+
+  task automatic queue_rows(input int set, input int first, input int count);
+    for (int i = first; i < first + count; i++) begin
+      act_queue.push_back(row_of(set, i));
+    end
+  endtask
+
+  // Rows of one set with a NaN activation scale at the listed positions.
+  task automatic queue_rows_nan(input int set, input int first, input int count, input int nan_every, input int nan_offset);
+    for (int i = first; i < first + count; i++) begin
+      act_queue.push_back(row_of(set, i, nan_every > 0 && (i - first) % nan_every == nan_offset, i % TILES));
+    end
+  endtask
+
+  // Presents the next queued row's beat 0 on the edge at which wgt_valid rises
+  // with the given panel. act_ready is high and act_valid low at the negedge
+  // before, so by the port rules act_ready is still high at the next edge but one.
+  task automatic couple_load(input row_ref_t row, input int set, input string what);
+    int cycles;
+    act_couple = 1'b1;
+    wgt_couple = 1'b1;
+    act_queue.push_back(row);
+    panel_queue.push_back(set);
+    cycles = 0;
+    while (!(act_ready && !act_valid && !act_busy)) begin
+      @(negedge clk);
+      cycles++;
+      if (cycles >= 20000) begin
+        give_up({what, ": act_ready never rose for the coupled row"});
+      end
+    end
+    couple_go = 1'b1;
+    @(negedge clk);
+    couple_go = 1'b0;
+    @(negedge clk);
+    @(negedge clk);
+    check(accepted.size() > 0 && accepted[accepted.size() - 1].row == row
+          && accepted[accepted.size() - 1].beat0_edge == load_seen_edge,
+          {what, ": beat 0 was not accepted on the edge at which wgt_valid rose"});
+  endtask
+
+  function automatic logic [15:0] inject_word(bit persistent, bit once, int tile, int sum, int position);
+    return {persistent, once, 3'(tile), 3'(sum), 2'b00, 6'(position)};
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+  function automatic real phase(real time_ns, real start_ns, real cycle_ns);
+    return time_ns - start_ns - cycle_ns * $floor((time_ns - start_ns) / cycle_ns);
+  endfunction
+
+  // A reset never changes in the time step of a clock edge, which would race.
+  task automatic away_from_edges();
+    real clk_phase;
+    real ring_phase;
+    forever begin
+      clk_phase = phase($realtime, 0.0, period_ns / 2.0);
+      ring_phase = phase($realtime, ring_start_ns, RING_PERIOD_NS / 2.0);
+      if (clk_phase > 0.05 && clk_phase < period_ns / 2.0 - 0.05 && ring_phase > 0.05
+          && ring_phase < RING_PERIOD_NS / 2.0 - 0.05) begin
+        break;
+      end
+      #0.037;
+    end
+  endtask
+
+  // Asserted between clock edges and held for the given number of periods,
+  // which is the specification's minimum when it is 4.
+  task automatic main_reset(input int cycles = 4);
+    away_from_edges();
+    rst_n = 1'b0;
+    main_reset_clear();
+    #(real'(cycles) * period_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset(input int cycles = 4);
+    away_from_edges();
+    ring_rst_n = 1'b0;
+    #(real'(cycles) * RING_PERIOD_NS);
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic both_resets();
+    real main_ns;
+    real ring_ns;
+    main_ns = 4.0 * period_ns;
+    ring_ns = 4.0 * RING_PERIOD_NS;
+    away_from_edges();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    main_reset_clear();
+    if ($urandom_range(1)) begin
+      #(main_ns);
+      rst_n = 1'b1;
+      #(ring_ns - main_ns);
+      ring_rst_n = 1'b1;
+    end else begin
+      #(ring_ns);
+      ring_rst_n = 1'b1;
+      #(real'($urandom_range(20)) * period_ns);
+      rst_n = 1'b1;
+    end
+  endtask
+
+  // First reset of a run, from whatever state the engine starts in.
+  task automatic start();
+    #0.1;
+    started = 1'b1;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    main_reset_clear();
+    #(45.0 + real'($urandom_range(1000)) / 100.0);
+    if ($urandom_range(1)) begin
+      ring_rst_n = 1'b1;
+      #(real'($urandom_range(2000)) / 100.0);
+      rst_n = 1'b1;
+    end else begin
+      rst_n = 1'b1;
+      #(real'($urandom_range(2000)) / 100.0);
+      ring_rst_n = 1'b1;
+    end
+    ring_cycles(4);
+  endtask
+
+  // Moves the next action off the clock edge by a random part of a period,
+  // so that a reset never falls in the time step of a clk edge.
+  task automatic off_edge();
+    @(posedge clk);
+    #(period_ns * (0.1 + 0.8 * real'($urandom_range(1000)) / 1000.0));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Ring registers
+  // ---------------------------------------------------------------------------
+  logic [15:0] identity_value;
+  assign identity_value = {REVISION, 4'h0, 4'(COLUMNS)};
+
+  task automatic ring_write(input logic [4:0] address, input logic [15:0] data);
+    u_ring.write(address, data);
+  endtask
+
+  task automatic ring_expect(input logic [4:0] address, input logic [15:0] mask, input logic [15:0] value,
+                             input string what);
+    u_ring.expect_read(address, mask, value, what);
+  endtask
+
+  task automatic ring_read(input logic [4:0] address, output logic [15:0] data);
+    u_ring.read(address, data);
+  endtask
+
+  // Fault state back to defaults: injection off, limit 3, flag clear.
+  task automatic quiet_faults();
+    ring_write(REG_INJECT, 16'h0000);
+    ring_write(REG_MISS_LIMIT, 16'h0003);
+    ring_write(REG_CONTROL, 16'h0001);
+    config_settle();
+    fault_policy = FAULTS_NONE;
+  endtask
+
+  // ===========================================================================
+  // Run 1: sustained workload
+  // ===========================================================================
+  task automatic test_workload();
+    real cycles_per_row;
+
+    start();
+    load(SET_WORKLOAD);
+    queue_rows(SET_WORKLOAD, 0, set_rows[SET_WORKLOAD]);
+    wait_settled("workload");
+
+    // steady state: from row 16 to the last row
+    cycles_per_row = real'(accepted[accepted.size() - 1].beat0_edge - accepted[16].beat0_edge)
+                   / real'(accepted.size() - 17);
+    check(accepted.size() == set_rows[SET_WORKLOAD], "workload: not every row was accepted");
+    check(outcome_count[PASS] == set_rows[SET_WORKLOAD], "workload: not every row passed");
+    check(latency_rows == set_rows[SET_WORKLOAD], $sformatf("workload: %0d rows timed", latency_rows));
+    check(cycles_per_row <= 2.0, $sformatf("workload: %0.3f cycles per row", cycles_per_row));
+    ring_expect(REG_MISSES, 16'hFFFF, 16'h0000, "workload miss count");
+    ring_expect(REG_REPLAYS, 16'hFFFF, 16'h0000, "workload replay count");
+    $display("FIGURE cycles_per_row %0.3f", cycles_per_row);
+    $display("FIGURE latency_cycles %0d", latency_max);
+  endtask
+
+  // ===========================================================================
+  // Run 2: random and special operands
+  // ===========================================================================
+  task automatic test_operands();
+    start();
+    load(SET_RANDOM);
+    queue_rows(SET_RANDOM, 0, set_rows[SET_RANDOM]);
+    wait_settled("random");
+    load(SET_SPECIAL);
+    queue_rows(SET_SPECIAL, 0, set_rows[SET_SPECIAL]);
+    wait_settled("special");
+    check(outcome_count[UNCHECKED] > 0, "special: no unchecked row");
+    ring_expect(REG_MISSES, 16'hFFFF, 16'h0000, "operands miss count");
+    ring_expect(REG_REPLAYS, 16'hFFFF, 16'h0000, "operands replay count");
+  endtask
+
+  // ===========================================================================
+  // Run 3: stalls on both sides
+  // ===========================================================================
+  task automatic test_stalls();
+    int timed_before;
+    int accepted_then;
+
+    start();
+    load(SET_RANDOM);
+
+    // input gaps and gaps between the beats, receiver always ready
+    act_gap_percent = 30;
+    act_split_percent = 40;
+    act_gap_max = 4;
+    queue_rows(SET_RANDOM, 0, set_rows[SET_RANDOM]);
+    wait_settled("input stalls");
+    check(latency_rows == set_rows[SET_RANDOM], $sformatf("input stalls: %0d of %0d rows timed", latency_rows,
+                                                          set_rows[SET_RANDOM]));
+
+    // receiver stalls as well
+    load(SET_WORKLOAD);
+    act_gap_percent = 20;
+    act_split_percent = 20;
+    res_ready_percent = 60;
+    res_low_max = 12;
+    queue_rows(SET_WORKLOAD, 0, set_rows[SET_WORKLOAD]);
+    wait_settled("stalls on both sides");
+
+    // a long receiver stall fills the output queue and stops input
+    act_gap_percent = 0;
+    act_split_percent = 0;
+    res_ready_percent = 100;
+    res_hold_low = 1'b1;
+    queue_rows(SET_WORKLOAD, 0, 64);
+    clk_cycles(300);
+    accepted_then = accepted.size();
+    clk_cycles(100);
+    check(accepted.size() == accepted_then, "input did not stop while the output queue was full");
+    check(act_queue.size() > 0, "the output queue took 64 rows with res_ready low");
+    note($sformatf("%0d rows accepted with res_ready held low", accepted_then - (accepted.size() - 64 + act_queue.size())));
+    res_hold_low = 1'b0;
+    wait_settled("long receiver stall");
+
+    // timed again once the queue has drained
+    timed_before = latency_rows;
+    clk_cycles(4);
+    queue_rows(SET_WORKLOAD, 64, 64);
+    wait_settled("after the stalls");
+    check(latency_rows - timed_before == 64, $sformatf("after the stalls: %0d of 64 rows timed", latency_rows - timed_before));
+  endtask
+
+  // ===========================================================================
+  // Run 4: weight loads
+  // ===========================================================================
+  task automatic test_weights();
+    int     index;
+
+    start();
+    load(SET_RANDOM);
+
+    // a load inside a block, with rows waiting, and the same panel
+    queue_rows(SET_RANDOM, 0, 40);
+    wait_accepted(20, "load inside a block");
+    panel_queue.push_back(SET_RANDOM);
+    wait_settled("load inside a block");
+    index = -1;
+    foreach (accepted[i]) begin
+      if (index < 0 && accepted[i].beat0_edge > last_load_edge) begin
+        index = i;
+      end
+    end
+    check(index > 0 && accepted[index].beat0_edge == last_load_edge + 20,
+          $sformatf("rows waiting during a load resumed %0d edges after its last beat",
+                    index > 0 ? accepted[index].beat0_edge - last_load_edge : -1));
+
+    // a load between blocks, with a scale per tile and column
+    queue_rows(SET_RANDOM, 40, 24);
+    wait_settled("rows before a load between blocks");
+    load(SET_TILE_SCALES);
+    queue_rows(SET_TILE_SCALES, 0, set_rows[SET_TILE_SCALES]);
+    wait_settled("tile scales");
+
+    // scale bytes of absent columns are ignored
+    wgt_fill_ignored = 1'b1;
+    load(SET_RANDOM);
+    wgt_fill_ignored = 1'b0;
+    queue_rows(SET_RANDOM, 0, 32);
+    wait_settled("panel with scales in the ignored bytes");
+
+    // two panels back to back
+    panel_queue.push_back(SET_RANDOM);
+    panel_queue.push_back(SET_SECOND_PANEL);
+    wait_panel(SET_SECOND_PANEL, "panels back to back");
+    queue_rows(SET_SECOND_PANEL, 0, 32);
+    wait_settled("after panels back to back");
+
+    // wgt_valid on the edge of a beat 0: that row uses the old panel
+    queue_rows(SET_SECOND_PANEL, 32, 8);
+    wait_settled("rows before the coupled load");
+    couple_load(row_of(SET_SECOND_PANEL, 40), SET_RANDOM, "wgt_valid with beat 0");
+    wait_panel(SET_RANDOM, "coupled load");
+    queue_rows(SET_RANDOM, 0, 64);
+    wait_settled("rows after the coupled load");
+  endtask
+
+  // ===========================================================================
+  // Run 5: fault injection once
+  // ===========================================================================
+  task automatic test_inject_once();
+    int tile;
+    int mark;
+
+    start();
+    load(SET_WORKLOAD);
+    tile = strongest_tile(SET_WORKLOAD);
+    fault_policy = FAULTS_POSSIBLE;
+
+    // one injected row in a stream with gaps between beats
+    act_split_percent = 25;
+    act_gap_max = 3;
+    queue_rows(SET_WORKLOAD, 0, set_rows[SET_WORKLOAD]);
+    wait_accepted(40, "stream before the injection");
+    ring_write(REG_INJECT, inject_word(1'b0, 1'b1, tile, 4, 47));
+    wait_settled("single injection");
+    check(count_outcome(0, MISS) == 1, $sformatf("single injection: %0d misses", count_outcome(0, MISS)));
+    check(count_outcome(0, KEPT_MISS) == 0, "single injection: kept miss");
+    check(count_outcome(0, DISCARD) > 0, "single injection: no row was in flight behind the miss");
+    config_settle();
+    ring_expect(REG_REPLAYS, 16'hFFFF, 16'h0001, "single injection replay count");
+    ring_expect(REG_MISSES, 16'hFFFF, 16'h0001, "single injection miss count");
+    ring_expect(REG_STATUS, 16'h00F3, 16'h0000, "single injection status");
+    ring_expect(REG_INJECT, 16'hFFFF, inject_word(1'b0, 1'b0, tile, 4, 47), "once bit reads 0");
+
+    // a weight load raised during the replay waits for it
+    act_split_percent = 0;
+    queue_rows(SET_WORKLOAD, 0, 20);
+    wait_settled("rows before the aimed injection");
+    ring_write(REG_INJECT, inject_word(1'b0, 1'b1, tile, 4, 47));
+    config_settle();
+    mark = result_rows.size();
+    queue_rows(SET_WORKLOAD, 20, 5);
+    wait_outcome(MISS, mark, "aimed injection");
+    check(result_rows[mark].outcome == MISS && result_rows[mark].id == accepted.size() - 5,
+          "aimed injection: the first row after the command did not miss");
+    panel_queue.push_back(SET_SECOND_PANEL);
+    wait_panel(SET_SECOND_PANEL, "load during a replay");
+    queue_rows(SET_SECOND_PANEL, 0, 16);
+    wait_settled("rows after the load during a replay");
+    config_settle();
+    ring_expect(REG_REPLAYS, 16'hFFFF, 16'h0002, "replay count after the aimed injection");
+    note("the latency of replayed rows is counted from the replay buffer's read register, which the ports do not show");
+  endtask
+
+  // ===========================================================================
+  // Run 6: persistent fault injection
+  // ===========================================================================
+  // Checks the flag against the rows from mark on: limit - 1 misses with the
+  // flag low, then a kept miss with the flag high.
+  function automatic void check_flag_sequence(int mark, int limit, string what);
+    int misses;
+    int first_kept;
+    misses = 0;
+    first_kept = -1;
+    for (int i = mark; i < result_rows.size(); i++) begin
+      if (result_rows[i].outcome == MISS) begin
+        check(first_kept < 0, $sformatf("%s: miss after the flag rose", what));
+        check(!result_rows[i].flag, $sformatf("%s: miss with fault_flag high", what));
+        misses++;
+      end
+      if (result_rows[i].outcome == KEPT_MISS && first_kept < 0 && (misses > 0 || limit <= 1)) begin
+        first_kept = i;
+        check(result_rows[i].flag, $sformatf("%s: first kept miss leaves with fault_flag low", what));
+      end
+    end
+    check(misses == limit - 1, $sformatf("%s: %0d misses before the flag, limit %0d", what, misses, limit));
+    check(first_kept >= 0, $sformatf("%s: no kept miss", what));
+  endfunction
+
+  task automatic test_inject_persistent();
+    int tile;
+    int mark;
+    int falls;
+    logic [15:0] misses;
+
+    start();
+    load(SET_WORKLOAD);
+    tile = strongest_tile(SET_WORKLOAD);
+
+    // NaN row in a block, two more blocks and a load, injection off
+    queue_rows_nan(SET_WORKLOAD, 0, 192, 192, 10);
+    wait_settled("blocks after a NaN row");
+    load(SET_WORKLOAD);
+    queue_rows(SET_WORKLOAD, 192, 64);
+    wait_settled("rows after the load behind a NaN row");
+
+    // limit 3: two replays, then the flag
+    ring_write(REG_INJECT, inject_word(1'b1, 1'b0, tile, 4, 47));
+    config_settle();
+    fault_policy = FAULTS_CERTAIN;
+    mark = result_rows.size();
+    queue_rows(SET_WORKLOAD, 0, 128);
+    wait_settled("persistent injection, limit 3");
+    check_flag_sequence(mark, 3, "limit 3");
+    check(fault_flag, "limit 3: fault_flag low at the end");
+    config_settle();
+    // Block 0 fails three attempts and block 1 one more, with the flag high.
+    // The 4-bit counter saturates at 15, not at the limit.
+    ring_expect(REG_STATUS, 16'h00F1, 16'h0041, "limit 3 status");
+    ring_expect(REG_REPLAYS, 16'hFFFF, 16'h0002, "limit 3 replay count");
+    ring_read(REG_MISSES, misses);
+    check(misses == 16'(count_outcome(0, MISS) + count_outcome(0, KEPT_MISS)),
+          $sformatf("limit 3: miss count %0d, %0d rows missed", misses, count_outcome(0, MISS) + count_outcome(0, KEPT_MISS)));
+
+    // clear with the injection still on: the flag rises again after 3 misses
+    mark = result_rows.size();
+    falls = flag_falls;
+    ring_write(REG_CONTROL, 16'h0001);
+    queue_rows(SET_WORKLOAD, 128, 128);
+    wait_settled("clear with injection on");
+    check(flag_falls == falls + 1, $sformatf("clear: fault_flag fell %0d times", flag_falls - falls));
+    for (int i = mark; i < result_rows.size(); i++) begin
+      if (result_rows[i].outcome == MISS) begin
+        mark = i;
+        break;
+      end
+    end
+    check_flag_sequence(mark, 3, "after the clear");
+    check(fault_flag, "after the clear: fault_flag low at the end");
+    config_settle();
+    ring_expect(REG_STATUS, 16'h00F1, 16'h0041, "status after the clear");
+    ring_expect(REG_REPLAYS, 16'hFFFF, 16'h0004, "replay count after the clear");
+
+    // limit 1: the first miss raises the flag
+    ring_write(REG_MISS_LIMIT, 16'h0001);
+    config_settle();
+    falls = flag_falls;
+    ring_write(REG_CONTROL, 16'h0001);
+    wait_flag(1'b0, "clear for limit 1");
+    mark = result_rows.size();
+    queue_rows(SET_WORKLOAD, 0, 64);
+    wait_settled("limit 1");
+    check_flag_sequence(mark, 1, "limit 1");
+    config_settle();
+    ring_expect(REG_REPLAYS, 16'hFFFF, 16'h0004, "replay count with limit 1");
+    ring_expect(REG_STATUS, 16'h00F1, 16'h0011, "status with limit 1");
+
+    // three blocks with NaN rows after the flag, then a load and a block
+    queue_rows_nan(SET_WORKLOAD, 0, 192, 60, 7);
+    wait_settled("three blocks after the flag");
+    load(SET_WORKLOAD);
+    queue_rows(SET_WORKLOAD, 192, 64);
+    wait_settled("block after the load with the flag high");
+    check(fault_flag, "fault_flag fell without a clear");
+
+    quiet_faults();
+    queue_rows(SET_WORKLOAD, 0, 16);
+    wait_settled("rows after the injection is off");
+  endtask
+
+  // ===========================================================================
+  // Run 7: a NaN scale does not widen the bound
+  // ===========================================================================
+  task automatic test_nan_bound();
+    int mark;
+
+    start();
+    load(SET_NAN_BLOCK);
+
+    // one miss aimed at row 4, after the NaN row 0 of the block
+    queue_rows(SET_NAN_BLOCK, 0, 4);
+    wait_settled("NaN row and three rows");
+    check(result_rows[0].outcome == UNCHECKED, "NaN row 0 is not unchecked");
+    fault_policy = FAULTS_POSSIBLE;
+    ring_write(REG_INJECT, inject_word(1'b0, 1'b1, 0, 4, 47));
+    config_settle();
+    mark = result_rows.size();
+    queue_rows(SET_NAN_BLOCK, 4, set_rows[SET_NAN_BLOCK] - 4);
+    wait_settled("injection after the NaN row");
+    check(count_outcome(0, MISS) == 1 && result_rows[mark].outcome == MISS && result_rows[mark].id == 4,
+          "the injected row after the NaN row did not miss");
+    config_settle();
+    ring_expect(REG_REPLAYS, 16'hFFFF, 16'h0001, "replay count after the NaN block");
+
+    // persistent injection with limit 1 over a new block: every checked row misses
+    ring_write(REG_MISS_LIMIT, 16'h0001);
+    ring_write(REG_INJECT, inject_word(1'b1, 1'b0, 0, 4, 47));
+    config_settle();
+    load(SET_NAN_BLOCK);
+    fault_policy = FAULTS_CERTAIN;
+    mark = result_rows.size();
+    queue_rows(SET_NAN_BLOCK, 0, set_rows[SET_NAN_BLOCK]);
+    wait_settled("persistent injection after the NaN row");
+    check(count_outcome(mark, KEPT_MISS) == set_rows[SET_NAN_BLOCK] - 1,
+          $sformatf("%0d kept misses behind the NaN row, %0d expected", count_outcome(mark, KEPT_MISS),
+                    set_rows[SET_NAN_BLOCK] - 1));
+    quiet_faults();
+  endtask
+
+  // ===========================================================================
+  // Run 8: resets
+  // ===========================================================================
+  // Called in the cycle before the edge of a transfer: offset 0 resets in
+  // that cycle, offset k in the k-th cycle after it.
+  task automatic reset_after(input int offset);
+    if (offset > 0) begin
+      repeat (offset - 1) @(posedge clk);
+      off_edge();
+    end
+    main_reset();
+  endtask
+
+  task automatic test_resets();
+    int reads;
+
+    start();
+    load(SET_RANDOM);
+    act_hold_in_reset = 1'b1;
+
+    // rst_n in each cycle of a row, beats one cycle apart
+    act_split_percent = 100;
+    act_gap_max = 1;
+    for (int offset = 0; offset < 20; offset++) begin
+      queue_rows(SET_RANDOM, offset, 3);
+      while (!(act_valid && act_ready && !u_act.second)) @(negedge clk);
+      reset_after(offset);
+      panel_queue.push_back(SET_RANDOM);
+      wait_settled($sformatf("rst_n %0d cycles into a row", offset));
+    end
+    act_split_percent = 0;
+
+    // rst_n in each cycle of a panel load and of the wait for its check vectors
+    for (int offset = 0; offset < WGT_BEATS + 22; offset++) begin
+      queue_rows(SET_RANDOM, 20 + offset, 2);
+      panel_queue.push_back(SET_RANDOM);
+      while (!(wgt_valid && wgt_ready)) @(negedge clk);
+      reset_after(offset);
+      if (!wgt_busy) begin
+        panel_queue.push_back(SET_RANDOM);
+      end
+      wait_settled($sformatf("rst_n %0d cycles into a panel load", offset));
+    end
+
+    // ring_rst_n alone in mid-traffic; a frame during the reset is lost
+    ring_write(REG_MISS_LIMIT, 16'h0005);
+    config_settle();
+    act_gap_percent = 20;
+    res_ready_percent = 70;
+    res_low_max = 6;
+    queue_rows(SET_RANDOM, 0, set_rows[SET_RANDOM]);
+    wait_accepted(20, "traffic before ring_rst_n");
+    fork
+      ring_reset();
+      begin
+        ring_cycles(1);
+        u_ring.send(u_ring.frame(1'b1, 0, REG_MISS_LIMIT, 16'h0009));
+      end
+    join
+    // The interface does not say whether a frame entering in the first
+    // cycle after the release is taken, so the outcome is only reported.
+    reads = u_ring.reads_seen;
+    u_ring.send(u_ring.frame(1'b0, 0, REG_IDENTITY, 16'h0000));
+    if (u_ring.reads_seen > reads) begin
+      note("a read entering in the first ring cycle after ring_rst_n is answered");
+    end else begin
+      note("a read entering in the first ring cycle after ring_rst_n is lost");
+    end
+    wait_settled("traffic across ring_rst_n");
+    ring_expect(REG_MISS_LIMIT, 16'hFFFF, 16'h0003, "miss limit after ring_rst_n");
+    ring_expect(REG_IDENTITY, 16'hFFFF, identity_value, "identity after ring_rst_n");
+
+    // both resets, and rst_n alone, from random traffic
+    for (int trial = 0; trial < 16; trial++) begin
+      act_gap_percent = $urandom_range(40);
+      act_split_percent = $urandom_range(40);
+      act_gap_max = $urandom_range(4, 1);
+      res_ready_percent = $urandom_range(100, 50);
+      queue_rows(SET_RANDOM, 0, set_rows[SET_RANDOM]);
+      clk_cycles($urandom_range(300, 20));
+      off_edge();
+      if (trial % 2 == 0) begin
+        both_resets();
+      end else begin
+        main_reset();
+      end
+      act_queue.delete();
+      if (!wgt_busy) begin
+        panel_queue.push_back(SET_RANDOM);
+      end
+      queue_rows(SET_RANDOM, 0, 8);
+      wait_settled($sformatf("random reset trial %0d", trial));
+      ring_expect(REG_IDENTITY, 16'hFFFF, identity_value, "identity after a random reset");
+      ring_expect(REG_MISSES, 16'hFFFF, 16'h0000, "miss count after a random reset");
+    end
+    act_hold_in_reset = 1'b0;
+  endtask
+
+  // ===========================================================================
+  // Run 9: configuration crossing
+  // ===========================================================================
+  task automatic test_crossings();
+    int tile;
+    int mark;
+    int falls;
+
+    start();
+    load(SET_WORKLOAD);
+    tile = strongest_tile(SET_WORKLOAD);
+
+    // rst_n after odd and even numbers of ring writes
+    for (int writes = 2; writes <= 5; writes++) begin
+      ring_reset();
+      ring_cycles(3);
+      for (int i = 0; i < writes - 2; i++) begin
+        ring_write(REG_MISS_LIMIT, 16'h0002);
+      end
+      ring_write(REG_MISS_LIMIT, 16'h0001);
+      ring_write(REG_INJECT, inject_word(1'b1, 1'b0, tile, 4, 47));
+      config_settle();
+      off_edge();
+      main_reset();
+      fault_policy = FAULTS_CERTAIN;
+      mark = result_rows.size();
+      panel_queue.push_back(SET_WORKLOAD);
+      queue_rows(SET_WORKLOAD, 0, 4);
+      wait_settled($sformatf("rst_n after %0d ring writes", writes));
+      check(result_rows.size() > mark && result_rows[mark].outcome == KEPT_MISS,
+            $sformatf("rst_n after %0d ring writes: the first row did not see limit 1 and the injection", writes));
+    end
+
+    // rst_n in each clk cycle of a transfer; the first row sees limit 1 and
+    // the injection
+    for (int offset = 0; offset < 64; offset++) begin
+      @(posedge ring_clk);
+      repeat (offset) @(posedge clk);
+      off_edge();
+      main_reset();
+      mark = result_rows.size();
+      panel_queue.push_back(SET_WORKLOAD);
+      queue_rows(SET_WORKLOAD, offset, 2);
+      wait_settled($sformatf("rst_n %0d clk cycles after a ring edge", offset));
+      check(result_rows.size() > mark && result_rows[mark].outcome == KEPT_MISS,
+            $sformatf("rst_n %0d cycles after a ring edge: the first row did not see the configuration", offset));
+    end
+
+    // rst_n in each clk cycle of a transfer with a once command pending: the
+    // toggle is adopted without action
+    ring_write(REG_INJECT, 16'h0000);
+    ring_write(REG_MISS_LIMIT, 16'h0003);
+    config_settle();
+    fault_policy = FAULTS_NONE;
+    for (int offset = 0; offset < 64; offset++) begin
+      ring_write(REG_INJECT, inject_word(1'b0, 1'b1, tile, 4, 47));
+      @(posedge ring_clk);
+      repeat (offset) @(posedge clk);
+      off_edge();
+      main_reset();
+      panel_queue.push_back(SET_WORKLOAD);
+      queue_rows(SET_WORKLOAD, offset, 2);
+      wait_settled($sformatf("rst_n %0d clk cycles after a once command", offset));
+    end
+
+    // ring_rst_n in each ring cycle of a transfer, with the toggles set and
+    // the flag high: no clear and no injection follow
+    for (int offset = 0; offset < 8; offset++) begin
+      ring_write(REG_MISS_LIMIT, 16'h0001);
+      ring_write(REG_INJECT, inject_word(1'b1, 1'b0, tile, 4, 47));
+      config_settle();
+      fault_policy = FAULTS_CERTAIN;
+      queue_rows(SET_WORKLOAD, 0, 1);
+      wait_settled("flag for the ring reset");
+      ring_write(REG_CONTROL, 16'h0001);
+      wait_flag(1'b0, "clear before the ring reset");
+      queue_rows(SET_WORKLOAD, 1, 1);
+      wait_settled("flag again for the ring reset");
+      ring_write(REG_INJECT, inject_word(1'b0, 1'b1, tile, 4, 47));
+      config_settle();
+      queue_rows(SET_WORKLOAD, 2, 1);
+      wait_settled("once command used before the ring reset");
+      check(fault_flag, "fault_flag low before the ring reset");
+      falls = flag_falls;
+      repeat (offset + 1) @(posedge ring_clk);
+      #(RING_PERIOD_NS * (0.1 + 0.8 * real'($urandom_range(1000)) / 1000.0));
+      ring_reset();
+      ring_cycles(24);
+      fault_policy = FAULTS_NONE;
+      queue_rows(SET_WORKLOAD, 3, 4);
+      wait_settled($sformatf("rows after ring_rst_n %0d ring cycles into a transfer", offset));
+      check(flag_falls == falls && fault_flag,
+            $sformatf("ring_rst_n %0d cycles into a transfer cleared fault_flag", offset));
+      ring_write(REG_CONTROL, 16'h0001);
+      wait_flag(1'b0, "clear after the ring reset");
+    end
+
+    // A clear written twice in adjacent ring cycles gives two actions. With
+    // limit 2 and every row failing, each clear is followed by exactly one
+    // replayed miss, whereas the flag itself may rise again in the cycle of
+    // the clear and never show the fall.
+    ring_write(REG_MISS_LIMIT, 16'h0002);
+    ring_write(REG_INJECT, inject_word(1'b1, 1'b0, tile, 4, 47));
+    config_settle();
+    fault_policy = FAULTS_CERTAIN;
+    queue_rows(SET_WORKLOAD, 0, set_rows[SET_WORKLOAD]);
+    wait_flag(1'b1, "flag before the double clear");
+    clk_cycles(20);
+    mark = result_rows.size();
+    u_ring.send_pair(u_ring.frame(1'b1, 0, REG_CONTROL, 16'h0001), u_ring.frame(1'b1, 0, REG_CONTROL, 16'h0001));
+    wait_settled("double clear");
+    check(count_outcome(mark, MISS) == 2, $sformatf("a clear written twice gave %0d replayed misses, 2 expected",
+                                                     count_outcome(mark, MISS)));
+    check(fault_flag, "double clear: fault_flag low at the end");
+
+    // a once command written twice in adjacent ring cycles gives two misses
+    ring_write(REG_INJECT, 16'h0000);
+    ring_write(REG_MISS_LIMIT, 16'h000F);
+    ring_write(REG_CONTROL, 16'h0001);
+    config_settle();
+    fault_policy = FAULTS_POSSIBLE;
+    mark = result_rows.size();
+    queue_rows(SET_WORKLOAD, 0, set_rows[SET_WORKLOAD]);
+    wait_accepted(accepted.size() + 20, "stream before the double once command");
+    u_ring.send_pair(u_ring.frame(1'b1, 0, REG_INJECT, inject_word(1'b0, 1'b1, tile, 4, 47)),
+                     u_ring.frame(1'b1, 0, REG_INJECT, inject_word(1'b0, 1'b1, tile, 4, 47)));
+    wait_settled("double once command");
+    check(count_outcome(mark, MISS) == 2, $sformatf("a once command written twice gave %0d misses",
+                                                     count_outcome(mark, MISS)));
+    quiet_faults();
+  endtask
+
+  // ===========================================================================
+  // Run 10: ring access
+  // ===========================================================================
+  task automatic test_ring();
+    int tile;
+    int mark;
+    logic [15:0] value;
+    logic [15:0] misses;
+    logic [RING_W-1:0] seen [$];
+
+    start();
+
+    // reset values and unused addresses
+    ring_expect(REG_IDENTITY, 16'hFFFF, identity_value, "identity");
+    ring_expect(REG_CONTROL, 16'hFFFF, 16'h0000, "control");
+    ring_expect(REG_MISS_LIMIT, 16'hFFFF, 16'h0003, "miss limit reset value");
+    ring_expect(REG_INJECT, 16'hFFFF, 16'h0000, "fault injection reset value");
+    ring_expect(REG_STATUS, 16'hFFFF, 16'h0000, "status reset value");
+    ring_expect(REG_MISSES, 16'hFFFF, 16'h0000, "miss count reset value");
+    ring_expect(REG_REPLAYS, 16'hFFFF, 16'h0000, "replay count reset value");
+    for (int address = 7; address < 32; address++) begin
+      ring_write(5'(address), 16'hFFFF);
+      ring_expect(5'(address), 16'hFFFF, 16'h0000, "unused address");
+    end
+
+    // fields read back as written
+    ring_write(REG_MISS_LIMIT, 16'h000A);
+    ring_expect(REG_MISS_LIMIT, 16'h000F, 16'h000A, "miss limit");
+    ring_write(REG_MISS_LIMIT, 16'hFFF5);
+    ring_read(REG_MISS_LIMIT, value);
+    check(value[3:0] == 4'h5, "miss limit field");
+    note($sformatf("miss limit written FFF5 reads %h; the register table gives no other bits", value));
+    ring_write(REG_INJECT, inject_word(1'b0, 1'b1, 5, 7, 33));
+    ring_expect(REG_INJECT, 16'hFF3F, inject_word(1'b0, 1'b0, 5, 7, 33), "fault injection with once");
+    ring_write(REG_INJECT, 16'hFFFF);
+    ring_read(REG_INJECT, value);
+    check(value[15] && !value[14] && value[13:8] == 6'h3F && value[5:0] == 6'h3F, "fault injection fields");
+    ring_write(REG_CONTROL, 16'h0001);
+    ring_expect(REG_CONTROL, 16'hFFFF, 16'h0000, "control reads 0");
+    ring_write(REG_INJECT, 16'h0000);
+    ring_write(REG_MISS_LIMIT, 16'h0003);
+
+    // read-only registers ignore writes
+    ring_write(REG_IDENTITY, 16'h5A5A);
+    ring_expect(REG_IDENTITY, 16'hFFFF, identity_value, "identity after a write");
+    ring_write(REG_STATUS, 16'hFFFF);
+    ring_write(REG_MISSES, 16'hFFFF);
+    ring_write(REG_REPLAYS, 16'hFFFF);
+    config_settle();
+    ring_expect(REG_STATUS, 16'hFFFF, 16'h0000, "status after a write");
+    ring_expect(REG_MISSES, 16'hFFFF, 16'h0000, "miss count after a write");
+    ring_expect(REG_REPLAYS, 16'hFFFF, 16'h0000, "replay count after a write");
+
+    // a frame for a later node passes with its hop count reduced
+    u_ring.send(u_ring.frame(1'b1, 5, REG_MISS_LIMIT, 16'h0009));
+    ring_expect(REG_MISS_LIMIT, 16'hFFFF, 16'h0003, "miss limit after a frame for another node");
+
+    // injection that has no effect: sum 5, and bits beyond a sum's width
+    load(SET_WORKLOAD);
+    tile = strongest_tile(SET_WORKLOAD);
+    ring_write(REG_INJECT, inject_word(1'b1, 1'b0, tile, 5, 47));
+    config_settle();
+    queue_rows(SET_WORKLOAD, 0, 8);
+    wait_settled("injection into sum 5");
+    ring_write(REG_INJECT, inject_word(1'b1, 1'b0, tile, 4, 48));
+    config_settle();
+    queue_rows(SET_WORKLOAD, 8, 8);
+    wait_settled("injection into check sum bit 48");
+    ring_write(REG_INJECT, inject_word(1'b1, 1'b0, tile, 0, 42));
+    config_settle();
+    queue_rows(SET_WORKLOAD, 16, 8);
+    wait_settled("injection into column sum bit 42");
+
+    // status and counters under persistent injection
+    ring_write(REG_INJECT, inject_word(1'b1, 1'b0, tile, 4, 47));
+    config_settle();
+    fault_policy = FAULTS_CERTAIN;
+    queue_rows(SET_WORKLOAD, 24, 40);
+    wait_settled("status under injection");
+    config_settle();
+    ring_expect(REG_STATUS, 16'hFFFF, 16'h0031, "status with the flag");
+    ring_expect(REG_REPLAYS, 16'hFFFF, 16'h0002, "replay count");
+    ring_read(REG_MISSES, misses);
+    check(misses == 16'(count_outcome(0, MISS) + count_outcome(0, KEPT_MISS)),
+          $sformatf("miss count %0d, %0d rows missed", misses, count_outcome(0, MISS) + count_outcome(0, KEPT_MISS)));
+    ring_write(REG_INJECT, 16'h0000);
+    ring_write(REG_CONTROL, 16'h0001);
+    config_settle();
+    ring_expect(REG_STATUS, 16'hFFFF, 16'h0000, "status after the clear");
+
+    // counters belong to the clk domain and survive ring_rst_n
+    ring_reset();
+    ring_cycles(4);
+    config_settle();
+    ring_expect(REG_MISSES, 16'hFFFF, misses, "miss count after ring_rst_n");
+    ring_expect(REG_REPLAYS, 16'hFFFF, 16'h0002, "replay count after ring_rst_n");
+
+    // replay pending while the receiver holds the queue full
+    fault_policy = FAULTS_POSSIBLE;
+    ring_write(REG_INJECT, inject_word(1'b0, 1'b1, tile, 4, 47));
+    config_settle();
+    res_hold_low = 1'b1;
+    queue_rows(SET_WORKLOAD, 64, 8);
+    ring_cycles(30);
+    ring_expect(REG_STATUS, 16'h0003, 16'h0002, "status while a replay waits");
+    res_hold_low = 1'b0;
+    wait_settled("replay after the receiver stall");
+    config_settle();
+    ring_expect(REG_STATUS, 16'h0003, 16'h0000, "status after the replay");
+
+    // two nodes in a chain: hop 1 passes once and is taken the second time
+    u_ring.circulate(u_ring.frame(1'b0, 1, REG_IDENTITY, 16'h0000), 4, seen);
+    check(seen[0] == u_ring.frame(1'b0, 0, REG_IDENTITY, 16'h0000), $sformatf("first pass %h", seen[0]));
+    check(seen[1] == u_ring.frame(1'b0, 511, REG_IDENTITY, identity_value), $sformatf("second pass %h", seen[1]));
+    check(seen[2] == u_ring.frame(1'b0, 510, REG_IDENTITY, identity_value), $sformatf("third pass %h", seen[2]));
+    u_ring.circulate(u_ring.frame(1'b1, 1, REG_MISS_LIMIT, 16'h0007), 4, seen);
+    ring_expect(REG_MISS_LIMIT, 16'hFFFF, 16'h0007, "miss limit written through the chain");
+
+    // a taken once command passes the node again and acts once
+    mark = result_rows.size();
+    u_ring.circulate(u_ring.frame(1'b1, 1, REG_INJECT, inject_word(1'b0, 1'b1, tile, 4, 47)), 6, seen);
+    check(seen[1][29:21] == HOP_TAKEN && seen[2][29:21] == HOP_TAKEN - 1, "once command through the chain");
+    config_settle();
+    queue_rows(SET_WORKLOAD, 72, 40);
+    wait_settled("once command through the chain");
+    check(count_outcome(mark, MISS) == 1, $sformatf("a once command taken in a chain gave %0d misses",
+                                                     count_outcome(mark, MISS)));
+    quiet_faults();
+  endtask
+
+  // ===========================================================================
+  // Run 11: directed rules
+  // ===========================================================================
+  task automatic test_directed();
+    int tile;
+    int mark;
+    int first_block;
+    logic [15:0] replays_before;
+    logic [15:0] replays_after;
+
+    start();
+
+    // range ends, injection off: no miss and no replay
+    load(SET_RANGE_TOP);
+    queue_rows(SET_RANGE_TOP, 0, set_rows[SET_RANGE_TOP]);
+    wait_settled("range ends, top");
+    load(SET_RANGE_BOTTOM);
+    queue_rows(SET_RANGE_BOTTOM, 0, set_rows[SET_RANGE_BOTTOM]);
+    wait_settled("range ends, bottom");
+    load(SET_RANGE_SIGNS);
+    queue_rows(SET_RANGE_SIGNS, 0, set_rows[SET_RANGE_SIGNS]);
+    wait_settled("range ends, signs");
+    config_settle();
+    ring_expect(REG_MISSES, 16'hFFFF, 16'h0000, "range ends miss count");
+    ring_expect(REG_REPLAYS, 16'hFFFF, 16'h0000, "range ends replay count");
+
+    // discarded rows neither count as misses nor complete a block: rows 0 to
+    // 62 NaN, row 63 checked, rows 64 and 65 of the next block discarded
+    load(SET_WORKLOAD);
+    tile = strongest_tile(SET_WORKLOAD);
+    ring_write(REG_MISS_LIMIT, 16'h0002);
+    ring_write(REG_INJECT, inject_word(1'b1, 1'b0, tile, 4, 47));
+    config_settle();
+    fault_policy = FAULTS_CERTAIN;
+    mark = result_rows.size();
+    first_block = accepted.size();
+    queue_rows_nan(SET_WORKLOAD, 0, 63, 1, 0);
+    queue_rows(SET_WORKLOAD, 63, 1);
+    act_queue.push_back(row_of(SET_WORKLOAD, 64, 1'b1, 2));
+    wait_accepted(first_block + 65, "rows before the weight load");
+    couple_load(row_of(SET_WORKLOAD, 65, 1'b1, 5), SET_WORKLOAD, "load closing a discarded block");
+    wait_settled("discarded block");
+    check(count_outcome(mark, MISS) == 1, $sformatf("discarded block: %0d misses before the flag",
+                                                     count_outcome(mark, MISS)));
+    check(count_outcome(mark, KEPT_MISS) == 1, "discarded block: the replayed row 63 is not a kept miss");
+    check(count_outcome(mark, DISCARD) >= 2, "discarded block: rows 64 and 65 were not discarded");
+    config_settle();
+    ring_expect(REG_MISSES, 16'hFFFF, 16'h0002, "discarded rows are not counted as misses");
+    ring_expect(REG_REPLAYS, 16'hFFFF, 16'h0001, "discarded block replay count");
+
+    // kept miss after the flag
+    mark = result_rows.size();
+    queue_rows(SET_WORKLOAD, 100, 16);
+    wait_settled("kept misses after the flag");
+    check(count_outcome(mark, KEPT_MISS) == 16, "rows after the flag are not all kept misses");
+    quiet_faults();
+
+    // P1a: an injected miss on the last rows of a block, the next block's row
+    // 0 with wgt_valid, the receiver stalled until the queue is full
+    load(SET_WORKLOAD);
+    queue_rows(SET_WORKLOAD, 0, 62);
+    wait_settled("rows before the P1a injection");
+    fault_policy = FAULTS_POSSIBLE;
+    ring_write(REG_INJECT, inject_word(1'b0, 1'b1, tile, 4, 47));
+    config_settle();
+    ring_read(REG_REPLAYS, replays_before);
+    mark = result_rows.size();
+    res_hold_low = 1'b1;
+    queue_rows(SET_WORKLOAD, 62, 2);
+    wait_accepted(accepted.size() + 2, "P1a last rows");
+    couple_load(row_of(SET_WORKLOAD, 64), SET_SECOND_PANEL, "P1a");
+    clk_cycles(60);
+    res_hold_low = 1'b0;
+    res_ready_percent = 50;
+    res_low_max = 4;
+    wait_panel(SET_SECOND_PANEL, "P1a load");
+    queue_rows(SET_SECOND_PANEL, 0, 16);
+    wait_settled("P1a");
+    res_ready_percent = 100;
+    check(count_outcome(mark, MISS) == 1 && result_rows[mark].outcome == MISS,
+          "P1a: the first row after the command did not miss");
+    config_settle();
+    ring_read(REG_REPLAYS, replays_after);
+    check(replays_after == replays_before + 1, $sformatf("P1a: %0d replays", replays_after - replays_before));
+
+    // P1b: row 0 of a block misses again after input has resumed, with a
+    // weight load raised in between; only row 0 is checked
+    ring_write(REG_MISS_LIMIT, 16'h0003);
+    ring_write(REG_INJECT, inject_word(1'b1, 1'b0, tile, 4, 47));
+    ring_write(REG_CONTROL, 16'h0001);
+    config_settle();
+    load(SET_WORKLOAD);
+    fault_policy = FAULTS_CERTAIN;
+    ring_read(REG_REPLAYS, replays_before);
+    mark = result_rows.size();
+    first_block = accepted.size();
+    queue_rows(SET_WORKLOAD, 0, 1);
+    act_queue.push_back(row_of(SET_WORKLOAD, 1, 1'b1, 0));
+    wait_outcome(MISS, mark, "P1b first miss");
+    act_queue.push_back(row_of(SET_WORKLOAD, 2, 1'b1, 1));
+    wait_accepted(first_block + 3, "P1b row after the replay");
+    if (count_outcome(mark, MISS) > 1) begin
+      note("P1b: the replayed row 0 missed before wgt_valid could be raised");
+    end
+    couple_load(row_of(SET_WORKLOAD, 3, 1'b1, 2), SET_SECOND_PANEL, "P1b");
+    wait_panel(SET_SECOND_PANEL, "P1b load");
+    ring_write(REG_INJECT, 16'h0000);
+    ring_write(REG_CONTROL, 16'h0001);
+    config_settle();
+    ring_read(REG_REPLAYS, replays_after);
+    check(replays_after == replays_before + 2, $sformatf("P1b: %0d replays before the load", replays_after - replays_before));
+    check(count_outcome(mark, MISS) == 2 && count_outcome(mark, KEPT_MISS) == 1,
+          $sformatf("P1b: %0d misses and %0d kept misses", count_outcome(mark, MISS), count_outcome(mark, KEPT_MISS)));
+    fault_policy = FAULTS_NONE;
+    queue_rows(SET_SECOND_PANEL, 0, 16);
+    wait_settled("P1b rows of the new panel");
+    quiet_faults();
+  endtask
+
+  // ===========================================================================
+  // Run 12: random traffic with injections, loads and resets
+  // ===========================================================================
+  task automatic test_mixed();
+    int set;
+    int commands;
+    int action;
+    int rows;
+    int first;
+
+    start();
+    set = SET_WORKLOAD;
+    load(set);
+    fault_policy = FAULTS_POSSIBLE;
+    commands = 0;
+    for (int round = 0; round < 24; round++) begin
+      act_gap_percent = $urandom_range(30);
+      act_split_percent = $urandom_range(30);
+      act_gap_max = $urandom_range(4, 1);
+      res_ready_percent = $urandom_range(3) == 0 ? $urandom_range(100, 40) : 100;
+      res_low_max = $urandom_range(10, 1);
+      act_hold_in_reset = $urandom_range(1);
+      rows = $urandom_range(90, 10);
+      first = $urandom_range(set_rows[set] - rows);
+      action = $urandom_range(5);
+      queue_rows(set, first, rows);
+      clk_cycles($urandom_range(2 * rows, 1));
+      case (action)
+        0: begin
+          ring_write(REG_INJECT, inject_word(1'b0, 1'b1, strongest_tile(set), 4, 47));
+          commands++;
+        end
+        1: begin
+          panel_queue.push_back(set);
+        end
+        2: begin
+          off_edge();
+          main_reset();
+          act_queue.delete();
+          if (!wgt_busy) begin
+            panel_queue.push_back(set);
+          end
+        end
+        3: begin
+          ring_reset();
+        end
+        4: begin
+          wait_settled($sformatf("mixed round %0d", round));
+          set = set == SET_WORKLOAD ? SET_RANDOM : SET_WORKLOAD;
+          load(set);
+        end
+        default: begin
+        end
+      endcase
+      wait_settled($sformatf("mixed round %0d", round));
+    end
+    res_ready_percent = 100;
+    check(count_outcome(0, MISS) + count_outcome(0, KEPT_MISS) <= commands,
+          $sformatf("%0d misses from %0d once commands", count_outcome(0, MISS) + count_outcome(0, KEPT_MISS), commands));
+    check(count_outcome(0, KEPT_MISS) == 0, "kept miss with the default limit and single injections");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run selection
+  // ---------------------------------------------------------------------------
+  string test_name;
+  real   watchdog_us;
+
+  initial begin
+    defaults();
+    load_cases();
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("watchdog_us=%f", watchdog_us)) begin
+      watchdog_us = 400.0;
+    end
+    $display("RUN %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    foreach (set_rows[i]) begin
+      check(set_rows[i] > 0 && set_rows[i] <= MAX_ROWS, $sformatf("case set %s has %0d rows", set_name(i), set_rows[i]));
+      check(panel_length_ok[i], $sformatf("case set %s is not for %0d columns (%0d weight beats, columns beyond read 0)",
+                                           set_name(i), COLUMNS, WGT_BEATS));
+    end
+    case (test_name)
+      "workload":           test_workload();
+      "operands":           test_operands();
+      "stalls":             test_stalls();
+      "weights":            test_weights();
+      "inject_once":        test_inject_once();
+      "inject_persistent":  test_inject_persistent();
+      "nan_bound":          test_nan_bound();
+      "resets":             test_resets();
+      "crossings":          test_crossings();
+      "ring":               test_ring();
+      "directed":           test_directed();
+      "mixed":              test_mixed();
+      default:              check(1'b0, {"unknown test ", test_name});
+    endcase
+    clk_cycles(20);
+    check(rows_settled(), "traffic left at the end of the run");
+    finish_run();
+  end
+
+  // a hung run ends here
+  initial begin
+    #1;
+    #(watchdog_us * 1000.0);
+    give_up($sformatf("watchdog: run %s still going after %0.1f us", test_name, watchdog_us));
+  end
+
+endmodule
