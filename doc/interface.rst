@@ -47,9 +47,9 @@ Port               Dir    Width  Clock       Edge    Function
 
 A beat is transferred on a rising edge of ``clk`` at which both valid and ready
 are high. A sender must hold valid and data stable until the beat is
-transferred. The engine never takes back a ready output in the cycle after it
-was high without a transfer except at a reset, so a sender may wait for ready
-before it raises valid.
+transferred, and must not wait for ready before it raises valid. A ready
+output can fall without a transfer, for example when input stops for a weight
+load or a miss.
 
 3 Activation port
 =================
@@ -136,6 +136,9 @@ proceeds as follows.
    every accepted row has retired. A row accepted before ``wgt_ready`` rises is
    computed with the old panel throughout, scales included.
 3. The 1 + 8C beats are transferred. ``wgt_ready`` may stay high between them.
+The sender holds ``wgt_valid`` high from the scale beat to the panel's last
+beat.
+
 4. After the last beat ``wgt_ready`` falls. Rows are accepted again 20 cycles
    after the last beat, once the tiles' check vectors are complete.
 
@@ -185,7 +188,10 @@ infinity of the sum's sign, and an exact zero gives +0.
 With ``res_ready`` high and the output queue empty, the last result beat of a
 row is transferred 15 clock edges after the edge that captured the row's beat 1
 in the input register, or, for a replayed row, in the replay buffer's read
-register. The specification's limit is 17 edges. When the two beats of a row
+register. The specification's limit is 17 edges. A replayed row passes the
+same pipeline from the read register as a fresh row from the input register.
+The read register is not seen at the ports, so the ports show the latency of
+fresh rows only. When the two beats of a row
 are back to back, this is 16 edges from beat 0.
 
 5.3 Flow control
@@ -253,8 +259,9 @@ is forwarded unchanged.
 7.2 Registers
 -------------
 
-The node holds the following registers. Reads of other addresses return 0, and
-writes to them or to read-only registers have no effect.
+The node holds the following registers. Reads of other addresses and of bits
+not listed return 0, and writes to them or to read-only registers have no
+effect.
 
 =======  ===============  ======  =======  ==================================================
 Addr     Register         Access  Reset    Fields
@@ -269,9 +276,9 @@ Addr     Register         Access  Reset    Fields
 =======  ===============  ======  =======  ==================================================
 
 Fault injection inverts bit ``bit`` of block sum ``sum`` of tile ``tile`` at
-the center aligner's input: sum 0 to 3 is a weight column, 4 is the check sum,
-and other values or a bit beyond the sum's width (42 bits for a column, 48 for
-the check sum) have no effect. With persistent set, every row is affected.
+the center aligner's input: sum 0 to C - 1 is a weight column, 4 is the check
+sum, and other values or a bit beyond the sum's width (42 bits for a column,
+48 for the check sum) have no effect. With persistent set, every row is affected.
 Writing once as 1 affects the next row to reach the aligners after the command
 arrives in the ``clk`` domain.
 
@@ -339,7 +346,8 @@ clears the ring side of both transfers. The ``clk`` domain keeps running with
 the configuration it holds until the continuous transfer brings the reset
 values, within 3 ``ring_clk`` plus 4 ``clk`` cycles of the release. One-shot toggles carried
 by the first transfers after the ring reset are adopted without action.
-Frames that enter during the reset are lost. The node serves the frame it
+Frames that enter during the reset, or before the third edge after its
+release, are lost. The node serves the frame it
 samples at the third ``ring_clk`` edge after the release, so ``ring_out`` can
 first carry a valid frame in the fourth cycle after it.
 

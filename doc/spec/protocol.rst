@@ -61,7 +61,7 @@ section 5 shows the fault.
 -----------------------------------------
 
 The counter advances once per failed block attempt, at its first miss, and
-saturates at the limit. It clears when a block attempt completes with no miss.
+saturates at 15. It clears when a block attempt completes with no miss.
 An attempt completes when its block has closed and every row of the attempt
 has left the checker with an outcome other than discarded. A block closed by a
 weight load after its rows have left completes at the close. When a miss takes
