@@ -61,7 +61,9 @@ next row may follow at once. Element beats of one tile come at least 8 cycles
 apart. A scale beat may come at any time, even in the cycle after an element
 beat, and starts a new panel, whose first element beat may follow it in the
 next cycle. No activation beat comes while a panel is loading or within 16
-cycles after the tile's last element beat.
+cycles after the tile's last element beat. The first activation beat after
+``rst`` and after a scale beat has phase 0, so a reset or a new panel never
+splits a row.
 
 3 Pipeline
 ==========
@@ -73,7 +75,8 @@ through the same stages at least one edge earlier.
 =====  =====================================================================
 Edge   Registered at this edge
 =====  =====================================================================
-T      input register: beat, phase and valid
+T      input register: beat, phase and valid, beat operand register (loaded
+       at T or earlier)
 T+1    80 products as signed significand and exponent, activation NaN flag
 T+2    fixed-point rows reduced from 16 to 2 in carry-save form, per column
 T+3    phase 0: half-block sum in carry-save form, phase 1: block sum with its
@@ -87,6 +90,18 @@ each row, so rows sent back to back give a sum beat in every cycle. A phase-0
 half sum is held until the row's phase-1 beat reaches edge T+3. The block
 register holds its sums through edge T+5, while the next row's phase-0 beat
 passes the half-sum register at edge T+4.
+
+The multipliers do not select a half of the weight store themselves, because
+that multiplexer and the fanout of its select line do not fit in the product
+cycle. The tile predicts the phase of its next beat instead. The prediction
+is 0 after ``rst`` and after a scale beat and is inverted by every beat that
+the input register takes, so by the rules of section 2 it equals
+``act_phase`` on every beat, and an assertion checks this at the port. The
+beat operand register holds the predicted half of every weight column (16
+elements each) and of the check vector (16 entries). It is loaded in the
+cycle after any edge that changes the prediction or the stores, which is
+always before the next beat reaches the input register, so the product stage
+reads only the input register and the beat operand register.
 
 4 Arithmetic units
 ==================
@@ -216,6 +231,9 @@ weight column j           element beat for column j                        ``COL
 builder read stage        builder busy, 8 cycles a column                  1
 builder term stage        read stage valid                                 1
 check store               term stage valid                                 1
+beat operand register     beat in the input register, or the cycle after   1
+                          ``rst``, a scale beat, a weight column write or
+                          a check-store write
 product registers         activation beat in the input register            1 per lane
 tree registers            product valid                                    1 per lane
 half-block sums           tree valid, phase 0                              1 per lane
@@ -225,9 +243,10 @@ output register           block valid, or the cycle after it               1
 
 ``rst`` clears the valid bits of the pipeline and the output, and the load
 state (scale pending, builder busy and its stage valid bits, and the flag
-that marks the first column of a panel). One cycle of ``rst`` is enough. Data
-registers, the weight store and the check store have no reset, so the tile
-needs a complete panel after a reset before rows are sent.
+that marks the first column of a panel), and sets the predicted phase to 0.
+One cycle of ``rst`` is enough. Data registers, the weight store and the
+check store have no reset, so the tile needs a complete panel after a reset
+before rows are sent.
 
 8 Cell count
 ============
@@ -243,22 +262,22 @@ are included.
 Unit                                                    COLUMNS = 2  COLUMNS = 4
 ======================================================  ===========  ===========
 column lanes: multipliers                               4,480        8,960
-column lanes: product and tree registers, conversion    4,594        9,188
+column lanes: product and tree registers, conversion    4,080        8,160
 column lanes: carry-save trees                          4,088        8,176
 column lanes: half-block and block sums                 1,426        2,852
 check lane: multipliers                                 7,840        7,840
-check lane: product and tree registers, conversion      5,425        5,425
+check lane: product and tree registers, conversion      4,624        4,624
 check lane: carry-save tree                             2,338        2,338
 check lane: half-block and block sums                   810          810
-check-vector builder and check store                    3,835        4,556
-weight store, scales and shifts                         1,269        2,458
-input and output registers, control                     1,261        1,350
-clock gates                                             20           30
-total                                                   37,386       53,983
-of which flip-flops                                     3,762        5,247
+beat operand register and phase prediction              2,632        3,656
+check-vector builder and check store                    3,866        4,617
+weight store, scales and shifts                         1,266        2,477
+input and output registers, control                     1,261        1,352
+clock gates                                             21           31
+total                                                   38,732       55,893
+of which flip-flops                                     4,420        6,161
 ======================================================  ===========  ===========
 
-The same RTL gives 45,690 cells at ``COLUMNS = 3``. Each weight column adds
-about 8,300 cells. The check lane and the builder change little with ``COLUMNS``
-(about 20,000 cells together), because the check multiplier is
-4 by 25 bits against 4 by 4 for a weight column.
+Each weight column adds about 8,600 cells. The check lane and the builder
+change little with ``COLUMNS`` (about 20,000 cells together), because the
+check multiplier is 4 by 25 bits against 4 by 4 for a weight column.

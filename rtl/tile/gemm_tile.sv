@@ -23,37 +23,41 @@ module gemm_tile
   output logic [7:0]            scan_out
 );
 
-  logic                                  act_valid_q;
-  logic                                  act_phase_q;
-  logic [TILE_ACT_W-1:0]                 act_data_q;
-  logic                                  wgt_valid_q;
-  logic                                  wgt_scale_q;
-  logic [1:0]                            wgt_column_q;
-  logic [WGT_W-1:0]                      wgt_data_q;
-  logic                                  scale_beat;
-  logic [COLUMNS-1:0]                    column_beat;
-  logic [COLUMNS-1:0][WGT_W-1:0]         weights;
-  logic [COLUMNS-1:0][4:0]               shifts;
-  logic [COLUMNS-1:0]                    column_nan;
-  logic [BLOCK-1:0][CHK_VEC_W-1:0]       check;
-  logic [BEAT_ELEMENTS-1:0]              element_nan;
-  logic                                  product_valid;
-  logic                                  product_phase;
-  logic                                  product_nan;
-  logic                                  tree_valid;
-  logic                                  tree_phase;
-  logic                                  tree_nan;
-  logic                                  half_enable;
-  logic                                  block_enable;
-  logic                                  half_nan;
-  logic                                  block_valid;
-  logic                                  block_nan;
-  logic [3:0][COL_SUM_W-1:0]             column_sum;
-  logic [3:0]                            column_flag;
-  logic [CHK_SUM_W-1:0]                  check_sum;
-  logic                                  check_flag;
-  logic                                  second_beat;
-  logic                                  output_clk;
+  logic                                         act_valid_q;
+  logic                                         act_phase_q;
+  logic [TILE_ACT_W-1:0]                        act_data_q;
+  logic                                         wgt_valid_q;
+  logic                                         wgt_scale_q;
+  logic [1:0]                                   wgt_column_q;
+  logic [WGT_W-1:0]                             wgt_data_q;
+  logic                                         scale_beat;
+  logic [COLUMNS-1:0]                           column_beat;
+  logic [COLUMNS-1:0][WGT_W-1:0]                weights;
+  logic [COLUMNS-1:0][4:0]                      shifts;
+  logic [COLUMNS-1:0]                           column_nan;
+  logic [BLOCK-1:0][CHK_VEC_W-1:0]              check;
+  logic                                         check_write;
+  logic                                         store_write;
+  logic [COLUMNS-1:0][TILE_ACT_W-1:0]           beat_weights;
+  logic [BEAT_ELEMENTS-1:0][CHK_VEC_W-1:0]      beat_check;
+  logic [BEAT_ELEMENTS-1:0]                     element_nan;
+  logic                                         product_valid;
+  logic                                         product_phase;
+  logic                                         product_nan;
+  logic                                         tree_valid;
+  logic                                         tree_phase;
+  logic                                         tree_nan;
+  logic                                         half_enable;
+  logic                                         block_enable;
+  logic                                         half_nan;
+  logic                                         block_valid;
+  logic                                         block_nan;
+  logic [3:0][COL_SUM_W-1:0]                    column_sum;
+  logic [3:0]                                   column_flag;
+  logic [CHK_SUM_W-1:0]                         check_sum;
+  logic                                         check_flag;
+  logic                                         second_beat;
+  logic                                         output_clk;
 
   // input registers
   always_ff @(posedge clk) begin
@@ -101,7 +105,26 @@ module gemm_tile
     .column      (wgt_column_q),
     .weights     (weights),
     .shifts      (shifts),
+    .check_write (check_write),
     .check       (check)
+  );
+
+  // operand halves of the next beat
+  assign store_write = (|column_beat) | check_write;
+
+  tile_beat_select u_beat_select (
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .act_valid    (act_valid),
+    .act_phase    (act_phase),
+    .beat_taken   (act_valid_q),
+    .panel_start  (scale_beat),
+    .store_write  (store_write),
+    .weights      (weights),
+    .check        (check),
+    .beat_weights (beat_weights),
+    .beat_check   (beat_check)
   );
 
   // beat control and activation NaN
@@ -150,9 +173,8 @@ module gemm_tile
         .tree_enable    (product_valid),
         .half_enable    (half_enable),
         .block_enable   (block_enable),
-        .phase          (act_phase_q),
         .activations    (act_data_q),
-        .weights        (weights[j]),
+        .weights        (beat_weights[j]),
         .block_sum      (column_sum[j])
       );
 
@@ -171,9 +193,8 @@ module gemm_tile
     .tree_enable    (product_valid),
     .half_enable    (half_enable),
     .block_enable   (block_enable),
-    .phase          (act_phase_q),
     .activations    (act_data_q),
-    .check          (check),
+    .check          (beat_check),
     .block_sum      (check_sum)
   );
 

@@ -13,6 +13,7 @@ module tile_check_builder
   input  logic [1:0]                      column,
   input  logic [COLUMNS-1:0][WGT_W-1:0]   weights,
   input  logic [COLUMNS-1:0][4:0]         shifts,
+  output logic                            check_write,
   output logic [BLOCK-1:0][CHK_VEC_W-1:0] check
 );
 
@@ -130,6 +131,8 @@ module tile_check_builder
   // to the entry at the head of its ring and writes the tail, so after eight
   // steps every entry is back in place and no read or write multiplexer is
   // needed.
+  assign check_write = form_valid;
+
   clock_gate u_ring_gate (
     .clk         (clk),
     .enable      (form_valid),

@@ -5,16 +5,15 @@
 module tile_check_lane
   import gemm_pkg::*;
 (
-  input  logic                             clk,
-  input  logic                             scan_en,
-  input  logic                             product_enable,
-  input  logic                             tree_enable,
-  input  logic                             half_enable,
-  input  logic                             block_enable,
-  input  logic                             phase,
-  input  logic [TILE_ACT_W-1:0]            activations,
-  input  logic [BLOCK-1:0][CHK_VEC_W-1:0]  check,
-  output logic [CHK_SUM_W-1:0]             block_sum
+  input  logic                                    clk,
+  input  logic                                    scan_en,
+  input  logic                                    product_enable,
+  input  logic                                    tree_enable,
+  input  logic                                    half_enable,
+  input  logic                                    block_enable,
+  input  logic [TILE_ACT_W-1:0]                   activations,
+  input  logic [BEAT_ELEMENTS-1:0][CHK_VEC_W-1:0] check,
+  output logic [CHK_SUM_W-1:0]                    block_sum
 );
 
   localparam int PRODUCT_W = CHK_VEC_W + 4;
@@ -49,13 +48,9 @@ module tile_check_lane
 
   // multipliers
   for (genvar m = 0; m < BEAT_ELEMENTS; m++) begin : g_multiplier
-    logic [CHK_VEC_W-1:0] entry;
-
-    assign entry = phase ? check[m+BEAT_ELEMENTS] : check[m];
-
     check_product u_product (
       .activation (activations[ELEM_W*m +: ELEM_W]),
-      .check      (entry),
+      .check      (check[m]),
       .product    (product[m]),
       .exponent   (exponent[m])
     );

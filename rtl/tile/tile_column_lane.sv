@@ -11,9 +11,8 @@ module tile_column_lane
   input  logic                  tree_enable,
   input  logic                  half_enable,
   input  logic                  block_enable,
-  input  logic                  phase,
   input  logic [TILE_ACT_W-1:0] activations,
-  input  logic [WGT_W-1:0]      weights,
+  input  logic [TILE_ACT_W-1:0] weights,
   output logic [COL_SUM_W-1:0]  block_sum
 );
 
@@ -48,13 +47,9 @@ module tile_column_lane
 
   // multipliers
   for (genvar m = 0; m < BEAT_ELEMENTS; m++) begin : g_multiplier
-    logic [ELEM_W-1:0] weight;
-
-    assign weight = phase ? weights[ELEM_W*(m+BEAT_ELEMENTS) +: ELEM_W] : weights[ELEM_W*m +: ELEM_W];
-
     e4m3_product u_product (
       .activation  (activations[ELEM_W*m +: ELEM_W]),
-      .weight      (weight),
+      .weight      (weights[ELEM_W*m +: ELEM_W]),
       .significand (significand[m]),
       .exponent    (exponent[m])
     );
