@@ -2,12 +2,27 @@
 # gemm_model.py : bit-exact model of the engine datapath
 # =============================================================================
 
+import re
 from dataclasses import dataclass, field
+from pathlib import Path
+
+PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "gemm_pkg.sv"
+
 
 # -----------------------------------------------------------------------------
 # Sizes
 # -----------------------------------------------------------------------------
-COLUMNS = 4
+def package_columns(path=PACKAGE):
+    found = re.search(r"localparam\s+int\s+COLUMNS\s*=\s*(\d+)\s*;", path.read_text())
+    if found is None:
+        raise ValueError(f"no COLUMNS localparam in {path}")
+    columns = int(found.group(1))
+    if not 2 <= columns <= 4:
+        raise ValueError(f"COLUMNS = {columns} in {path}, allowed 2 to 4")
+    return columns
+
+
+COLUMNS = package_columns()
 TILES = 8
 BLOCK = 32
 BEAT_ELEMENTS = 16
@@ -180,7 +195,10 @@ def round_lane(total, align):
 
 
 def center(panel, row, outputs, inject=None):
-    """inject = (tile, sum, bit): sum 0 to 3 a column, 4 the check sum."""
+    """inject = (tile, sum, bit): sum below COLUMNS a column, 4 the check sum.
+
+    Any other sum, a column at or beyond COLUMNS included, is left alone.
+    """
     sums = [list(o.sums) for o in outputs]
     checks = [o.check for o in outputs]
     if inject is not None:

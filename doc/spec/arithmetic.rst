@@ -6,13 +6,15 @@
 Formats and arithmetic
 ======================
 
-Every row of 256 activation elements produces four FP32 results and one check
-sum. The results are exact block sums, aligned, added and rounded once. The
-check sum is formed the same way from a check column and is compared with the
-sum of the four results against a bound. This section defines every step to
-the bit. The Python model in ``model/gemm_model.py`` follows it line by line,
-and the RTL must match the model on every bit of every result and on every
-outcome.
+Every row of 256 activation elements produces one FP32 result for each of the
+C weight columns (C is ``COLUMNS`` in ``gemm_pkg``, 2 in this release and
+allowed from 2 to 4) and one check sum. The results are exact block sums,
+aligned, added and rounded once. The check sum is formed the same way from a
+check column and is compared with the sum of the C results against a bound.
+Result slots 0 to 3 exist at the ports, and a slot at or beyond C is always 0
+and takes no part in the check. This section defines every step to the bit.
+The Python model in ``model/gemm_model.py`` follows it line by line, and the
+RTL must match the model on every bit of every result and on every outcome.
 
 Exponents below are biased unless the text says otherwise. A biased combined
 exponent ``e`` stands for the unbiased exponent ``e - 254``.
@@ -43,7 +45,7 @@ quiet NaN ``32'h7FC00000``.
 2.1 Column sums
 ---------------
 
-For tile ``b`` and weight column ``j`` the tile forms, exactly,
+For tile ``b`` and weight column ``j`` (``j`` below C) the tile forms, exactly,
 
 .. code-block:: text
 
@@ -65,7 +67,7 @@ Each tile holds a check vector built from its own weight panel. With
 
 .. code-block:: text
 
-   c[b][k] = sum over j of (W_kj << 4) >>> (maxs[b] - sw[b][j])
+   c[b][k] = sum over j below C of (W_kj << 4) >>> (maxs[b] - sw[b][j])
 
 The shift is arithmetic and takes the floor, and a shift of 31 or more gives
 0 or -1. The entry is 25 bits with 13 fraction bits. The tile then forms the
@@ -92,7 +94,7 @@ activation scale is detected in the center.
 3.1 Alignment
 -------------
 
-Each of the four result lanes aligns its eight block sums to the largest
+Each of the C result lanes aligns its eight block sums to the largest
 combined exponent of the column. The check lane does the same with the eight
 check sums. The alignment exponents and shifts are given below.
 
@@ -175,9 +177,11 @@ The floor leaves an error below one mantissa unit, as truncation would.
 
 An injected fault inverts one bit of one block sum at the aligner's input,
 before the shift. Bits 0 to 41 exist in a column sum and bits 0 to 47 in a
-check sum. Inverting bit ``k`` changes the sum by ``2^k`` (the sign bit by
-``2^41`` or ``2^47``), so its weight is ``2^(k - 18)`` in units of the block's
-unbiased combined exponent for a column and ``2^(k - 22)`` for the check sum.
+check sum. A fault aimed at a column at or beyond C, at a sum index above 4
+or at a bit beyond the sum's width has no effect. Inverting bit ``k`` changes
+the sum by ``2^k`` (the sign bit by ``2^41`` or ``2^47``), so its weight is
+``2^(k - 18)`` in units of the block's unbiased combined exponent for a column
+and ``2^(k - 22)`` for the check sum.
 
 4 Checker
 =========
@@ -185,9 +189,9 @@ unbiased combined exponent for a column and ``2^(k - 22)`` for the check sum.
 4.1 Window sum
 --------------
 
-The checker forms the difference ``D`` between the sum of the four results
-and the check sum in a 64-bit window. The window top ``T`` is the largest of
-the four result tops and the check sum's top ``xc + 1``. One window unit is
+The checker forms the difference ``D`` between the sum of the C results and
+the check sum in a 64-bit window. The window top ``T`` is the largest of the C
+result tops and the check sum's top ``xc + 1``. One window unit is
 ``2^(T - 60)``. Every operand is placed with its top at bit 60 and shifted
 right by ``min(T - top, 63)``, with the bits below the window dropped, as
 listed below.
@@ -204,7 +208,7 @@ The significand ``q'`` is ``2^24`` when the carry is set and
 and the carry. Because the tops come from the pre-rounding exponents, a carry
 needs no new shift and only sets bit 59 of the operand. The check sum is
 shifted arithmetically, which takes the floor. Every operand is at most
-``2^60`` units, so ``|D| <= 5 * 2^60`` fits 64 bits.
+``2^60`` units, so ``|D| <= (C + 1) * 2^60`` fits 64 bits.
 
 4.2 Bound
 ---------
@@ -234,7 +238,8 @@ A row whose results include an infinity or a NaN is unchecked. Otherwise the
 bound is expressed in window units, ``p = min(max(b - T + 60, 0), 63)``, and
 the row passes when ``D >>> p`` is 0 or -1, that is when
 ``-B <= D < B``. Clamping ``p`` to the window can only widen the pass range,
-which is harmless because a fault-free ``|D|`` is below a quarter of ``B``.
+which is harmless because a fault-free ``|D|`` stays under half of ``B``
+(section 5).
 The outcome codes are listed below.
 
 ==========  ====  =============================================
@@ -251,38 +256,42 @@ unchecked   2     a result is infinite or NaN
 Write ``E = Emax - 254`` and ``A = Amax``. An activation element is below
 ``2^(A-6)`` and a weight element below ``2^9``, so a result is below
 ``256 * 2^(A-6) * 2^9 * 2^E = 2^(A+11+E)``. The difference ``D`` of a fault-free
-row is the sum of the following errors, each a strict upper bound.
+row is the sum of the following errors, each a strict upper bound, for C
+columns.
 
-===================  ==========================================================  ============================
+===================  ==========================================================  =================================
 Source               Reasoning                                                   Bound on ``|D|``
-===================  ==========================================================  ============================
-check vector         floor of at most 3 shifted terms per entry, each below      ``3 * 2^(A-11+E)``
-                     2^-13, over 256 activation elements
-column alignment     7 truncated operands per column, 4 columns, unit            ``28 * 2^(max(E,-152)-24)``
-                     ``2^(M[j]-278)``
-FP32 rounding        half an ulp, at most ``2^-24`` of each normal result        ``2^(A-11+E)``
-subnormal rounding   half of 2^-149 for each of four results                     ``2^-148``
+===================  ==========================================================  =================================
+check vector         floor of at most C - 1 shifted terms per entry, each        ``(C-1) * 2^(A-11+E)``
+                     below 2^-13, over 256 activation elements
+column alignment     7 truncated operands per column, unit ``2^(M[j]-278)``      ``7C * 2^(max(E,-152)-24)``
+FP32 rounding        half an ulp, at most ``2^-24`` of each normal result        ``C * 2^(A-13+E)``
+subnormal rounding   half of 2^-149 for each result                              ``C * 2^-150``
 check alignment      7 truncated operands, unit ``2^(E-22)``                     ``7 * 2^(E-22)``
 check mantissa       floor to 33 bits, below ``2^-31`` of a check sum under      ``2^(A-18+E)``
-                     ``2^(A+13+E)``
-window               5 operands truncated or floored, unit ``2^(T-60)``,         ``5 * 2^(max(E,-152)-31)``
+                     ``C * 2^(A+11+E) <= 2^(A+13+E)``
+window               C + 1 operands truncated or floored, unit ``2^(T-60)``,     ``(C+1) * 2^(max(E,-152)-31)``
                      ``T <= max(E,-152) + 29``
-===================  ==========================================================  ============================
+===================  ==========================================================  =================================
 
-The first and third terms add up to ``2^(E+A-9)``. Against
-``B = 2^max(E+A-6, -145)`` the terms give the following shares.
+No term grows when C falls. A smaller C only removes results, check-vector
+terms and window operands, so a derivation made at C = 4 covers every allowed
+C. At C = 4 the first and third terms add up to ``2^(E+A-9)``. Against
+``B = 2^max(E+A-6, -145)``, with ``A >= 1``, the terms give the following
+shares.
 
-==================================  ==================
-Terms                               Share of ``B``
-==================================  ==================
-check vector and FP32 rounding      at most 1/8
-subnormal rounding                  at most 1/8
-check mantissa                      at most 2^-12
-both alignments                     at most 2^-13
-window                              at most 2^-26
-==================================  ==================
+==================================  ==============  ==============
+Terms                               C = 4           C = 2
+==================================  ==============  ==============
+check vector and FP32 rounding      at most 1/8     at most 3/64
+subnormal rounding                  at most 1/8     at most 1/16
+check mantissa                      at most 2^-12   at most 2^-12
+both alignments                     at most 2^-13   at most 2^-13
+window                              at most 2^-23   at most 2^-24
+==================================  ==============  ==============
 
-A fault-free row therefore stays below ``0.26 * B``, under half of the bound.
+A fault-free row therefore stays below ``0.26 * B`` at C = 4 and below
+``0.11 * B`` at C = 2, under half of the bound in both cases.
 The bound stays a power of two, so the comparison in section 4.3 needs only
 the position of the difference's leading bits.
 
@@ -298,19 +307,22 @@ bits 28 to 41 and the check bits 32 to 47 of that block are caught.
 ======================
 
 ``model/make_cases.py`` writes the case sets into ``tests/cases/NAME/`` with a
-fixed seed per set. Each set holds the files listed below, and every file
+fixed seed per set. The model reads C from the ``COLUMNS`` parameter in
+``rtl/gemm_pkg.sv``, so the sets follow the package and must be written again
+whenever it changes. Each set holds the files listed below, and every file
 starts with a comment line that marks it as generated.
 
 ================  ==============================================================
 File              Contents, one value per line in hex
 ================  ==============================================================
-``weights.hex``   1 + 8 * COLUMNS weight beats of 64 digits in port order: the
+``weights.hex``   1 + 8C weight beats (17 at C = 2) of 64 digits in port order: the
                   scale beat (tile ``t`` column ``j`` at byte ``4t + j``), then
                   beat ``1 + 8c + t`` with element ``k`` of column ``c`` of tile
                   ``t`` at byte ``k``
 ``rows.hex``      two activation beats of 264 digits per row, beat 0 first
 ``expected.hex``  one line of 33 digits per row: the outcome (0 pass, 3
-                  unchecked) and the four results, column 3 first
+                  unchecked) and the four result slots, slot 3 first, with
+                  every slot at or beyond C zero
 ``meta.hex``      the number of rows
 ================  ==============================================================
 
@@ -321,29 +333,29 @@ bound. It also inverts the top bit of the block sum with the largest combined
 exponent in every checked row and fails when that fault is neither caught nor
 below ``2B``. The option ``--bound-adjust N`` scales the bound by ``2^N`` and
 writes nothing, and ``--self-test`` confirms that a bound 16 times too small is
-refused. The sets and their largest ratio of ``|D|`` to ``B`` are listed
-below.
+refused. The sets and their largest ratio of ``|D|`` to ``B`` at C = 2 are
+listed below.
 
 =====================  ====  ===================================================  =============
 Set                    Rows  Contents                                             Largest ratio
 =====================  ====  ===================================================  =============
-``random``             128   random elements, scales near 127, 32 distinct        8.2e-4
+``random``             128   random elements, scales near 127, 8C distinct        2.9e-4
                              weight scales
-``special``            128   NaN elements and scales, subnormal and zero          4.0e-2
+``special``            128   NaN elements and scales, subnormal and zero          1.2e-2
                              results, largest elements, overflow and underflow
 ``range_ends_top``     16    every element 448, every weight scale 0xB2,          0
                              activation scales 0xB1 to 0xB3
-``range_ends_bottom``  16    every element 448, every weight scale 0x27,          1.1e-1
+``range_ends_bottom``  16    every element 448, every weight scale 0x27,          5.3e-2
                              activation scales 0x26 to 0x28
 ``range_ends_signs``   16    +448 and -448 columns at weight scale 0xBB,          0
                              activation scales 0xA8 to 0xBB
-``tile_scales``        128   a different weight scale in every tile and column    8.6e-5
-``workload``           256   four blocks of random rows                           7.3e-4
-``nan_block``          64    row 0 with one activation scale of 0xFF, scales 127  5.1e-5
-``second_panel``       64    a second random panel                                5.1e-4
+``tile_scales``        128   a different weight scale in every tile and column    2.4e-5
+``workload``           256   four blocks of random rows                           3.5e-4
+``nan_block``          64    row 0 with one activation scale of 0xFF, scales 127  2.9e-5
+``second_panel``       64    a second random panel                                2.6e-4
 =====================  ====  ===================================================  =============
 
 The three range sets need a weight panel each, because one panel cannot reach
 both ends of the exponent range. In ``range_ends_bottom`` every result rounds
-to zero or to the smallest subnormal while the check sum is near 2^-148, so
-the floor of the bound decides the outcome.
+to zero or to the smallest subnormal while the check sum lies between 2^-155
+and 2^-148, so the floor of the bound decides the outcome.

@@ -42,6 +42,12 @@ module center_reduction
 );
 
   localparam logic [8:0] ALIGN_FLOOR = 9'd102;
+  localparam int         LANES       = 2;
+
+  // Lane l takes column l in its first pass and column l + 2 in a second
+  // pass, which is built only when that column exists.
+  localparam logic [LANES-1:0] SECOND_PASS = {COLUMNS > 3, COLUMNS > 2};
+  localparam logic             ANY_SECOND  = COLUMNS > 2;
 
   // ---------------------------------------------------------------------------
   // Row schedule
@@ -61,20 +67,26 @@ module center_reduction
     end
   end
 
-  // the tiles present their sums on the same schedule
-  assert property (@(posedge clk) disable iff (rst) sum_valid == {TILES{stage[5] | stage[6]}});
-  assert property (@(posedge clk) disable iff (rst) !(stage[5] | stage[6]) || sum_phase == {TILES{stage[6]}});
+  // The tiles present their sums on the same schedule. With two columns the
+  // phase-1 beat carries no column and is ignored, whether it comes or not.
+  assert property (@(posedge clk) disable iff (rst) !stage[5] || (sum_valid == '1 && sum_phase == '0));
+  assert property (@(posedge clk) disable iff (rst) (stage[5] | stage[6]) || sum_valid == '0);
+
+  if (ANY_SECOND) begin : g_second_schedule
+    assert property (@(posedge clk) disable iff (rst) !stage[6] || (sum_valid == '1 && sum_phase == '1));
+  end
 
   // ---------------------------------------------------------------------------
   // Weight scales of the panel
   // ---------------------------------------------------------------------------
-  logic                          scale_clk;
-  logic                          largest_clk;
-  logic                          scale_loaded;
-  logic [TILES-1:0][3:0][7:0]    weight_scale;
-  logic [TILES-1:0][1:0][7:0]    pair_largest;
-  logic [TILES-1:0][7:0]         largest_next;
-  logic [TILES-1:0][7:0]         largest_scale;
+  logic                               scale_clk;
+  logic                               largest_clk;
+  logic                               scale_loaded;
+  logic [TILES-1:0][COLUMNS-1:0][7:0] scale_beat;
+  logic [TILES-1:0][COLUMNS-1:0][7:0] weight_scale;
+  logic [TILES-1:0][COLUMNS-1:0][7:0] scale_chain;
+  logic [TILES-1:0][7:0]              largest_next;
+  logic [TILES-1:0][7:0]              largest_scale;
 
   clock_gate u_scale_gate (
     .clk         (clk),
@@ -90,8 +102,15 @@ module center_reduction
     .gated_clk   (largest_clk)
   );
 
+  // tile t, column j at byte 4t + j, the other bytes unused
+  for (genvar t = 0; t < TILES; t++) begin : g_scale_beat
+    for (genvar j = 0; j < COLUMNS; j++) begin : g_column
+      assign scale_beat[t][j] = dist_wgt_data[32*t+8*j+7:32*t+8*j];
+    end
+  end
+
   always_ff @(posedge scale_clk) begin
-    weight_scale <= dist_wgt_data;
+    weight_scale <= scale_beat;
   end
 
   always_ff @(posedge clk) begin
@@ -104,9 +123,13 @@ module center_reduction
 
   // largest scale of each tile, a cycle after the scale beat
   for (genvar t = 0; t < TILES; t++) begin : g_largest
-    assign pair_largest[t][0] = weight_scale[t][0] > weight_scale[t][1] ? weight_scale[t][0] : weight_scale[t][1];
-    assign pair_largest[t][1] = weight_scale[t][2] > weight_scale[t][3] ? weight_scale[t][2] : weight_scale[t][3];
-    assign largest_next[t] = pair_largest[t][0] > pair_largest[t][1] ? pair_largest[t][0] : pair_largest[t][1];
+    assign scale_chain[t][0] = weight_scale[t][0];
+
+    for (genvar j = 1; j < COLUMNS; j++) begin : g_column
+      assign scale_chain[t][j] = weight_scale[t][j] > scale_chain[t][j-1] ? weight_scale[t][j] : scale_chain[t][j-1];
+    end
+
+    assign largest_next[t] = scale_chain[t][COLUMNS-1];
   end
 
   always_ff @(posedge largest_clk) begin
@@ -116,18 +139,18 @@ module center_reduction
   // ---------------------------------------------------------------------------
   // Activation scales and largest element exponent
   // ---------------------------------------------------------------------------
-  logic [3:0][7:0]           low_scale;
-  logic [TILES-1:0][7:0]     row_scale;
-  logic                      row_first;
+  logic [3:0][7:0]              low_scale;
+  logic [TILES-1:0][7:0]        row_scale;
+  logic                         row_first;
   logic [2*TILES-1:0][7:0][3:0] element_exponent;
-  logic [2*TILES-1:0][3:0]   group_largest;
-  logic [2*TILES-1:0][3:0]   beat_group_largest;
-  logic                      beat_valid;
-  logic                      beat_phase;
-  logic [3:0]                beat_largest;
-  logic [3:0]                low_largest;
-  logic [3:0]                both_largest;
-  logic [3:0]                row_activation;
+  logic [2*TILES-1:0][3:0]      group_largest;
+  logic [2*TILES-1:0][3:0]      beat_group_largest;
+  logic                         beat_valid;
+  logic                         beat_phase;
+  logic [3:0]                   beat_largest;
+  logic [3:0]                   low_largest;
+  logic [3:0]                   both_largest;
+  logic [3:0]                   row_activation;
 
   always_ff @(posedge clk) begin
     if (dist_act_valid & ~dist_act_phase) begin
@@ -186,39 +209,34 @@ module center_reduction
   // ---------------------------------------------------------------------------
   // Combined exponents and shift amounts
   // ---------------------------------------------------------------------------
-  // The scales are copied once more at t1 + 3 so that they last until the
-  // shifts of columns 2 and 3 are formed at t1 + 5.
-  logic [TILES-1:0]      scale_nan;
-  logic [TILES-1:0][7:0] align_scale;
-  logic                  align_scale_nan;
-  logic                  align_first;
-  logic [3:0]            align_activation;
-  logic                  exponent_phase;
-  logic [TILES-1:0][8:0] even_exponent;
-  logic [TILES-1:0][8:0] odd_exponent;
-  logic [TILES-1:0][8:0] check_exponent;
-  logic                  exponent_nan;
-  logic [1:0][8:0]       even_half_next;
-  logic [1:0][8:0]       odd_half_next;
-  logic [1:0][8:0]       check_half_next;
-  logic [1:0][8:0]       even_half;
-  logic [1:0][8:0]       odd_half;
-  logic [1:0][8:0]       check_half;
-  logic [8:0]            even_largest;
-  logic [8:0]            odd_largest;
-  logic [8:0]            check_largest;
-  logic [TILES-1:0][5:0] even_shift_next;
-  logic [TILES-1:0][5:0] odd_shift_next;
-  logic [TILES-1:0][5:0] check_shift_next;
-  logic [TILES-1:0][5:0] even_shift;
-  logic [TILES-1:0][5:0] odd_shift;
-  logic [TILES-1:0][5:0] check_shift;
-  logic [8:0]            even_align;
-  logic [8:0]            odd_align;
-  logic [8:0]            check_align;
-  logic                  shift_nan;
-  logic                  check_first;
-  logic [3:0]            check_activation;
+  // The scales are copied at t1 + 3 because the next row replaces row_scale
+  // at t1 + 3, before the combined exponents are formed.
+  logic [TILES-1:0]                  scale_nan;
+  logic [TILES-1:0][7:0]             align_scale;
+  logic                              align_scale_nan;
+  logic                              align_first;
+  logic [3:0]                        align_activation;
+  logic                              exponent_nan;
+  logic                              shift_nan;
+  logic [LANES-1:0][TILES-1:0][7:0]  lane_scale;
+  logic [LANES-1:0][TILES-1:0][8:0]  column_exponent_next;
+  logic [LANES-1:0][1:0][8:0]        column_half_next;
+  logic [LANES-1:0][TILES-1:0][8:0]  column_exponent;
+  logic [LANES-1:0][1:0][8:0]        column_half;
+  logic [LANES-1:0][8:0]             column_largest;
+  logic [LANES-1:0][TILES-1:0][5:0]  column_shift_next;
+  logic [LANES-1:0][TILES-1:0][5:0]  column_shift;
+  logic [LANES-1:0][8:0]             column_align;
+  logic [TILES-1:0][8:0]             check_exponent_next;
+  logic [1:0][8:0]                   check_half_next;
+  logic [TILES-1:0][8:0]             check_exponent;
+  logic [1:0][8:0]                   check_half;
+  logic [8:0]                        check_largest;
+  logic [TILES-1:0][5:0]             check_shift_next;
+  logic [TILES-1:0][5:0]             check_shift;
+  logic [8:0]                        check_align;
+  logic                              check_first;
+  logic [3:0]                        check_activation;
 
   for (genvar b = 0; b < TILES; b++) begin : g_scale_nan
     assign scale_nan[b] = row_scale[b] == SCALE_NAN;
@@ -233,65 +251,69 @@ module center_reduction
     end
   end
 
-  // Columns 0 and 1 at t1 + 4, columns 2 and 3 at t1 + 5. The largest
-  // exponent of each half of the blocks is found here too, to shorten the
-  // next stage.
-  logic [TILES-1:0][8:0] even_exponent_next;
-  logic [TILES-1:0][8:0] odd_exponent_next;
-  logic [TILES-1:0][8:0] check_exponent_next;
+  // First pass at t1 + 4, second at t1 + 5. The largest exponent of each
+  // half of the blocks is found here too, to shorten the next stage.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_exponent
+    for (genvar b = 0; b < TILES; b++) begin : g_block
+      if (SECOND_PASS[lane]) begin : g_two
+        assign lane_scale[lane][b] = stage[4] ? weight_scale[b][lane+2] : weight_scale[b][lane];
+      end else begin : g_one
+        assign lane_scale[lane][b] = weight_scale[b][lane];
+      end
 
-  assign exponent_phase = stage[4];
+      assign column_exponent_next[lane][b] = {1'b0, align_scale[b]} + {1'b0, lane_scale[lane][b]};
+    end
 
-  for (genvar b = 0; b < TILES; b++) begin : g_combined
-    assign even_exponent_next[b] = {1'b0, align_scale[b]} + {1'b0, weight_scale[b][{exponent_phase, 1'b0}]};
-    assign odd_exponent_next[b] = {1'b0, align_scale[b]} + {1'b0, weight_scale[b][{exponent_phase, 1'b1}]};
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      four_way_max u_half (
+        .exponents (column_exponent_next[lane][4*h+3:4*h]),
+        .largest   (column_half_next[lane][h])
+      );
+    end
+
+    always_ff @(posedge clk) begin
+      if (stage[3] | (SECOND_PASS[lane] & stage[4])) begin
+        column_exponent[lane] <= column_exponent_next[lane];
+        column_half[lane] <= column_half_next[lane];
+      end
+    end
+
+    alignment_shifts #(.FLOOR(ALIGN_FLOOR)) u_shifts (
+      .exponents (column_exponent[lane]),
+      .halves    (column_half[lane]),
+      .largest   (column_largest[lane]),
+      .shifts    (column_shift_next[lane])
+    );
+
+    // first pass at t1 + 5, second at t1 + 6
+    always_ff @(posedge clk) begin
+      if (stage[4] | (SECOND_PASS[lane] & stage[5])) begin
+        column_shift[lane] <= column_shift_next[lane];
+        column_align[lane] <= column_largest[lane];
+      end
+    end
+  end
+
+  for (genvar b = 0; b < TILES; b++) begin : g_check_exponent
     assign check_exponent_next[b] = {1'b0, align_scale[b]} + {1'b0, largest_scale[b]};
   end
 
-  for (genvar h = 0; h < 2; h++) begin : g_half
-    four_way_max u_even_half (
-      .exponents (even_exponent_next[4*h+3:4*h]),
-      .largest   (even_half_next[h])
-    );
-
-    four_way_max u_odd_half (
-      .exponents (odd_exponent_next[4*h+3:4*h]),
-      .largest   (odd_half_next[h])
-    );
-
-    four_way_max u_check_half (
+  for (genvar h = 0; h < 2; h++) begin : g_check_half
+    four_way_max u_half (
       .exponents (check_exponent_next[4*h+3:4*h]),
       .largest   (check_half_next[h])
     );
   end
 
   always_ff @(posedge clk) begin
-    if (stage[3] | stage[4]) begin
+    if (stage[3] | (ANY_SECOND & stage[4])) begin
       exponent_nan <= align_scale_nan;
-      even_exponent <= even_exponent_next;
-      odd_exponent <= odd_exponent_next;
-      even_half <= even_half_next;
-      odd_half <= odd_half_next;
     end
     if (stage[3]) begin
       check_exponent <= check_exponent_next;
       check_half <= check_half_next;
     end
   end
-
-  alignment_shifts #(.FLOOR(ALIGN_FLOOR)) u_even_shifts (
-    .exponents (even_exponent),
-    .halves    (even_half),
-    .largest   (even_largest),
-    .shifts    (even_shift_next)
-  );
-
-  alignment_shifts #(.FLOOR(ALIGN_FLOOR)) u_odd_shifts (
-    .exponents (odd_exponent),
-    .halves    (odd_half),
-    .largest   (odd_largest),
-    .shifts    (odd_shift_next)
-  );
 
   alignment_shifts #(.FLOOR(9'd0)) u_check_shifts (
     .exponents (check_exponent),
@@ -300,13 +322,8 @@ module center_reduction
     .shifts    (check_shift_next)
   );
 
-  // columns 0 and 1 at t1 + 5, columns 2 and 3 at t1 + 6
   always_ff @(posedge clk) begin
-    if (stage[4] | stage[5]) begin
-      even_shift <= even_shift_next;
-      odd_shift <= odd_shift_next;
-      even_align <= even_largest;
-      odd_align <= odd_largest;
+    if (stage[4] | (ANY_SECOND & stage[5])) begin
       shift_nan <= exponent_nan;
     end
     if (stage[4]) begin
@@ -320,61 +337,70 @@ module center_reduction
   // ---------------------------------------------------------------------------
   // Fault injection
   // ---------------------------------------------------------------------------
-  // A single injection is taken by the next row to reach the aligners and is
-  // held for that row's second sum cycle.
-  logic        inject_armed;
-  logic        inject_row;
-  logic        inject_now;
-  logic        even_hit;
-  logic        odd_hit;
-  logic        check_hit;
-  logic [47:0] flip_mask;
+  // A single injection is taken by the next row to reach the aligners. With a
+  // second pass it is held for that row's second sum cycle.
+  logic             inject_armed;
+  logic             inject_now;
+  logic [LANES-1:0] lane_hit;
+  logic             check_hit;
+  logic [47:0]      flip_mask;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       inject_armed <= 1'b0;
-      inject_row <= 1'b0;
     end else begin
       inject_armed <= inject_once | (inject_armed & ~stage[5]);
-      if (stage[5]) begin
-        inject_row <= inject_armed;
-      end
     end
   end
 
-  assign inject_now = inject_persistent | (stage[6] ? inject_row : inject_armed);
-  assign even_hit = inject_now & ((stage[5] & inject_sum == 3'd0) | (stage[6] & inject_sum == 3'd2));
-  assign odd_hit = inject_now & ((stage[5] & inject_sum == 3'd1) | (stage[6] & inject_sum == 3'd3));
+  if (ANY_SECOND) begin : g_inject_second
+    logic inject_row;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        inject_row <= 1'b0;
+      end else if (stage[5]) begin
+        inject_row <= inject_armed;
+      end
+    end
+
+    assign inject_now = inject_persistent | (stage[6] ? inject_row : inject_armed);
+  end else begin : g_inject_single
+    assign inject_now = inject_persistent | inject_armed;
+  end
+
+  // a sum index at or beyond COLUMNS, other than the check sum, hits nothing
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_hit
+    if (SECOND_PASS[lane]) begin : g_two
+      assign lane_hit[lane] = inject_now & ((stage[5] & inject_sum == 3'(lane)) | (stage[6] & inject_sum == 3'(lane + 2)));
+    end else begin : g_one
+      assign lane_hit[lane] = inject_now & stage[5] & inject_sum == 3'(lane);
+    end
+  end
+
   assign check_hit = inject_now & stage[5] & inject_sum == 3'd4;
   assign flip_mask = 48'd1 << inject_bit;
 
   // ---------------------------------------------------------------------------
   // Aligners
   // ---------------------------------------------------------------------------
-  logic                   column_aligned_clk;
-  logic                   check_aligned_clk;
-  logic [TILES-1:0][47:0] even_aligned_next;
-  logic [TILES-1:0][47:0] odd_aligned_next;
-  logic [TILES-1:0][47:0] check_aligned_next;
-  logic [5:0][50:0]       even_rows_next;
-  logic [5:0][50:0]       odd_rows_next;
-  logic [5:0][50:0]       check_rows_next;
-  logic [5:0][50:0]       even_rows;
-  logic [5:0][50:0]       odd_rows;
-  logic [5:0][50:0]       check_rows;
-  logic [TILES-1:0]       even_tile_nan;
-  logic [TILES-1:0]       odd_tile_nan;
-  logic [8:0]             even_sum_limit;
-  logic [8:0]             odd_sum_limit;
-  logic [9:0]             even_sum_top;
-  logic [9:0]             odd_sum_top;
-  logic [8:0]             check_sum_align;
-  logic                   even_sum_nan;
-  logic                   odd_sum_nan;
+  logic                              column_aligned_clk;
+  logic                              check_aligned_clk;
+  logic [LANES-1:0][TILES-1:0][47:0] column_aligned_next;
+  logic [TILES-1:0][47:0]            check_aligned_next;
+  logic [LANES-1:0][TILES-1:0]       column_tile_nan;
+  logic [LANES-1:0][5:0][50:0]       column_rows_next;
+  logic [5:0][50:0]                  check_rows_next;
+  logic [LANES-1:0][5:0][50:0]       column_rows;
+  logic [5:0][50:0]                  check_rows;
+  logic [LANES-1:0][8:0]             column_sum_limit;
+  logic [LANES-1:0][9:0]             column_sum_top;
+  logic [LANES-1:0]                  column_sum_nan;
+  logic [8:0]                        check_sum_align;
 
   clock_gate u_column_aligned_gate (
     .clk         (clk),
-    .enable      (stage[5] | stage[6]),
+    .enable      (stage[5] | (ANY_SECOND & stage[6])),
     .test_enable (scan_en),
     .gated_clk   (column_aligned_clk)
   );
@@ -386,63 +412,46 @@ module center_reduction
     .gated_clk   (check_aligned_clk)
   );
 
-  // lane 0 takes columns 0 and 2, lane 1 columns 1 and 3
+  // lane l reads the column sum in slot l of the tile's sum beat
   for (genvar tile = 0; tile < TILES; tile++) begin : g_aligner
-    logic [COL_SUM_W-1:0] even_sum;
-    logic [COL_SUM_W-1:0] odd_sum;
     logic [CHK_SUM_W-1:0] check_sum;
-    logic [COL_SUM_W-1:0] even_flip;
-    logic [COL_SUM_W-1:0] odd_flip;
     logic [CHK_SUM_W-1:0] check_flip;
-    logic [47:0]          even_out;
-    logic [47:0]          odd_out;
-    logic [47:0]          check_out;
 
-    assign even_sum = sum_data[SUM_W*tile+COL_SUM_W-1:SUM_W*tile];
-    assign odd_sum = sum_data[SUM_W*tile+2*COL_SUM_W-1:SUM_W*tile+COL_SUM_W];
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      logic [COL_SUM_W-1:0] column_sum;
+      logic [COL_SUM_W-1:0] column_flip;
+
+      assign column_sum = sum_data[SUM_W*tile+COL_SUM_W*lane+COL_SUM_W-1:SUM_W*tile+COL_SUM_W*lane];
+      assign column_flip = lane_hit[lane] && inject_tile == tile ? flip_mask[COL_SUM_W-1:0] : '0;
+
+      block_aligner #(.SUM_WIDTH(COL_SUM_W), .GUARD(6)) u_column (
+        .block_sum (column_sum),
+        .flip      (column_flip),
+        .shift     (column_shift[lane][tile]),
+        .aligned   (column_aligned_next[lane][tile])
+      );
+
+      assign column_tile_nan[lane][tile] = sum_nan[3*tile+lane];
+    end
+
     assign check_sum = sum_data[SUM_W*tile+SUM_W-1:SUM_W*tile+2*COL_SUM_W];
-    assign even_flip = even_hit && inject_tile == tile ? flip_mask[COL_SUM_W-1:0] : '0;
-    assign odd_flip = odd_hit && inject_tile == tile ? flip_mask[COL_SUM_W-1:0] : '0;
     assign check_flip = check_hit && inject_tile == tile ? flip_mask : '0;
-
-    block_aligner #(.SUM_WIDTH(COL_SUM_W), .GUARD(6)) u_even (
-      .block_sum (even_sum),
-      .flip      (even_flip),
-      .shift     (even_shift[tile]),
-      .aligned   (even_out)
-    );
-
-    block_aligner #(.SUM_WIDTH(COL_SUM_W), .GUARD(6)) u_odd (
-      .block_sum (odd_sum),
-      .flip      (odd_flip),
-      .shift     (odd_shift[tile]),
-      .aligned   (odd_out)
-    );
 
     block_aligner #(.SUM_WIDTH(CHK_SUM_W), .GUARD(0)) u_check (
       .block_sum (check_sum),
       .flip      (check_flip),
       .shift     (check_shift[tile]),
-      .aligned   (check_out)
+      .aligned   (check_aligned_next[tile])
     );
-
-    assign even_aligned_next[tile] = even_out;
-    assign odd_aligned_next[tile] = odd_out;
-    assign check_aligned_next[tile] = check_out;
-    assign even_tile_nan[tile] = sum_nan[3*tile];
-    assign odd_tile_nan[tile] = sum_nan[3*tile+1];
   end
 
   // the first carry-save level shares the aligners' cycle
-  eight_to_six u_even_first (
-    .operands (even_aligned_next),
-    .rows     (even_rows_next)
-  );
-
-  eight_to_six u_odd_first (
-    .operands (odd_aligned_next),
-    .rows     (odd_rows_next)
-  );
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_column_first
+    eight_to_six u_first (
+      .operands (column_aligned_next[lane]),
+      .rows     (column_rows_next[lane])
+    );
+  end
 
   eight_to_six u_check_first (
     .operands (check_aligned_next),
@@ -450,15 +459,13 @@ module center_reduction
   );
 
   // the rounders get the subnormal limit and the window top's base ready made
-  always_ff @(posedge column_aligned_clk) begin
-    even_rows <= even_rows_next;
-    odd_rows <= odd_rows_next;
-    even_sum_limit <= even_align - ALIGN_FLOOR;
-    odd_sum_limit <= odd_align - ALIGN_FLOOR;
-    even_sum_top <= {1'b0, even_align} - 10'd226;
-    odd_sum_top <= {1'b0, odd_align} - 10'd226;
-    even_sum_nan <= shift_nan | |even_tile_nan;
-    odd_sum_nan <= shift_nan | |odd_tile_nan;
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_column_aligned
+    always_ff @(posedge column_aligned_clk) begin
+      column_rows[lane] <= column_rows_next[lane];
+      column_sum_limit[lane] <= column_align[lane] - ALIGN_FLOOR;
+      column_sum_top[lane] <= {1'b0, column_align[lane]} - 10'd226;
+      column_sum_nan[lane] <= shift_nan | |column_tile_nan[lane];
+    end
   end
 
   always_ff @(posedge check_aligned_clk) begin
@@ -469,27 +476,22 @@ module center_reduction
   // ---------------------------------------------------------------------------
   // Eight-way sums
   // ---------------------------------------------------------------------------
-  logic        column_sum_clk;
-  logic        check_sum_clk;
-  logic [50:0] even_total_next;
-  logic [50:0] odd_total_next;
-  logic [50:0] check_total_next;
-  logic [50:0] even_total;
-  logic [50:0] odd_total;
-  logic [50:0] check_total;
-  logic [8:0]  even_round_limit;
-  logic [8:0]  odd_round_limit;
-  logic [9:0]  even_round_top;
-  logic [9:0]  odd_round_top;
-  logic [8:0]  check_normal_align;
-  logic        even_round_nan;
-  logic        odd_round_nan;
-  logic        check_normal_first;
-  logic [3:0]  check_normal_activation;
+  logic                   column_sum_clk;
+  logic                   check_sum_clk;
+  logic [LANES-1:0][50:0] column_total_next;
+  logic [50:0]            check_total_next;
+  logic [LANES-1:0][50:0] column_total;
+  logic [50:0]            check_total;
+  logic [LANES-1:0][8:0]  column_round_limit;
+  logic [LANES-1:0][9:0]  column_round_top;
+  logic [LANES-1:0]       column_round_nan;
+  logic [8:0]             check_normal_align;
+  logic                   check_normal_first;
+  logic [3:0]             check_normal_activation;
 
   clock_gate u_column_sum_gate (
     .clk         (clk),
-    .enable      (stage[6] | stage[7]),
+    .enable      (stage[6] | (ANY_SECOND & stage[7])),
     .test_enable (scan_en),
     .gated_clk   (column_sum_clk)
   );
@@ -501,31 +503,24 @@ module center_reduction
     .gated_clk   (check_sum_clk)
   );
 
-  six_row_sum u_even_sum (
-    .rows  (even_rows),
-    .total (even_total_next)
-  );
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_column_sum
+    six_row_sum u_sum (
+      .rows  (column_rows[lane]),
+      .total (column_total_next[lane])
+    );
 
-  six_row_sum u_odd_sum (
-    .rows  (odd_rows),
-    .total (odd_total_next)
-  );
+    always_ff @(posedge column_sum_clk) begin
+      column_total[lane] <= column_total_next[lane];
+      column_round_limit[lane] <= column_sum_limit[lane];
+      column_round_top[lane] <= column_sum_top[lane];
+      column_round_nan[lane] <= column_sum_nan[lane];
+    end
+  end
 
   six_row_sum u_check_sum (
     .rows  (check_rows),
     .total (check_total_next)
   );
-
-  always_ff @(posedge column_sum_clk) begin
-    even_total <= even_total_next;
-    odd_total <= odd_total_next;
-    even_round_limit <= even_sum_limit;
-    odd_round_limit <= odd_sum_limit;
-    even_round_top <= even_sum_top;
-    odd_round_top <= odd_sum_top;
-    even_round_nan <= even_sum_nan;
-    odd_round_nan <= odd_sum_nan;
-  end
 
   always_ff @(posedge check_sum_clk) begin
     check_total <= check_total_next;
@@ -537,49 +532,92 @@ module center_reduction
   // ---------------------------------------------------------------------------
   // Normalization and rounding
   // ---------------------------------------------------------------------------
+  // Columns at or beyond COLUMNS have no registers and read as 0.
   logic [3:0][9:0]  top;
   logic [3:0][31:0] result;
+  logic [3:0]       carry;
 
-  column_rounder u_even_rounder (
-    .clk              (clk),
-    .scan_en          (scan_en),
-    .first_normalize  (stage[7]),
-    .second_normalize (stage[8]),
-    .first_round      (stage[8]),
-    .second_round     (stage[9]),
-    .total            (even_total),
-    .limit            (even_round_limit),
-    .top_base         (even_round_top),
-    .nan              (even_round_nan),
-    .top_first        (top[0]),
-    .top_second       (top[2]),
-    .result_first     (result[0]),
-    .result_second    (result[2]),
-    .carry_first      (lane_carry[0]),
-    .carry_second     (lane_carry[2])
-  );
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_round
+    logic        first_clk;
+    logic [9:0]  top_next;
+    logic [31:0] result_next;
+    logic        carry_next;
+    logic [9:0]  first_top;
+    logic [31:0] first_result;
+    logic        first_carry;
 
-  column_rounder u_odd_rounder (
-    .clk              (clk),
-    .scan_en          (scan_en),
-    .first_normalize  (stage[7]),
-    .second_normalize (stage[8]),
-    .first_round      (stage[8]),
-    .second_round     (stage[9]),
-    .total            (odd_total),
-    .limit            (odd_round_limit),
-    .top_base         (odd_round_top),
-    .nan              (odd_round_nan),
-    .top_first        (top[1]),
-    .top_second       (top[3]),
-    .result_first     (result[1]),
-    .result_second    (result[3]),
-    .carry_first      (lane_carry[1]),
-    .carry_second     (lane_carry[3])
-  );
+    column_rounder u_rounder (
+      .clk       (clk),
+      .scan_en   (scan_en),
+      .normalize (stage[7] | (SECOND_PASS[lane] & stage[8])),
+      .total     (column_total[lane]),
+      .limit     (column_round_limit[lane]),
+      .top_base  (column_round_top[lane]),
+      .nan       (column_round_nan[lane]),
+      .top       (top_next),
+      .result    (result_next),
+      .carry     (carry_next)
+    );
+
+    clock_gate u_first_gate (
+      .clk         (clk),
+      .enable      (stage[8]),
+      .test_enable (scan_en),
+      .gated_clk   (first_clk)
+    );
+
+    always_ff @(posedge clk) begin
+      if (stage[7]) begin
+        first_top <= top_next;
+      end
+    end
+
+    always_ff @(posedge first_clk) begin
+      first_result <= result_next;
+      first_carry <= carry_next;
+    end
+
+    assign top[lane] = first_top;
+    assign result[lane] = first_result;
+    assign carry[lane] = first_carry;
+
+    if (SECOND_PASS[lane]) begin : g_second
+      logic        second_clk;
+      logic [9:0]  second_top;
+      logic [31:0] second_result;
+      logic        second_carry;
+
+      clock_gate u_second_gate (
+        .clk         (clk),
+        .enable      (stage[9]),
+        .test_enable (scan_en),
+        .gated_clk   (second_clk)
+      );
+
+      always_ff @(posedge clk) begin
+        if (stage[8]) begin
+          second_top <= top_next;
+        end
+      end
+
+      always_ff @(posedge second_clk) begin
+        second_result <= result_next;
+        second_carry <= carry_next;
+      end
+
+      assign top[lane+2] = second_top;
+      assign result[lane+2] = second_result;
+      assign carry[lane+2] = second_carry;
+    end else begin : g_absent
+      assign top[lane+2] = '0;
+      assign result[lane+2] = '0;
+      assign carry[lane+2] = 1'b0;
+    end
+  end
 
   assign lane_top = top;
   assign lane_result = result;
+  assign lane_carry = carry;
   assign lane_top_valid = stage[9];
   assign lane_valid = stage[10];
 

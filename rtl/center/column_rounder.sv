@@ -5,33 +5,24 @@
 module column_rounder (
   input  logic        clk,
   input  logic        scan_en,
-  input  logic        first_normalize,
-  input  logic        second_normalize,
-  input  logic        first_round,
-  input  logic        second_round,
+  input  logic        normalize,
   input  logic [50:0] total,
   input  logic [8:0]  limit,
   input  logic [9:0]  top_base,
   input  logic        nan,
-  output logic [9:0]  top_first,
-  output logic [9:0]  top_second,
-  output logic [31:0] result_first,
-  output logic [31:0] result_second,
-  output logic        carry_first,
-  output logic        carry_second
+  output logic [9:0]  top,
+  output logic [31:0] result,
+  output logic        carry
 );
 
-  localparam logic [31:0] QUIET_NAN   = 32'h7FC0_0000;
-  localparam logic [31:0] INFINITY    = 32'h7F80_0000;
+  localparam logic [31:0] QUIET_NAN = 32'h7FC0_0000;
+  localparam logic [31:0] INFINITY  = 32'h7F80_0000;
 
   logic        normalize_clk;
-  logic        first_clk;
-  logic        second_clk;
   logic [50:0] stop;
   logic [5:0]  shift;
   logic [51:0] normal_next;
   logic [8:0]  field_next;
-  logic [9:0]  top_next;
   logic [51:0] normal;
   logic [8:0]  field;
   logic        invalid;
@@ -45,28 +36,12 @@ module column_rounder (
   logic [24:0] rounded;
   logic [31:0] encoded;
   logic        overflow;
-  logic [31:0] result;
 
-  // clock gates
   clock_gate u_normalize_gate (
     .clk         (clk),
-    .enable      (first_normalize | second_normalize),
+    .enable      (normalize),
     .test_enable (scan_en),
     .gated_clk   (normalize_clk)
-  );
-
-  clock_gate u_first_gate (
-    .clk         (clk),
-    .enable      (first_round),
-    .test_enable (scan_en),
-    .gated_clk   (first_clk)
-  );
-
-  clock_gate u_second_gate (
-    .clk         (clk),
-    .enable      (second_round),
-    .test_enable (scan_en),
-    .gated_clk   (second_clk)
   );
 
   // normalize
@@ -84,21 +59,12 @@ module column_rounder (
   // a negative power of two at -2^51.
   assign normal_next = {total[50], total} << shift;
   assign field_next = total == 51'd0 ? 9'd0 : limit - {3'd0, shift};
-  assign top_next = top_base - {4'd0, shift};
+  assign top = top_base - {4'd0, shift};
 
   always_ff @(posedge normalize_clk) begin
     normal <= normal_next;
     field <= field_next;
     invalid <= nan;
-  end
-
-  always_ff @(posedge clk) begin
-    if (first_normalize) begin
-      top_first <= top_next;
-    end
-    if (second_normalize) begin
-      top_second <= top_next;
-    end
   end
 
   // Round to nearest even on the magnitude. For a negative sum the magnitude
@@ -116,6 +82,7 @@ module column_rounder (
   // a significand carry raises the exponent field
   assign encoded = {field, 23'd0} + {7'd0, rounded};
   assign overflow = encoded >= INFINITY;
+  assign carry = rounded[24];
 
   always_comb begin
     if (invalid) begin
@@ -125,16 +92,6 @@ module column_rounder (
     end else begin
       result = {negative, encoded[30:0]};
     end
-  end
-
-  always_ff @(posedge first_clk) begin
-    result_first <= result;
-    carry_first <= rounded[24];
-  end
-
-  always_ff @(posedge second_clk) begin
-    result_second <= result;
-    carry_second <= rounded[24];
   end
 
 endmodule

@@ -2,7 +2,9 @@
 // row_checker.sv : row results against the check sum and bound
 // =============================================================================
 
-module row_checker (
+module row_checker
+  import gemm_pkg::*;
+(
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
@@ -28,24 +30,31 @@ module row_checker (
   localparam logic signed [10:0] BOUND_FLOOR  = -11'sd145;
   localparam logic signed [11:0] WINDOW_LSB   = 12'sd60;
 
+  // Operands 0 to COLUMNS - 1 are the results and operand COLUMNS is the
+  // check sum. Result slots at or beyond COLUMNS are not read.
+  localparam int OPERANDS   = COLUMNS + 1;
+  localparam int CANDIDATES = COLUMNS;
+
   // ---------------------------------------------------------------------------
   // Window top and shifts, from the pre-rounding exponents
   // ---------------------------------------------------------------------------
   // The tops of columns 0 and 1 arrive a cycle ahead of the others, so their
   // larger one is registered on every edge and is current for the window
-  // stage. The largest of the remaining four is picked by parallel compares.
-  logic                   window_clk;
-  logic signed [9:0]      operand_top [5];
-  logic signed [9:0]      early_top;
-  logic signed [9:0]      candidate [4];
-  logic [3:0][3:0]        later_larger;
-  logic [3:0]             select;
-  logic [3:0][9:0]        selected;
-  logic signed [9:0]      window_top_next;
-  logic signed [10:0]     distance [5];
-  logic [4:0][5:0]        window_shift_next;
-  logic signed [9:0]      window_top;
-  logic [4:0][5:0]        window_shift;
+  // stage. The largest of the remaining candidates is picked by parallel
+  // compares.
+  logic                                  window_clk;
+  logic signed [9:0]                     operand_top [OPERANDS];
+  logic signed [9:0]                     early_top;
+  logic signed [9:0]                     candidate [CANDIDATES];
+  logic [CANDIDATES-1:0][CANDIDATES-1:0] beats;
+  logic [CANDIDATES-1:0]                 select;
+  logic [CANDIDATES-1:0][9:0]            selected;
+  logic [CANDIDATES-1:0][9:0]            merged;
+  logic signed [9:0]                     window_top_next;
+  logic signed [10:0]                    distance [OPERANDS];
+  logic [OPERANDS-1:0][5:0]              window_shift_next;
+  logic signed [9:0]                     window_top;
+  logic [OPERANDS-1:0][5:0]              window_shift;
 
   clock_gate u_window_gate (
     .clk         (clk),
@@ -54,46 +63,49 @@ module row_checker (
     .gated_clk   (window_clk)
   );
 
-  for (genvar j = 0; j < 4; j++) begin : g_top
+  for (genvar j = 0; j < COLUMNS; j++) begin : g_top
     assign operand_top[j] = lane_top[10*j+9:10*j];
   end
 
-  assign operand_top[4] = lane_check_top;
+  assign operand_top[COLUMNS] = lane_check_top;
 
   always_ff @(posedge clk) begin
     early_top <= operand_top[0] > operand_top[1] ? operand_top[0] : operand_top[1];
   end
 
   assign candidate[0] = early_top;
-  assign candidate[1] = operand_top[2];
-  assign candidate[2] = operand_top[3];
-  assign candidate[3] = operand_top[4];
 
-  // a candidate is selected when no earlier one is as large and no later
-  // one is larger
-  for (genvar i = 0; i < 4; i++) begin : g_select
-    for (genvar k = 0; k < 4; k++) begin : g_compare
-      if (k > i) begin : g_later
-        assign later_larger[i][k] = candidate[k] > candidate[i];
-      end else begin : g_none
-        assign later_larger[i][k] = 1'b0;
-      end
-    end
+  for (genvar i = 1; i < CANDIDATES; i++) begin : g_candidate
+    assign candidate[i] = operand_top[i+1];
   end
 
-  assign select[0] = ~|later_larger[0];
-  assign select[1] = later_larger[0][1] & ~later_larger[1][2] & ~later_larger[1][3];
-  assign select[2] = later_larger[0][2] & later_larger[1][2] & ~later_larger[2][3];
-  assign select[3] = later_larger[0][3] & later_larger[1][3] & later_larger[2][3];
+  // A candidate is selected when it is larger than every earlier one and no
+  // later one is larger, so exactly one is selected.
+  for (genvar i = 0; i < CANDIDATES; i++) begin : g_select
+    for (genvar k = 0; k < CANDIDATES; k++) begin : g_compare
+      if (k < i) begin : g_earlier
+        assign beats[i][k] = candidate[i] > candidate[k];
+      end else if (k > i) begin : g_later
+        assign beats[i][k] = !(candidate[k] > candidate[i]);
+      end else begin : g_self
+        assign beats[i][k] = 1'b1;
+      end
+    end
 
-  for (genvar i = 0; i < 4; i++) begin : g_selected
+    assign select[i] = &beats[i];
     assign selected[i] = {10{select[i]}} & candidate[i];
   end
 
-  assign window_top_next = selected[0] | selected[1] | selected[2] | selected[3];
+  assign merged[0] = selected[0];
+
+  for (genvar i = 1; i < CANDIDATES; i++) begin : g_merge
+    assign merged[i] = merged[i-1] | selected[i];
+  end
+
+  assign window_top_next = merged[CANDIDATES-1];
 
   // shifts saturate at 63, below which every operand has left the window
-  for (genvar i = 0; i < 5; i++) begin : g_shift
+  for (genvar i = 0; i < OPERANDS; i++) begin : g_shift
     assign distance[i] = window_top_next - operand_top[i];
     assign window_shift_next[i] = |distance[i][10:6] ? 6'd63 : distance[i][5:0];
   end
@@ -141,31 +153,28 @@ module row_checker (
   // ---------------------------------------------------------------------------
   // Window sum in carry-save form
   // ---------------------------------------------------------------------------
-  logic                 sum_clk;
-  logic [3:0][7:0]      exponent_field;
-  logic [3:0][24:0]     significand;
-  logic [3:0][59:0]     column_magnitude;
-  logic signed [63:0]   check_placed;
-  logic signed [63:0]   check_value;
-  logic [3:0]           negated;
-  logic [4:0][63:0]     operand;
-  logic [2:0]           negated_count;
-  logic [63:0]          level1_sum;
-  logic [63:0]          level1_carry;
-  logic [63:0]          level2_sum;
-  logic [63:0]          level2_carry;
-  logic [63:0]          level3_sum;
-  logic [63:0]          level3_carry;
-  logic [63:0]          sum_next;
-  logic [63:0]          carry_next;
-  logic [3:0]           not_finite;
-  logic                 unchecked_next;
-  logic signed [11:0]   bound_position;
-  logic [5:0]           position_next;
-  logic [63:0]          sum_vector;
-  logic [63:0]          carry_vector;
-  logic [5:0]           position;
-  logic                 unchecked;
+  // The rows are the results, the check sum and the count of inverted
+  // operands, reduced by one carry-save adder per result.
+  logic                     sum_clk;
+  logic [COLUMNS-1:0][7:0]  exponent_field;
+  logic [COLUMNS-1:0][24:0] significand;
+  logic [COLUMNS-1:0][59:0] column_magnitude;
+  logic signed [63:0]       check_placed;
+  logic signed [63:0]       check_value;
+  logic [COLUMNS-1:0]       negated;
+  logic [OPERANDS:0][63:0]  operand;
+  logic [COLUMNS:0][2:0]    negated_count;
+  logic [COLUMNS-1:0][63:0] level_sum;
+  logic [COLUMNS-1:0][63:0] level_carry;
+  logic [COLUMNS-1:0]       not_finite;
+  logic                     unchecked_next;
+  logic signed [11:0]       bound_position;
+  logic [5:0]               position_next;
+  logic [63:0]              sum_vector;
+  logic [63:0]              carry_vector;
+  logic [5:0]               position;
+  logic                     unchecked;
+  logic [32*COLUMNS-1:0]    kept_results;
 
   clock_gate u_sum_gate (
     .clk         (clk),
@@ -176,7 +185,7 @@ module row_checker (
 
   // A rounding carry leaves the significand at 2^24 on the pre-rounding
   // exponent, so the shift taken from that exponent still holds.
-  for (genvar j = 0; j < 4; j++) begin : g_column
+  for (genvar j = 0; j < COLUMNS; j++) begin : g_column
     assign exponent_field[j] = lane_result[32*j+30:32*j+23];
     assign significand[j] = lane_carry[j] ? 25'h100_0000 : {1'b0, |exponent_field[j], lane_result[32*j+22:32*j]};
     assign column_magnitude[j] = {significand[j], 35'd0} >> window_shift[j];
@@ -187,49 +196,41 @@ module row_checker (
 
   // the check sum is a two's complement mantissa, shifted with its sign
   assign check_placed = {{3{lane_check_sign}}, lane_check_sign, lane_check_mantissa, 28'd0};
-  assign check_value = check_placed >>> window_shift[4];
-  assign operand[4] = ~check_value;
+  assign check_value = check_placed >>> window_shift[COLUMNS];
+  assign operand[COLUMNS] = ~check_value;
 
   // Negation is the inverse here, and the count of inverted operands, the
   // check sum always among them, completes it.
-  assign negated_count = {2'd0, negated[0]} + {2'd0, negated[1]} + {2'd0, negated[2]} + {2'd0, negated[3]} + 3'd1;
+  assign negated_count[0] = 3'd1;
 
-  carry_save_adder #(.WIDTH(64)) u_level1 (
+  for (genvar j = 0; j < COLUMNS; j++) begin : g_count
+    assign negated_count[j+1] = negated_count[j] + {2'd0, negated[j]};
+  end
+
+  assign operand[OPERANDS] = {61'd0, negated_count[COLUMNS]};
+
+  carry_save_adder #(.WIDTH(64)) u_first_level (
     .first  (operand[0]),
     .second (operand[1]),
     .third  (operand[2]),
-    .sum    (level1_sum),
-    .carry  (level1_carry)
+    .sum    (level_sum[0]),
+    .carry  (level_carry[0])
   );
 
-  carry_save_adder #(.WIDTH(64)) u_level2 (
-    .first  (level1_sum),
-    .second (level1_carry),
-    .third  (operand[3]),
-    .sum    (level2_sum),
-    .carry  (level2_carry)
-  );
-
-  carry_save_adder #(.WIDTH(64)) u_level3 (
-    .first  (level2_sum),
-    .second (level2_carry),
-    .third  (operand[4]),
-    .sum    (level3_sum),
-    .carry  (level3_carry)
-  );
-
-  carry_save_adder #(.WIDTH(64)) u_level4 (
-    .first  (level3_sum),
-    .second (level3_carry),
-    .third  ({61'd0, negated_count}),
-    .sum    (sum_next),
-    .carry  (carry_next)
-  );
+  for (genvar i = 1; i < COLUMNS; i++) begin : g_level
+    carry_save_adder #(.WIDTH(64)) u_level (
+      .first  (level_sum[i-1]),
+      .second (level_carry[i-1]),
+      .third  (operand[i+2]),
+      .sum    (level_sum[i]),
+      .carry  (level_carry[i])
+    );
+  end
 
   assign unchecked_next = |not_finite;
 
   // bound in window units, clamped to the window
-  assign bound_position = bound - window_top + WINDOW_LSB;
+  assign bound_position = 12'(bound) - 12'(window_top) + WINDOW_LSB;
   assign position_next = bound_position < 12'sd0 ? 6'd0 : bound_position > 12'sd63 ? 6'd63 : bound_position[5:0];
 
   always_ff @(posedge clk) begin
@@ -248,12 +249,15 @@ module row_checker (
   end
 
   always_ff @(posedge sum_clk) begin
-    sum_vector <= sum_next;
-    carry_vector <= carry_next;
+    sum_vector <= level_sum[COLUMNS-1];
+    carry_vector <= level_carry[COLUMNS-1];
     position <= position_next;
     unchecked <= unchecked_next;
-    check_results <= lane_result;
+    kept_results <= lane_result[32*COLUMNS-1:0];
   end
+
+  // result slots at or beyond COLUMNS are 0
+  assign check_results = 128'(kept_results);
 
   // ---------------------------------------------------------------------------
   // Final addition and comparison
