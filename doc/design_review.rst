@@ -28,13 +28,13 @@ specification's verification section.
      - A row with an infinite result is unchecked. The check sum keeps a
        10-bit exponent and is not rounded to FP32. The bound has a floor of
        2^-150 for each result.
-     - bench run ``test=random`` with the ``range_ends`` case set
+     - bench run ``test=directed`` with the three ``range_ends`` case sets
    * - R2
      - Rows that never pass hold a buffer half, and the weight load, for ever.
      - serious
      - A row retires when it has left the checker and no replay of its block
        is pending, whatever its outcome.
-     - bench run ``test=persistent``; replay protocol models
+     - bench run ``test=inject_persistent``; replay protocol models
    * - R3
      - The eight tile copies cannot tell which scale bytes are theirs.
      - serious
@@ -51,13 +51,13 @@ specification's verification section.
      - serious
      - That miss neither stops input nor discards rows. It is reported as
        kept miss.
-     - bench run ``test=persistent``; replay protocol models
+     - bench run ``test=inject_persistent``; replay protocol models
    * - R6
      - After a clear, a flag set on equality never rises again.
      - serious
      - The clear also zeroes the counter, which saturates, and the flag is
        set at or above the limit.
-     - bench run ``test=persistent``
+     - bench run ``test=inject_persistent``
    * - R7
      - A port takes a beat as ``rst_n`` takes hold, and the engine restarts
        with a partial panel or in mid-row.
@@ -110,7 +110,7 @@ specification's verification section.
      - One NaN row raises the bound of the rest of its block by up to 2^128.
      - serious
      - Unchecked rows are left out of the running maxima of the bound.
-     - bench run ``test=nan_block``; reference model
+     - bench run ``test=nan_bound``; reference model
    * - S4
      - A ring reset alone makes the main side act on stale toggle bits, and
        two clear writes in adjacent ring cycles cancel.
@@ -132,4 +132,4 @@ specification's verification section.
      - serious
      - A miss with no replay has its own outcome code, kept miss, and the
        receiver keeps that block's rows.
-     - bench run ``test=persistent``
+     - bench run ``test=inject_persistent``

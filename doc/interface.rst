@@ -20,30 +20,30 @@ results is defined in the specification's section on formats and arithmetic.
 The engine has the following ports. Every port but the clocks, the resets and
 the scan ports is synchronous to the clock named in the table.
 
-=================  =====  =====  ==========  ======  ========================================
-Port               Dir    Width  Clock       Edge    Function
-=================  =====  =====  ==========  ======  ========================================
-``clk``            in     1                  north   main clock, 1.125 GHz
-``rst_n``          in     1      async       north   main-domain reset, active low
-``ring_clk``       in     1                  north   register ring clock, 100 MHz
-``ring_rst_n``     in     1      async       north   ring-domain reset, active low
-``act_valid``      in     1      ``clk``     west    activation beat valid
-``act_data``       in     1056   ``clk``     west    activation beat
-``act_ready``      out    1      ``clk``     west    activation beat accepted
-``wgt_valid``      in     1      ``clk``     west    weight beat valid
-``wgt_data``       in     256    ``clk``     west    weight beat
-``wgt_ready``      out    1      ``clk``     west    weight beat accepted
-``res_valid``      out    1      ``clk``     east    result beat valid
-``res_data``       out    64     ``clk``     east    two FP32 results
-``res_status``     out    4      ``clk``     east    result beat status
-``res_ready``      in     1      ``clk``     east    result beat taken
-``fault_flag``     out    1      ``clk``     north   permanent fault detected
-``ring_in``        in     32     ``ring_clk`` north  ring frame from the previous engine
-``ring_out``       out    32     ``ring_clk`` north  ring frame to the next engine
-``scan_en``        in     1      shift mode  north   scan shift enable
-``scan_in``        in     16     shift mode  north   scan chain inputs
-``scan_out``       out    16     shift mode  north   scan chain outputs
-=================  =====  =====  ==========  ======  ========================================
+=================  =====  =====  ============  ======  ========================================
+Port               Dir    Width  Clock         Edge    Function
+=================  =====  =====  ============  ======  ========================================
+``clk``            in     1                    north   main clock, 1.125 GHz
+``rst_n``          in     1      async         north   main-domain reset, active low
+``ring_clk``       in     1                    north   register ring clock, 100 MHz
+``ring_rst_n``     in     1      async         north   ring-domain reset, active low
+``act_valid``      in     1      ``clk``       west    activation beat valid
+``act_data``       in     1056   ``clk``       west    activation beat
+``act_ready``      out    1      ``clk``       west    activation beat accepted
+``wgt_valid``      in     1      ``clk``       west    weight beat valid
+``wgt_data``       in     256    ``clk``       west    weight beat
+``wgt_ready``      out    1      ``clk``       west    weight beat accepted
+``res_valid``      out    1      ``clk``       east    result beat valid
+``res_data``       out    64     ``clk``       east    two FP32 results
+``res_status``     out    4      ``clk``       east    result beat status
+``res_ready``      in     1      ``clk``       east    result beat taken
+``fault_flag``     out    1      ``clk``       north   permanent fault detected
+``ring_in``        in     32     ``ring_clk``  north   ring frame from the previous engine
+``ring_out``       out    32     ``ring_clk``  north   ring frame to the next engine
+``scan_en``        in     1      shift mode    north   scan shift enable
+``scan_in``        in     16     shift mode    north   scan chain inputs
+``scan_out``       out    16     shift mode    north   scan chain outputs
+=================  =====  =====  ============  ======  ========================================
 
 A beat is transferred on a rising edge of ``clk`` at which both valid and ready
 are high. A sender must hold valid and data stable until the beat is
@@ -61,12 +61,12 @@ A row is sent as two beats, beat 0 then beat 1. Each beat holds 16 elements of
 every one of the eight 32-element K blocks, so that every tile receives its own
 elements in every beat.
 
-=====  ====================================================  ========================================
-Beat   ``act_data[1023:0]``                                  ``act_data[1055:1024]``
-=====  ====================================================  ========================================
+=====  ==============================================================  =========================================================
+Beat   ``act_data[1023:0]``                                            ``act_data[1055:1024]``
+=====  ==============================================================  =========================================================
 0      element i (0 to 15) of block b at [128b + 8i + 7 : 128b + 8i]   scale of block b (0 to 3) at [1024 + 8b + 7 : 1024 + 8b]
 1      element 16 + i of block b at [128b + 8i + 7 : 128b + 8i]        scale of block 4 + b at [1024 + 8b + 7 : 1024 + 8b]
-=====  ====================================================  ========================================
+=====  ==============================================================  =========================================================
 
 Elements are E4M3 (bias 7, S.1111.111 is NaN, no infinity). Scales are E8M0
 (2^(s-127), 0xFF is NaN). Element k of block b multiplies weight row
@@ -136,8 +136,8 @@ proceeds as follows.
    every accepted row has retired. A row accepted before ``wgt_ready`` rises is
    computed with the old panel throughout, scales included.
 3. The 1 + 8C beats are transferred. ``wgt_ready`` may stay high between them.
-The sender holds ``wgt_valid`` high from the scale beat to the panel's last
-beat.
+   The sender holds ``wgt_valid`` high from the scale beat to the panel's last
+   beat.
 
 4. After the last beat ``wgt_ready`` falls. Rows are accepted again 20 cycles
    after the last beat, once the tiles' check vectors are complete.

@@ -218,9 +218,24 @@ smallest change that removes both forms is D1, and with it both models pass.
 
 The bench tests that cover these cases are given in the following table.
 
-====  ===============================================================================================  ================================================================================================
-No.   Case                                                                                             Bench test
-====  ===============================================================================================  ================================================================================================
-P1a   a weight load requested while the replay still has discarded rows of the next block to re-issue  one injected miss on the last rows of a block with the next block's rows in flight, ``wgt_valid`` raised on the edge of the next block's beat 0, ``res_ready`` low until the queue is full and then random; ``wgt_ready`` must stay low until every replayed row has left the checker, and every row must carry its own panel's results
-P1b   a replayed row misses again after input has resumed, with a weight load pending                 a once-injected miss, then a second once-injected miss on row 0 of the replay after new rows are accepted, ``wgt_valid`` raised in between; as P1a, and the block must be replayed twice before the load starts
-====  ===============================================================================================  ================================================================================================
+.. list-table:: Counterexample tests
+   :header-rows: 1
+   :widths: 6 40 54
+
+   * - No.
+     - Case
+     - Bench test
+   * - P1a
+     - a weight load requested while the replay still has discarded rows of
+       the next block to re-issue
+     - one injected miss on the last rows of a block with the next block's
+       rows in flight, ``wgt_valid`` raised on the edge of the next block's
+       beat 0, ``res_ready`` low until the queue is full and then random;
+       ``wgt_ready`` must stay low until every replayed row has left the
+       checker, and every row must carry its own panel's results
+   * - P1b
+     - a replayed row misses again after input has resumed, with a weight
+       load pending
+     - a once-injected miss, then a second once-injected miss on row 0 of the
+       replay after new rows are accepted, ``wgt_valid`` raised in between;
+       as P1a, and the block must be replayed twice before the load starts
