@@ -48,7 +48,13 @@ No value reaches 27,000, so ``COLUMNS`` is 2 and the planned tile size is
 corrected to the measured one. The check lane alone is about a third of the
 tile at any column count, because each of its 16 products multiplies a 25-bit
 check-vector entry by a 4-bit significand. The design is neither padded nor
-cut. The engine's own cells are counted by unit in the run records.
+cut.
+
+The engine's own logic synthesized to 50,222 cells, against the planned
+20,000. The center reduction takes 36,539 of them, mostly in its 24 aligners
+(barrel shifters of 42 to 48 bits with guard bits and the injection gate). The
+planned engine size is corrected to the measured one as well, and the count
+by unit stands in the run records.
 
 3 Clocks and modes
 ==================

@@ -13,7 +13,9 @@ R01    gemm_tile     synthesis        n/a       n/a       n/a       n/a       n/
 R02    gemm_tile     global place     failed    failed    n/a       n/a       n/a    n/a
 R03    gemm_tile     placement        +6.5      0         +0.1      n/a       n/a    6,255
 R04    gemm_engine   RTL bench        n/a       n/a       n/a       n/a       n/a    n/a
+R05    gemm_engine   synthesis        n/a       n/a       n/a       n/a       n/a    17,558 (macros included)
 =====  ============  ===============  ========  ========  ========  ========  =====  ==========
 
 The records are R01 (first synthesis of the tile), R02 (first placement of
-the tile), R03 (tile placed at 889 ps) and R04 (testbench on the RTL).
+the tile), R03 (tile placed at 889 ps), R04 (testbench on the RTL) and R05 (first
+synthesis of the engine).

@@ -15,9 +15,9 @@ CORES=4
 LOGS=build/ci
 mkdir -p "$LOGS"
 
-# mutants join once the bench passes
+# The tile is tested where it stands, so its mutants are drawn at the engine.
 TILE_CHECKS=lock,design,bench
-ENGINE_CHECKS=lock,design,bench
+ENGINE_CHECKS=lock,design,bench,mutants
 
 passed=0
 failed=0
