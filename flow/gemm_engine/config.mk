@@ -1,0 +1,87 @@
+# =============================================================================
+# config.mk : ORFS settings of the engine top
+# =============================================================================
+
+LEVEL_DIR   := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_DIR := $(abspath $(LEVEL_DIR)/../..)
+TILE_VIEWS  := $(PROJECT_DIR)/build/gemm_tile/views
+KIT         := $(FLOW_HOME)/platforms/asap7
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = gemm_engine
+export DESIGN_NICKNAME = gemm_engine
+
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/gemm_pkg.sv \
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/lib/*.sv)) \
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/tile/*.sv)) \
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/center/*.sv)) \
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/ring/*.sv)) \
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/engine/*.sv))
+export SDC_FILE     ?= $(PROJECT_DIR)/constraints/gemm_engine_flow.sdc
+
+# The SRAMs have one typical view, used at both corners. The tile's views
+# exist once the tile is placed; synthesis needs only its name.
+export ADDITIONAL_LEFS = $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram7_128x64.lef \
+                         $(wildcard $(TILE_VIEWS)/gemm_tile.lef)
+export ADDITIONAL_LIBS = $(KIT)/lib/NLDM/fakeram_256x128.lib $(KIT)/lib/NLDM/fakeram7_128x64.lib
+
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(wildcard $(TILE_VIEWS)/gemm_tile_slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(wildcard $(TILE_VIEWS)/gemm_tile_fast.lib)
+export ASAP7_USE_VT   = LVT SLVT RVT
+
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/lib/parasitics.tcl
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+# The tile is a hardened macro: its RTL is listed but never synthesized here.
+export SYNTH_BLACKBOXES        = gemm_tile
+export SYNTH_CANONICALIZE_TCL  = $(LEVEL_DIR)/tile_blackbox.tcl
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+export ABC_CLOCK_PERIOD_IN_PS  = 889
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# The outline follows the tile's size (floorplan.tcl, geometry.tcl).
+export PRE_FLOORPLAN_TCL   = $(LEVEL_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
+export MACRO_ROWS_HALO_X   = 2.16
+export MACRO_ROWS_HALO_Y   = 2.16
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+# Chains 0 to 14 run through four or five tile chains each (wired in the
+# RTL) and take the engine's clk flops after them; chain 15 holds ring_clk.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/lib/scan_stitch.tcl
+export SCAN_CHAINS                   = clk:0-14 ring_clk:15
+export SCAN_BLOCK_CHAINS             = $(shell awk '$$1 == "chain_length" {print $$2}' $(TILE_VIEWS)/gemm_tile.scan 2>/dev/null)
+
+export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
+export IO_PLACER_H          = M4
+export IO_PLACER_V          = M5
+
+export POST_GLOBAL_PLACE_TCL             = $(PROJECT_DIR)/flow/lib/supplies.tcl
+export POST_RESIZE_TCL                   = $(PROJECT_DIR)/flow/lib/supplies.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/lib/supplies.tcl
+
+export PLACE_DENSITY   = 0.40
+export TNS_END_PERCENT = 100

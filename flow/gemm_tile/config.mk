@@ -1,0 +1,69 @@
+# =============================================================================
+# config.mk : ORFS settings of the hardened tile
+# =============================================================================
+
+LEVEL_DIR   := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_DIR := $(abspath $(LEVEL_DIR)/../..)
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = gemm_tile
+export DESIGN_NICKNAME = gemm_tile
+
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/gemm_pkg.sv \
+                       $(PROJECT_DIR)/rtl/lib/clock_gate.sv \
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/tile/*.sv))
+export SDC_FILE     ?= $(PROJECT_DIR)/constraints/gemm_tile_flow.sdc
+
+# Slow and fast corners are repaired together; the first Vt gives flops,
+# clock buffers, taps and ties.
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export ASAP7_USE_VT   = LVT SLVT RVT
+
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/lib/parasitics.tcl
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+export ABC_CLOCK_PERIOD_IN_PS  = 889
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+export CORE_UTILIZATION  = 58
+export CORE_ASPECT_RATIO = 1
+export CORE_MARGIN       = 1.08
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export PDN_TCL           = $(LEVEL_DIR)/pdn.tcl
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/lib/scan_stitch.tcl
+export SCAN_CHAINS                   = clk:0-7
+export PRE_IO_PLACEMENT_TCL          = $(LEVEL_DIR)/pins.tcl
+export IO_PLACER_H                   = M4
+export IO_PLACER_V                   = M5
+
+export POST_GLOBAL_PLACE_TCL             = $(PROJECT_DIR)/flow/lib/supplies.tcl
+export POST_RESIZE_TCL                   = $(PROJECT_DIR)/flow/lib/supplies.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/lib/supplies.tcl
+
+export PLACE_DENSITY     = 0.66
+export TNS_END_PERCENT   = 100

@@ -1,0 +1,38 @@
+# =============================================================================
+# abstract.tcl : LEF and one corner's Liberty of a placed level
+# =============================================================================
+
+# The views are timed without the constraints' driving cells, because
+# write_timing_model counts the clock port's driver into every arc. Only one
+# corner is loaded, or the fast view takes the slow clock-to-output.
+set canonical [open $::env(RESULTS_DIR)/3_place.sdc]
+set filtered [open $::env(RESULTS_DIR)/3_place_views.sdc w]
+foreach line [split [read $canonical] \n] {
+  if {![string match set_driving_cell* $line]} {
+    puts $filtered $line
+  }
+}
+close $canonical
+close $filtered
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ABSTRACT_ODB) 3_place_views.sdc
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+set corner $::env(CORNERS)
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
+  $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
+
+  # scan view: the length of the block's chains, for the level above
+  set block [ord::get_db_block]
+  set flops [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] SDFH*]]
+  set chains [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] scan_in*]]
+  set scan [open $::env(VIEWS_DIR)/$::env(DESIGN_NAME).scan w]
+  puts $scan [format "%-14s %6d" chains $chains]
+  puts $scan [format "%-14s %6d" flops $flops]
+  puts $scan [format "%-14s %6d" chain_length [expr {round(double($flops) / $chains)}]]
+  close $scan
+}
