@@ -12,8 +12,9 @@ faults, and a failed 64-row block is replayed from the buffer.
 ![Tile placed at 889 ps (run R03)](runs/pictures/tile_placed_r03.png)
 
 The design is not signed off. This release is the trial netlist: both levels
-are synthesized at full size, the tile is placed at 889 ps, and the bench
-passes on the RTL.
+are synthesized and placed at full size, the tile meets 889 ps at placement,
+the engine misses it by 376 ps, and the bench passes on the RTL with its
+mutants caught.
 
 ## Targets
 
@@ -22,7 +23,9 @@ so far, with the run that measured it (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock | 889 ps at SS, 5% OCV | tile +6.5 ps setup WNS at placement, ideal clock | R03 |
+| Main clock, tile | 889 ps at SS, 5% OCV | +6.5 ps setup WNS at placement, ideal clock | R03 |
+| Main clock, engine | 889 ps at SS, 5% OCV | -376.3 ps setup WNS at placement, ideal clock (missed) | R06 |
+| Outline | 1.6:1, channels at most 12 um | 582.3 x 365.0 um (1.595:1), 10.4 um channels | R06 |
 | Throughput | 2.0 cycles per row at most | 2.000 | R04 |
 | Latency | 17 edges at most | 15 (fresh rows) | R04 |
 | Tile size | 27,000 cells planned | 48,051 at 2 columns | R01, R03 |
@@ -57,6 +60,10 @@ ones:
 - The tile is 1.8 times its planned size and the engine's own logic 2.5
   times, with `COLUMNS` at 2, the value nearest the plan. The check lane and
   the center's 24 aligners set the size.
-- No clock tree, routing, GDS or hand-off views yet.
+- The engine misses 889 ps at placement by 376 ps. Run R06 gives the causes
+  (port valids feeding the credit and replay state in one cycle, the replay
+  select tree, the injection decode, `scan_en`) and the RTL changes that
+  follow.
+- No clock tree, routing, GDS or hand-off views yet, and no RTL freeze.
 - The latency of replayed rows is not seen at the ports, so the bench times
   fresh rows only.
