@@ -18,7 +18,7 @@ ENGINE_SDC  ?= $(ROOT)/constraints/$(ENGINE)_flow.sdc
 
 .PHONY: all model tile engine ci-flow FORCE
 .PHONY: tile-synth tile-floorplan tile-place tile-checks tile-repair tile-abstract
-.PHONY: engine-synth engine-floorplan engine-place engine-repair
+.PHONY: engine-netlist engine-synth engine-floorplan engine-place engine-repair
 .PHONY: clean-tile clean-engine
 
 all: tile engine
@@ -149,15 +149,19 @@ $(eval $(call stamp,$(ENGINE_DIR)/stamps/place,$(call inputs_hash,$(ENGINE_CONFI
 
 TILE_VIEWS := $(TILE_DIR)/views/$(TILE).lef
 
+engine-netlist: $(ENGINE_OUT)/1_2_yosys.v
 engine-synth: $(ENGINE_OUT)/1_synth.odb
 engine-floorplan: $(ENGINE_OUT)/2_floorplan.odb
 engine-place: $(ENGINE_OUT)/3_place.odb
 engine-repair: $(ENGINE_DIR)/reports/placement_timing.rpt $(ENGINE_DIR)/reports/placed.png
 engine: engine-repair
 
-$(ENGINE_OUT)/1_synth.odb: $(ENGINE_DIR)/stamps/synth
+# The netlist alone needs no tile views, so CI stops here.
+$(ENGINE_OUT)/1_2_yosys.v: $(ENGINE_DIR)/stamps/synth
 	mkdir -p $(ENGINE_OUT) && cp $(ENGINE_SDC_ALL) $(ENGINE_OUT)/
 	$(call orfs,$(ENGINE),$(ENGINE_SDC),$(SYNTH_DONT_USE)) do-yosys-canonicalize do-yosys
+
+$(ENGINE_OUT)/1_synth.odb: $(ENGINE_OUT)/1_2_yosys.v
 	$(call orfs_run,$(ENGINE),$(ENGINE_SDC),$(ROOT)/flow/lib/netlist.tcl,1_synth)
 	$(call orfs_run,$(ENGINE),$(ENGINE_SDC),$(ROOT)/flow/lib/report_cells.tcl,1_3_cells)
 
@@ -189,7 +193,7 @@ clean-engine:
 
 # The tile through global placement with its checks, and the engine's netlist
 # for the early sign-off check.
-ci-flow: tile-checks engine-synth
+ci-flow: tile-checks engine-netlist
 
 # -----------------------------------------------------------------------------
 # Continuous integration

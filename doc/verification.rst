@@ -32,7 +32,7 @@ The units of the bench are listed below.
 Module                     Function
 =========================  ====================================================
 ``gemm_engine_tb``         clocks, resets, the engine and the twelve runs
-``bench_pkg``              case sets, accepted rows, settings and counters
+``bench_pkg``              case sets, directed rows and their column model, settings and counters
 ``activation_driver``      rows on the activation port, with gaps between and within rows
 ``weight_driver``          panels on the weight port
 ``result_receiver``        result port pace and the receiver's status rules
@@ -88,6 +88,9 @@ The following rules are checked at every edge of every run.
      - interface, sections 8, 8.2
    * - every frame is forwarded by the hop rule, and a read returns data
      - interface, section 7.1
+   * - the bench's column model gives the results of every row of ``random``,
+       ``tile_scales`` and ``workload`` before it is used (run ``directed``)
+     - arithmetic, section 3
 
 The receiver model names each result row by its position in the order of
 acceptance. After a miss of row r, the discarded rows that follow are r + 1
@@ -104,6 +107,33 @@ checked row (arithmetic, section 5). A row with a NaN activation scale is
 unchecked and immune to injection, and the bench makes such rows from any
 case by writing 8'hFF into one scale, which lets it choose the rows that an
 injection can hit.
+
+2.1 Directed rows
+-----------------
+
+The bench makes a tenth set, ``directed``, at run time. It uses the panel of
+``random``, and its results come from the bench's own copy of the column
+lanes (arithmetic, sections 2.1 and 3.1 to 3.3), which leaves NaN operands
+out. The rows are listed below.
+
+=======  =================================================================================
+Rows     Contents
+=======  =================================================================================
+0 to 3   rows 0 to 3 of ``random`` with tile 0 zero and its activation scale 8'hFE
+4        scales 127, exponent fields at most 3, and a field of 7 at byte 94 of beat 0
+5        scales 127, exponent fields at most 7
+6        scales 127, exponent fields at most 3
+=======  =================================================================================
+
+In rows 0 to 3 every other block lies at least 63 places below tile 0, so
+each column sum is minus the count of negative block sums. The lane then
+normalizes a sum of a few units, which needs a leading-zero count of 48 to 51.
+
+Rows 4 and 6 are sent behind a single injection into bit 20 of the check sum
+of the tile with the largest combined exponent. With every activation scale
+at 127 the inverted bit weighs ``2^(4 - Amax) * B``, that is 2B at
+``Amax = 3`` and B / 8 at ``Amax = 7`` (arithmetic, section 5). Byte 94 of
+beat 0 is element 14 of block 5.
 
 3 Runs
 ======
@@ -130,7 +160,7 @@ below with what it adds to the checks of section 2.
      - Sets ``random`` and ``special``: NaN elements and scales, subnormal and
        zero results, the largest elements, overflow.
      - arithmetic, sections 1 to 4
-     - fails: NaN rows
+     - passes
    * - ``stalls``
      - Gaps before rows and between beats with every row timed (R4), then
        random ``res_ready``, then ``res_ready`` held low until input stops,
@@ -144,7 +174,7 @@ below with what it adds to the checks of section 2.
        back, and ``wgt_valid`` raised on the edge of a beat 0 (that row uses
        the old panel, then ``second_panel``).
      - R3, interface 4.1, 4.2, 9
-     - fails: ignored scale bytes
+     - passes
    * - ``inject_once``
      - One injected row in a stream with gaps between beats: one miss,
        discarded rows, a replay, every row taken once, counters. Then an
@@ -157,12 +187,12 @@ below with what it adds to the checks of section 2.
        with injection on (three misses again, R6), limit 1, and three blocks
        with NaN rows and a load after the flag (R2).
      - R2, R5, R6, acceptance
-     - fails: NaN rows
+     - passes
    * - ``nan_bound``
      - ``nan_block``: an injection aimed at row 4 after the NaN row 0 misses,
        and with limit 1 every checked row after row 0 is a kept miss.
      - arithmetic 4.2
-     - fails: NaN rows
+     - passes
    * - ``resets``
      - ``rst_n`` in each of 20 cycles from beat 0 of a row and in each cycle of
        a panel load and its 20 settling cycles, valid held high, then an
@@ -187,16 +217,21 @@ below with what it adds to the checks of section 2.
        effect (sum 5, bits beyond a sum), status and counters under
        injection, counters across ``ring_rst_n``, replay pending while the
        receiver stalls, and two chained nodes (hop 1 taken on the second
-       pass, a taken once command acts once).
+       pass, a taken once command acts once). Status and miss count read
+       at the third and fourth edges after ``ring_rst_n``, which come before
+       the second transfer, read 0 while the miss count is not 0.
      - interface 7.1, 7.2
      - passes
    * - ``directed``
      - The three range sets with injection off (R1). Discarded rows neither
        counted nor completing a block (limit 2, one miss then a kept miss).
        Kept misses after the flag. Counterexamples P1a and P1b of the replay
-       protocol.
-     - R1, P1a, P1b, interface 6.2
-     - fails: NaN rows
+       protocol. The directed rows of section 2.1: sums of a few units,
+       row 4 first in its block passes the injection, row 6 after row 5 in
+       one block passes it, and row 6 first in a block after row 5 misses
+       it and passes its replay.
+     - R1, P1a, P1b, interface 6.2, arithmetic 3.3, 4.2
+     - passes
    * - ``mixed``
      - 24 rounds of random rows, gaps, receiver stalls, once commands, loads,
        panel changes, ``rst_n`` and ``ring_rst_n``.
@@ -212,24 +247,34 @@ a kept miss, which lets the load go ahead after exactly two replays.
 4 Status
 ========
 
-The status in section 3 was measured with case sets written by the model at
-two columns per tile, the value of ``COLUMNS`` in this release. The sets in
-``tests/cases/`` hold four columns (33 weight beats and four results), so
-every run fails its first check until they are written again. The runs take
-about 2 s of processor time together.
+The status in section 3 was measured with the case sets in ``tests/cases/``
+at two columns per tile, the value of ``COLUMNS`` in this release. Every run
+passes, and the twelve runs take about 2 s together.
 
-The failures that remain are listed below.
+5 Mutants without a port effect
+===============================
 
-====================  ==========================================================  =========================
-Failure               Seen at the ports                                           Rule
-====================  ==========================================================  =========================
-NaN rows              a row with a NaN operand leaves 0x7FC00000 in columns 2     interface 5.1: a column
-                      and 3 (``res_data`` of beat 1), where 0 is expected         beyond C reads as 0
-ignored scale bytes   with nonzero scale bytes for columns 2 and 3, every         interface 4.1: other
-                      correct row misses, is replayed and becomes a kept miss     bytes are ignored
-====================  ==========================================================  =========================
+Two mutants of the sign-off draw change no value at any port, so no test can
+catch them. They are listed below with the reason.
 
-5 Not tested
+============================================  ==================================================================
+Mutant                                        Reason
+============================================  ==================================================================
+first-row base of the running exponent        The bound exponent is ``max(Emax + Amax - 260, -145)`` with
+at 4 instead of 0 (``row_checker``)           ``Amax <= 15``. A base of 4 changes ``Emax`` only when it is below
+                                              4, where the floor gives -145 either way, and a later row that
+                                              raises ``Emax`` above 4 gives the same maximum from either base.
+product valid of tile 4 held high             The tree and the half and block sums then reload on idle cycles.
+(``gemm_tile``)                               The data and phase held on the distribution bus are those of the
+                                              last beat, because the input register and the replay read register
+                                              keep their last beat and a replay reads both beats on consecutive
+                                              edges. A reload therefore takes the same sum, and an extra sum beat
+                                              reaches the tile output register one edge after the center has
+                                              taken the real one. With two columns the center reads the tile's
+                                              valid and phase only in assertions.
+============================================  ==================================================================
+
+6 Not tested
 ============
 
 The following points are not tested by the bench.
@@ -248,7 +293,7 @@ The following points are not tested by the bench.
 * Scan shift, which has its own simulation.
 * The engine on a netlist. The same runs serve the gate-level check.
 
-6 Specification points
+7 Specification points
 ======================
 
 The bench takes the following readings where the specification leaves room.

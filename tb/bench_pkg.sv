@@ -9,8 +9,9 @@ package bench_pkg;
   // ---------------------------------------------------------------------------
   // Case sets
   // ---------------------------------------------------------------------------
-  localparam int SETS     = 9;
-  localparam int MAX_ROWS = 256;
+  localparam int CASE_SETS = 9;
+  localparam int SETS      = 10;
+  localparam int MAX_ROWS  = 256;
 
   localparam int SET_RANDOM       = 0;
   localparam int SET_SPECIAL      = 1;
@@ -21,6 +22,7 @@ package bench_pkg;
   localparam int SET_WORKLOAD     = 6;
   localparam int SET_NAN_BLOCK    = 7;
   localparam int SET_SECOND_PANEL = 8;
+  localparam int SET_DIRECTED     = 9;
 
   localparam logic [2:0] PASS      = OUTCOME_PASS;
   localparam logic [2:0] MISS      = OUTCOME_MISS;
@@ -50,6 +52,7 @@ package bench_pkg;
       SET_TILE_SCALES:  return "tile_scales";
       SET_WORKLOAD:     return "workload";
       SET_NAN_BLOCK:    return "nan_block";
+      SET_DIRECTED:     return "directed";
       default:          return "second_panel";
     endcase
   endfunction
@@ -66,7 +69,7 @@ package bench_pkg;
 
   task automatic load_cases();
     string folder;
-    for (int set = 0; set < SETS; set++) begin
+    for (int set = 0; set < CASE_SETS; set++) begin
       folder = {"tests/cases/", set_name(set), "/"};
       $readmemh({folder, "meta.hex"}, meta_words, set);
       panel_beats[(set + 1) * WGT_BEATS - 1] = NO_BEAT;
@@ -144,6 +147,187 @@ package bench_pkg;
       end
     end
     return best;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Column results of the directed set
+  // ---------------------------------------------------------------------------
+  // The directed rows are made here, so their results come from this model
+  // of the column lanes. It is held to the case sets before use and leaves
+  // NaN operands out.
+  function automatic logic [7:0] row_element(logic [ACT_W-1:0] beat0, logic [ACT_W-1:0] beat1, int block, int k);
+    return k < BEAT_ELEMENTS ? beat0[128 * block + 8 * k +: 8] : beat1[128 * block + 8 * (k - BEAT_ELEMENTS) +: 8];
+  endfunction
+
+  function automatic logic [7:0] row_scale(logic [ACT_W-1:0] beat0, logic [ACT_W-1:0] beat1, int block);
+    return block < 4 ? beat0[1024 + 8 * block +: 8] : beat1[1024 + 8 * (block - 4) +: 8];
+  endfunction
+
+  function automatic longint block_sum(int set, logic [ACT_W-1:0] beat0, logic [ACT_W-1:0] beat1, int tile, int column);
+    logic [7:0] a;
+    logic [7:0] w;
+    longint     product;
+    longint     total;
+    total = 0;
+    for (int k = 0; k < BLOCK; k++) begin
+      a = row_element(beat0, beat1, tile, k);
+      w = panel_beats[set * WGT_BEATS + 1 + TILES * column + tile][8 * k +: 8];
+      product = longint'({a[6:3] != 0, a[2:0]}) * longint'({w[6:3] != 0, w[2:0]});
+      product = product <<< ((a[6:3] == 0 ? 1 : int'(a[6:3])) + (w[6:3] == 0 ? 1 : int'(w[6:3])) - 2);
+      total += (a[7] ^ w[7]) ? -product : product;
+    end
+    return total;
+  endfunction
+
+  function automatic logic [31:0] column_result(int set, logic [ACT_W-1:0] beat0, logic [ACT_W-1:0] beat1, int column);
+    int         combined [TILES];
+    int         align;
+    int         shift;
+    int         leading;
+    int         exponent;
+    longint     total;
+    longint     magnitude;
+    longint     normal;
+    longint     mantissa;
+    longint     encoded;
+    bit         negative;
+
+    // alignment and eight-way sum
+    align = 102;
+    for (int b = 0; b < TILES; b++) begin
+      combined[b] = int'(row_scale(beat0, beat1, b)) + int'(panel_beats[set * WGT_BEATS][8 * (4 * b + column) +: 8]);
+      if (combined[b] > align) begin
+        align = combined[b];
+      end
+    end
+    total = 0;
+    for (int b = 0; b < TILES; b++) begin
+      shift = align - combined[b] < 63 ? align - combined[b] : 63;
+      total += (block_sum(set, beat0, beat1, b, column) <<< 6) >>> shift;
+    end
+
+    // normalization and rounding to nearest even
+    negative = total < 0;
+    magnitude = negative ? -total : total;
+    leading = 51;
+    for (int i = 0; i < 51; i++) begin
+      if (((magnitude - longint'(negative)) >> i) & 1) begin
+        leading = 50 - i;
+      end
+    end
+    shift = leading < align - 102 ? leading : align - 102;
+    normal = magnitude << shift;
+    mantissa = normal >> 27;
+    mantissa += ((normal >> 26) & 1) & ((normal & 64'h3FF_FFFF) != 0 || (mantissa & 1) != 0);
+    exponent = magnitude != 0 ? align - 102 - shift : 0;
+    encoded = (longint'(exponent) <<< 23) + mantissa;
+    if (encoded >= 64'h7F80_0000) begin
+      encoded = 64'h7F80_0000;
+    end
+    return {negative, encoded[30:0]};
+  endfunction
+
+  function automatic logic [127:0] row_results(int set, logic [ACT_W-1:0] beat0, logic [ACT_W-1:0] beat1);
+    logic [127:0] results;
+    results = '0;
+    for (int j = 0; j < COLUMNS; j++) begin
+      results[32 * j +: 32] = column_result(set, beat0, beat1, j);
+    end
+    return results;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Directed set
+  // ---------------------------------------------------------------------------
+  // The set takes the panel of the random set. Its rows are listed below.
+  localparam int DIRECTED_LIFTED = 0;   // rows 0 to 3: tile 0 zero at scale 8'hFE
+  localparam int DIRECTED_PEAK   = 4;   // exponent fields up to 3, one field of 7 at byte 94 of beat 0
+  localparam int DIRECTED_WIDE   = 5;   // exponent fields up to 7
+  localparam int DIRECTED_NARROW = 6;   // exponent fields up to 3
+  localparam int DIRECTED_ROWS   = 7;
+
+  // Check-sum bit whose inversion is 2B at a largest exponent field of 3 and
+  // B / 8 at 7, in the block with the largest combined exponent.
+  localparam int DIRECTED_BIT = 20;
+
+  localparam int MODELLED_SETS [3] = '{SET_RANDOM, SET_TILE_SCALES, SET_WORKLOAD};
+
+  function automatic logic [7:0] small_element(int top);
+    return {1'($urandom_range(1)), 4'($urandom_range(top)), 3'($urandom_range(7))};
+  endfunction
+
+  // Elements with exponent fields up to top, one of them exactly top, and
+  // every activation scale 127.
+  function automatic void small_row(int top, output logic [ACT_W-1:0] beat0, output logic [ACT_W-1:0] beat1);
+    for (int b = 0; b < TILES; b++) begin
+      for (int i = 0; i < BEAT_ELEMENTS; i++) begin
+        beat0[128 * b + 8 * i +: 8] = small_element(top);
+        beat1[128 * b + 8 * i +: 8] = small_element(top);
+      end
+    end
+    beat0[7:0] = {1'b0, 4'(top), 3'($urandom_range(7))};
+    for (int b = 0; b < 4; b++) begin
+      beat0[1024 + 8 * b +: 8] = 8'd127;
+      beat1[1024 + 8 * b +: 8] = 8'd127;
+    end
+  endfunction
+
+  function automatic void put_directed(int index, logic [ACT_W-1:0] beat0, logic [ACT_W-1:0] beat1);
+    row_beats[(SET_DIRECTED * MAX_ROWS + index) * 2] = beat0;
+    row_beats[(SET_DIRECTED * MAX_ROWS + index) * 2 + 1] = beat1;
+    expected_rows[SET_DIRECTED * MAX_ROWS + index] = {4'(PASS), row_results(SET_DIRECTED, beat0, beat1)};
+  endfunction
+
+  // Returns the number of case rows whose results the column model missed.
+  function automatic int build_directed();
+    logic [ACT_W-1:0] beat0;
+    logic [ACT_W-1:0] beat1;
+    int               mismatches;
+    int               source;
+
+    for (int i = 0; i < WGT_BEATS; i++) begin
+      panel_beats[SET_DIRECTED * WGT_BEATS + i] = panel_beats[SET_RANDOM * WGT_BEATS + i];
+    end
+    panel_length_ok[SET_DIRECTED] = 1'b1;
+
+    // column model against the case sets without NaN operands
+    mismatches = 0;
+    foreach (MODELLED_SETS[m]) begin
+      for (int row = 0; row < set_rows[MODELLED_SETS[m]]; row++) begin
+        source = MODELLED_SETS[m] * MAX_ROWS + row;
+        if (row_results(MODELLED_SETS[m], row_beats[2 * source], row_beats[2 * source + 1])
+            != expected_rows[source][127:0]) begin
+          mismatches++;
+        end
+      end
+    end
+
+    // Tile 0 is zero and its scale places every other block more than 63
+    // places below, so each column sum is minus the count of negative block
+    // sums, a few units of the lane.
+    source = 0;
+    for (int i = DIRECTED_LIFTED; i < DIRECTED_LIFTED + 4; i++) begin
+      beat0 = row_beats[(SET_RANDOM * MAX_ROWS + source) * 2];
+      beat1 = row_beats[(SET_RANDOM * MAX_ROWS + source) * 2 + 1];
+      beat0[127:0] = '0;
+      beat1[127:0] = '0;
+      beat0[1031:1024] = 8'hFE;
+      put_directed(i, beat0, beat1);
+      source++;
+    end
+
+    // The field of 7 is the only one above 3, in group 11 of the beat.
+    small_row(3, beat0, beat1);
+    beat0[8 * 94 +: 8] = {1'($urandom_range(1)), 4'd7, 3'($urandom_range(7))};
+    put_directed(DIRECTED_PEAK, beat0, beat1);
+
+    small_row(7, beat0, beat1);
+    put_directed(DIRECTED_WIDE, beat0, beat1);
+    small_row(3, beat0, beat1);
+    put_directed(DIRECTED_NARROW, beat0, beat1);
+
+    set_rows[SET_DIRECTED] = DIRECTED_ROWS;
+    return mismatches;
   endfunction
 
   // ---------------------------------------------------------------------------

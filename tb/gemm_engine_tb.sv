@@ -1037,6 +1037,8 @@ module gemm_engine_tb;
     int mark;
     logic [15:0] value;
     logic [15:0] misses;
+    logic [15:0] early_status;
+    logic [15:0] early_misses;
     logic [RING_W-1:0] seen [$];
 
     start();
@@ -1119,8 +1121,18 @@ module gemm_engine_tb;
     config_settle();
     ring_expect(REG_STATUS, 16'hFFFF, 16'h0000, "status after the clear");
 
-    // counters belong to the clk domain and survive ring_rst_n
+    // Status reads return 0 until the second transfer after ring_rst_n. The
+    // first frames served, at the third and fourth edges after the release,
+    // come before it.
     ring_reset();
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+    u_ring.read_pair(REG_STATUS, REG_MISSES, early_status, early_misses);
+    check(early_status == 16'h0000 && early_misses == 16'h0000,
+          $sformatf("status %h and miss count %h read at the third and fourth edges after ring_rst_n", early_status,
+                    early_misses));
+
+    // counters belong to the clk domain and survive ring_rst_n
     ring_cycles(4);
     config_settle();
     ring_expect(REG_MISSES, 16'hFFFF, misses, "miss count after ring_rst_n");
@@ -1276,6 +1288,48 @@ module gemm_engine_tb;
     queue_rows(SET_SECOND_PANEL, 0, 16);
     wait_settled("P1b rows of the new panel");
     quiet_faults();
+
+    // rows made by the bench, first against the case sets
+    check(build_directed() == 0, "the bench's column model disagrees with the case sets");
+    load(SET_DIRECTED);
+    tile = strongest_tile(SET_DIRECTED);
+
+    // column sums of a few units, from blocks far below the largest
+    queue_rows(SET_DIRECTED, DIRECTED_LIFTED, 4);
+    wait_settled("column sums of a few units");
+
+    // The largest exponent field of 7 sits at byte 94 of beat 0 and the rest
+    // are at most 3. An injection of B / 8 then passes, and a bound taken
+    // from a field of 3 would miss it.
+    load(SET_DIRECTED);
+    ring_write(REG_INJECT, inject_word(1'b0, 1'b1, tile, 4, DIRECTED_BIT));
+    config_settle();
+    queue_rows(SET_DIRECTED, DIRECTED_PEAK, 1);
+    wait_settled("largest element at byte 94");
+
+    // The running maxima cover the block so far: a narrow row after a wide
+    // one in its block passes the same injection.
+    load(SET_DIRECTED);
+    queue_rows(SET_DIRECTED, DIRECTED_WIDE, 1);
+    wait_settled("wide row before a narrow one");
+    ring_write(REG_INJECT, inject_word(1'b0, 1'b1, tile, 4, DIRECTED_BIT));
+    config_settle();
+    queue_rows(SET_DIRECTED, DIRECTED_NARROW, 1);
+    wait_settled("narrow row after a wide one in its block");
+
+    // A first row starts them afresh: the narrow row after a load misses.
+    queue_rows(SET_DIRECTED, DIRECTED_WIDE, 1);
+    wait_settled("wide row before the block closes");
+    load(SET_DIRECTED);
+    ring_write(REG_INJECT, inject_word(1'b0, 1'b1, tile, 4, DIRECTED_BIT));
+    config_settle();
+    fault_policy = FAULTS_POSSIBLE;
+    mark = result_rows.size();
+    queue_rows(SET_DIRECTED, DIRECTED_NARROW, 1);
+    wait_settled("narrow first row after a wide block");
+    check(result_rows.size() == mark + 2 && result_rows[mark].outcome == MISS && result_rows[mark + 1].outcome == PASS,
+          "a narrow first row did not miss an injection of 2B and pass its replay");
+    quiet_faults();
   endtask
 
   // ===========================================================================
@@ -1356,7 +1410,7 @@ module gemm_engine_tb;
       watchdog_us = 400.0;
     end
     $display("RUN %s seed %0d period %0.3f ns", test_name, seed, period_ns);
-    foreach (set_rows[i]) begin
+    for (int i = 0; i < CASE_SETS; i++) begin
       check(set_rows[i] > 0 && set_rows[i] <= MAX_ROWS, $sformatf("case set %s has %0d rows", set_name(i), set_rows[i]));
       check(panel_length_ok[i], $sformatf("case set %s is not for %0d columns (%0d weight beats, columns beyond read 0)",
                                            set_name(i), COLUMNS, WGT_BEATS));

@@ -118,6 +118,24 @@ module ring_controller
     data = read_data;
   endtask
 
+  // Reads on two adjacent edges.
+  task automatic read_pair(input logic [4:0] first, input logic [4:0] second, output logic [15:0] first_data,
+                           output logic [15:0] second_data);
+    int reads_before;
+    reads_before = reads_seen;
+    @(negedge ring_clk);
+    drive = frame(1'b0, 0, first, 16'h0000);
+    @(negedge ring_clk);
+    drive = frame(1'b0, 0, second, 16'h0000);
+    @(negedge ring_clk);
+    drive = idle_frame();
+    first_data = read_data;
+    @(negedge ring_clk);
+    second_data = read_data;
+    check(reads_seen == reads_before + 2, $sformatf("%0d responses to reads of %h and %h", reads_seen - reads_before,
+                                                    first, second));
+  endtask
+
   task automatic expect_read(input logic [4:0] address, input logic [15:0] mask, input logic [15:0] value,
                              input string what);
     logic [15:0] data;

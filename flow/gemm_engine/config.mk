@@ -83,5 +83,9 @@ export POST_GLOBAL_PLACE_TCL             = $(PROJECT_DIR)/flow/lib/supplies.tcl
 export POST_RESIZE_TCL                   = $(PROJECT_DIR)/flow/lib/supplies.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/lib/supplies.tcl
 
-export PLACE_DENSITY   = 0.40
+# The placer's own congestion estimate saw a quarter of the die overflowed
+# and spent 44 rounds of inflation on it, while the global router found no
+# overflow at 13% use on the same placement; routability mode is left off.
+export GPL_ROUTABILITY_DRIVEN = 0
+export PLACE_DENSITY          = 0.40
 export TNS_END_PERCENT = 100

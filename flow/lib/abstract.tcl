@@ -21,8 +21,27 @@ estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
-  $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+set liberty $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $liberty
+
+# Before the tree is built, clocks are ideal at both levels, but the model
+# prices the unbuffered clock net as the block's insertion (1.9 ns for the
+# tile), which the level above then takes off every output arc. The clock
+# tree paths are set to zero to match the ideal clock of the arcs.
+set model [open $liberty]
+set lines [split [read $model] \n]
+close $model
+set pending 0
+set model [open $liberty w]
+foreach line $lines {
+  if {[string match *_clock_tree_path* $line]} {
+    set pending 2
+  } elseif {$pending && [regsub {values\("[-0-9.]+"\)} $line {values("0.00000")} line]} {
+    incr pending -1
+  }
+  puts $model $line
+}
+close $model
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
 

@@ -45,15 +45,16 @@ puts $out ""
 # Failing endpoints by register group
 # -----------------------------------------------------------------------------
 
-# A group is the register's name with bit indices and generate indices
-# removed, which is one pipeline stage of one unit.
+# A group is the register's data pin with bit indices and generate indices
+# removed, which is one pipeline stage of one unit (SE pins apart, so that
+# the scan enable tree shows on its own).
 set groups [dict create]
-foreach pin [get_pins -hierarchical */D] {
+foreach pin [all_registers -data_pins] {
   set slack [get_property $pin slack_max]
   if {$slack eq "INF" || $slack >= 0} {
     continue
   }
-  set group [regsub -all {\[[0-9]+\]|\.[0-9]+} [file dirname [get_full_name $pin]] {[*]}]
+  set group [regsub -all {\[[0-9]+\]|\.[0-9]+} [get_full_name $pin] {[*]}]
   dict lappend groups $group $slack
 }
 foreach pin [get_ports *] {
@@ -66,9 +67,12 @@ foreach pin [get_ports *] {
   }
 }
 
-# worst slack of every unit, failing or not
+# worst slack of every unit, failing or not, on functional data pins
 set units [dict create]
-foreach pin [get_pins -hierarchical */D] {
+foreach pin [all_registers -data_pins] {
+  if {[lindex [split [get_full_name $pin] /] end] ne "D"} {
+    continue
+  }
   set slack [get_property $pin slack_max]
   if {$slack eq "INF"} {
     continue
