@@ -9,17 +9,14 @@ ROOT      := $(CURDIR)
 BUILD     := $(ROOT)/build
 NUM_CORES ?= 4
 
-TILE        := gemm_tile
-ENGINE      := gemm_engine
-TILE_DIR    := $(BUILD)/$(TILE)
-ENGINE_DIR  := $(BUILD)/$(ENGINE)
-TILE_SDC    ?= $(ROOT)/constraints/$(TILE)_flow.sdc
-ENGINE_SDC  ?= $(ROOT)/constraints/$(ENGINE)_flow.sdc
+TILE       := gemm_tile
+tile_VIEWS_SOURCE   ?= 6_final
+engine_VIEWS_SOURCE ?= 6_final
+ENGINE     := gemm_engine
+TILE_SDC   ?= $(ROOT)/constraints/$(TILE)_flow.sdc
+ENGINE_SDC ?= $(ROOT)/constraints/$(ENGINE)_flow.sdc
 
-.PHONY: all model tile engine ci-flow FORCE
-.PHONY: tile-synth tile-floorplan tile-place tile-checks tile-repair tile-abstract
-.PHONY: engine-netlist engine-synth engine-floorplan engine-place engine-repair
-.PHONY: clean-tile clean-engine
+.PHONY: all model ci-flow FORCE
 
 all: tile engine
 
@@ -37,15 +34,17 @@ model:
 DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDFL* *_ASAP7_75t_R
 SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
 
-# level, constraints, barred cells
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# level, constraints, barred cells. The stock flow's steps of one stage are
+# goals of one call with no order among them, so it runs one job at a time
+# even under make -j.
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
   RESULTS_DIR=$(BUILD)/$(1)/results LOG_DIR=$(BUILD)/$(1)/logs \
   REPORTS_DIR=$(BUILD)/$(1)/reports OBJECTS_DIR=$(BUILD)/$(1)/objects \
   NUM_CORES=$(NUM_CORES) SDC_FILE=$(2) DONT_USE_CELLS='$(3)'
 
 # level, constraints, script, log name, extra variables
-orfs_run = $(call orfs,$(1),$(2),$(DONT_USE)) run RUN_SCRIPT=$(3) RUN_LOG_NAME_STEM=$(4) $(5)
+orfs_run = $(call orfs,$(1),$(2),$(DONT_USE)) run RUN_SCRIPT=$(ROOT)/flow/lib/$(3) RUN_LOG_NAME_STEM=$(4) $(5)
 
 # -----------------------------------------------------------------------------
 # Stage stamps
@@ -63,141 +62,138 @@ $(1): $(if $(filter-out $(file < $(1)),$(2)),FORCE)
 endef
 
 # -----------------------------------------------------------------------------
-# Tile
+# Stages of a level
 # -----------------------------------------------------------------------------
 
-TILE_CONFIG := $(ROOT)/flow/$(TILE)/config.mk
-TILE_RTL    := $(ROOT)/rtl/gemm_pkg.sv $(wildcard $(ROOT)/rtl/lib/*.sv $(ROOT)/rtl/tile/*.sv)
-TILE_OUT    := $(TILE_DIR)/results
+# level, target prefix, constraints, RTL, synthesis scripts, floorplan
+# scripts, placement scripts, views of the blocks inside
+define level
+$(2)_DIR     := $(BUILD)/$(1)
+$(2)_OUT     := $(BUILD)/$(1)/results
+$(2)_CONFIG  := $(ROOT)/flow/$(1)/config.mk
 
 # ORFS reads a copy of the constraints from the results folder, so the files
 # that the flow constraints source go there too.
-TILE_SDC_ALL := $(TILE_SDC) $(wildcard $(dir $(TILE_SDC))$(TILE)_common.sdc)
+$(2)_SDC_ALL := $(3) $(wildcard $(dir $(3))$(1)_common.sdc)
 
-$(eval $(call stamp,$(TILE_DIR)/stamps/synth,$(call inputs_hash,$(TILE_CONFIG),Floorplan,$(TILE_RTL))))
-$(eval $(call stamp,$(TILE_DIR)/stamps/floorplan,$(call inputs_hash,$(TILE_CONFIG),Placement,\
-  $(TILE_SDC_ALL) $(ROOT)/flow/lib/netlist.tcl $(ROOT)/flow/lib/scan_swap.tcl $(ROOT)/flow/lib/parasitics.tcl $(ROOT)/flow/$(TILE)/pdn.tcl)))
-$(eval $(call stamp,$(TILE_DIR)/stamps/place,$(call inputs_hash,$(TILE_CONFIG),End,\
-  $(ROOT)/flow/lib/scan_stitch.tcl $(ROOT)/flow/lib/supplies.tcl $(ROOT)/flow/$(TILE)/pins.tcl)))
+$$(eval $$(call stamp,$$($(2)_DIR)/stamps/synth,$$(call inputs_hash,$$($(2)_CONFIG),Floorplan,$(4) $(5))))
+$$(eval $$(call stamp,$$($(2)_DIR)/stamps/netlist,$$(call inputs_hash,$$($(2)_CONFIG),Floorplan,\
+  $$($(2)_SDC_ALL) $(ROOT)/flow/lib/netlist.tcl $(ROOT)/flow/lib/scan_swap.tcl $$(wildcard $(8)))))
+$$(eval $$(call stamp,$$($(2)_DIR)/stamps/floorplan,$$(call inputs_hash,$$($(2)_CONFIG),Placement,\
+  $(ROOT)/flow/lib/parasitics.tcl $(6))))
+$$(eval $$(call stamp,$$($(2)_DIR)/stamps/place,$$(call inputs_hash,$$($(2)_CONFIG),Clock tree,\
+  $(ROOT)/flow/lib/scan_stitch.tcl $(ROOT)/flow/lib/supplies.tcl $(7))))
+$$(eval $$(call stamp,$$($(2)_DIR)/stamps/cts,$$(call inputs_hash,$$($(2)_CONFIG),Routing,\
+  $(ROOT)/flow/lib/cts.tcl $(9) $$(wildcard $(10)))))
+$$(eval $$(call stamp,$$($(2)_DIR)/stamps/route,$$(call inputs_hash,$$($(2)_CONFIG),End,)))
+$$(eval $$(call stamp,$$($(2)_DIR)/stamps/views,$$($(2)_VIEWS_SOURCE)))
 
-tile: tile-repair tile-abstract
-tile-synth: $(TILE_OUT)/1_synth.odb
-tile-floorplan: $(TILE_OUT)/2_floorplan.odb
-tile-place: $(TILE_OUT)/3_place.odb
-tile-checks: $(TILE_DIR)/reports/placed_checks.rpt
-tile-repair: $(TILE_DIR)/reports/placement_timing.rpt $(TILE_DIR)/reports/placed.png
-tile-abstract: $(TILE_DIR)/views/$(TILE).lef
+.PHONY: $(2) $(2)-synth $(2)-netlist $(2)-floorplan $(2)-place $(2)-checks $(2)-repair $(2)-abstract clean-$(2)
+.PHONY: $(2)-cts $(2)-grt $(2)-route $(2)-final $(2)-gds
 
-$(TILE_OUT)/1_synth.odb: $(TILE_DIR)/stamps/synth
-	mkdir -p $(TILE_OUT) && cp $(TILE_SDC_ALL) $(TILE_OUT)/
-	$(call orfs,$(TILE),$(TILE_SDC),$(SYNTH_DONT_USE)) do-yosys-canonicalize do-yosys
-	$(call orfs_run,$(TILE),$(TILE_SDC),$(ROOT)/flow/lib/netlist.tcl,1_synth)
-	$(call orfs_run,$(TILE),$(TILE_SDC),$(ROOT)/flow/lib/report_cells.tcl,1_3_cells)
+$(2): $(2)-repair $(2)-gds $(2)-abstract
+$(2)-cts: $$($(2)_OUT)/4_cts.odb
+$(2)-grt: $$($(2)_OUT)/5_1_grt.odb
+$(2)-route: $$($(2)_OUT)/5_route.odb
+$(2)-final: $$($(2)_OUT)/6_final.odb
+$(2)-gds: $$($(2)_OUT)/6_final.gds
+$(2)-netlist: $$($(2)_OUT)/1_2_yosys.v
+$(2)-synth: $$($(2)_OUT)/1_synth.odb
+$(2)-floorplan: $$($(2)_OUT)/2_floorplan.odb
+$(2)-place: $$($(2)_OUT)/3_place.odb
+$(2)-checks: $$($(2)_DIR)/reports/placed_checks.rpt
+$(2)-repair: $$($(2)_DIR)/reports/placement_timing.rpt $$($(2)_DIR)/reports/placed.png
+$(2)-abstract: $$($(2)_DIR)/views/$(1).lef
 
-$(TILE_OUT)/2_floorplan.odb: $(TILE_OUT)/1_synth.odb $(TILE_DIR)/stamps/floorplan
-	cp $(TILE_SDC_ALL) $(TILE_OUT)/ && cp $(TILE_SDC) $(TILE_OUT)/1_2_yosys.sdc
-	$(call orfs_run,$(TILE),$(TILE_SDC),$(ROOT)/flow/lib/netlist.tcl,1_synth)
-	$(call orfs,$(TILE),$(TILE_SDC),$(DONT_USE)) do-floorplan
+$$($(2)_OUT)/1_2_yosys.v: $$($(2)_DIR)/stamps/synth
+	mkdir -p $$($(2)_OUT) && cp $$($(2)_SDC_ALL) $$($(2)_OUT)/
+	$$(call orfs,$(1),$(3),$$(SYNTH_DONT_USE)) do-yosys-canonicalize do-yosys
 
-$(TILE_OUT)/3_3_place_gp.odb: $(TILE_OUT)/2_floorplan.odb $(TILE_DIR)/stamps/place
-	$(call orfs,$(TILE),$(TILE_SDC),$(DONT_USE)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+# The netlist step swaps in the scan flops ahead of the constraints.
+$$($(2)_OUT)/1_synth.odb: $$($(2)_OUT)/1_2_yosys.v $$($(2)_DIR)/stamps/netlist | $(8)
+	cp $$($(2)_SDC_ALL) $$($(2)_OUT)/ && cp $(3) $$($(2)_OUT)/1_2_yosys.sdc
+	$$(call orfs_run,$(1),$(3),netlist.tcl,1_synth)
+	$$(call orfs_run,$(1),$(3),report_cells.tcl,1_3_cells)
 
-$(TILE_DIR)/reports/placed_checks.rpt: $(TILE_OUT)/3_3_place_gp.odb $(ROOT)/flow/lib/check_placed.tcl
-	$(call orfs_run,$(TILE),$(TILE_SDC),$(ROOT)/flow/lib/check_placed.tcl,3_3_checks,CHECK_ODB=3_3_place_gp.odb)
+$$($(2)_OUT)/2_floorplan.odb: $$($(2)_OUT)/1_synth.odb $$($(2)_DIR)/stamps/floorplan
+	$$(call orfs,$(1),$(3),$$(DONT_USE)) do-floorplan
 
-$(TILE_OUT)/3_place.odb: $(TILE_OUT)/3_3_place_gp.odb
-	$(call orfs,$(TILE),$(TILE_SDC),$(DONT_USE)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+$$($(2)_OUT)/3_3_place_gp.odb: $$($(2)_OUT)/2_floorplan.odb $$($(2)_DIR)/stamps/place
+	$$(call orfs,$(1),$(3),$$(DONT_USE)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(TILE_OUT)/3_6_place_repair_timing.odb: $(TILE_OUT)/3_place.odb
-	$(call orfs,$(TILE),$(TILE_SDC),$(DONT_USE)) do-3_6_place_repair_timing
+$$($(2)_DIR)/reports/placed_checks.rpt: $$($(2)_OUT)/3_3_place_gp.odb $(ROOT)/flow/lib/check_placed.tcl
+	$$(call orfs_run,$(1),$(3),check_placed.tcl,3_3_checks,CHECK_ODB=3_3_place_gp.odb)
 
-$(TILE_DIR)/reports/placement_timing.rpt: $(TILE_OUT)/3_6_place_repair_timing.odb $(ROOT)/flow/lib/report_placement.tcl
-	$(call orfs_run,$(TILE),$(TILE_SDC),$(ROOT)/flow/lib/report_placement.tcl,3_7_report,REPORT_ODB=3_6_place_repair_timing.odb)
+$$($(2)_OUT)/3_place.odb: $$($(2)_OUT)/3_3_place_gp.odb
+	$$(call orfs,$(1),$(3),$$(DONT_USE)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(TILE_DIR)/reports/placed.png: $(TILE_OUT)/3_6_place_repair_timing.odb $(ROOT)/flow/lib/picture.tcl
-	QT_QPA_PLATFORM=offscreen $(call orfs_run,$(TILE),$(TILE_SDC),$(ROOT)/flow/lib/picture.tcl,3_8_picture,\
+$$($(2)_OUT)/3_6_place_repair_timing.odb: $$($(2)_OUT)/3_place.odb
+	$$(call orfs,$(1),$(3),$$(DONT_USE)) do-3_6_place_repair_timing
+
+$$($(2)_DIR)/reports/placement_timing.rpt: $$($(2)_OUT)/3_6_place_repair_timing.odb $(ROOT)/flow/lib/report_placement.tcl
+	$$(call orfs_run,$(1),$(3),report_placement.tcl,3_7_report,REPORT_ODB=3_6_place_repair_timing.odb)
+
+$$($(2)_DIR)/reports/placed.png: $$($(2)_OUT)/3_6_place_repair_timing.odb $(ROOT)/flow/lib/picture.tcl
+	QT_QPA_PLATFORM=offscreen $$(call orfs_run,$(1),$(3),picture.tcl,3_8_picture,\
 	  PICTURE_ODB=3_6_place_repair_timing.odb OR_ARGS=-gui)
 
-# One session a corner, each with one corner's Liberty alone.
-$(TILE_DIR)/views/$(TILE).lef: $(TILE_OUT)/3_6_place_repair_timing.odb $(ROOT)/flow/lib/abstract.tcl
-	mkdir -p $(@D)
-	$(call orfs_run,$(TILE),$(TILE_SDC),$(ROOT)/flow/lib/abstract.tcl,4_abstract_slow,\
-	  CORNERS=slow ABSTRACT_ODB=3_6_place_repair_timing.odb VIEWS_DIR=$(@D))
-	$(call orfs_run,$(TILE),$(TILE_SDC),$(ROOT)/flow/lib/abstract.tcl,4_abstract_fast,\
-	  CORNERS=fast ABSTRACT_ODB=3_6_place_repair_timing.odb VIEWS_DIR=$(@D))
+# The flow SDC is read again after the tree, against the built clock.
+$$($(2)_OUT)/4_cts.odb: $$($(2)_OUT)/3_6_place_repair_timing.odb $$($(2)_DIR)/stamps/cts
+	$$(call orfs_run,$(1),$(3),cts.tcl,4_1_cts,CTS_ODB=3_6_place_repair_timing.odb FLOW_SDC=$(3))
+	cp $$($(2)_OUT)/4_1_cts.odb $$@
 
-clean-tile:
-	rm -rf $(TILE_DIR)
+$$($(2)_OUT)/5_1_grt.odb: $$($(2)_OUT)/4_cts.odb $$($(2)_DIR)/stamps/route
+	$$(call orfs,$(1),$(3),$$(DONT_USE)) do-5_1_grt
+
+$$($(2)_OUT)/5_route.odb: $$($(2)_OUT)/5_1_grt.odb
+	$$(call orfs,$(1),$(3),$$(DONT_USE)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$$($(2)_OUT)/6_final.odb: $$($(2)_OUT)/5_route.odb
+	$$(call orfs,$(1),$(3),$$(DONT_USE)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$$($(2)_OUT)/6_final.gds: $$($(2)_OUT)/6_final.odb
+	$$(call orfs,$(1),$(3),$$(DONT_USE)) do-gds
+
+# One session a corner, each with one corner's Liberty alone. The views come
+# from the final layout unless $(2)_VIEWS_SOURCE names an earlier stage.
+$$($(2)_DIR)/views/$(1).lef: $$($(2)_OUT)/$$($(2)_VIEWS_SOURCE).odb $$($(2)_DIR)/stamps/views $(ROOT)/flow/lib/abstract.tcl
+	mkdir -p $$(@D)
+	$$(foreach corner,slow typical fast,$$(call orfs_run,$(1),$(3),abstract.tcl,7_abstract_$$(corner),\
+	  CORNERS=$$(corner) ABSTRACT_ODB=$$($(2)_VIEWS_SOURCE).odb VIEWS_DIR=$$(@D)) &&) true
+
+# The run notes stay.
+clean-$(2):
+	rm -rf $$(addprefix $$($(2)_DIR)/,results logs reports objects stamps views)
+endef
 
 # -----------------------------------------------------------------------------
-# Engine
+# Tile and engine
 # -----------------------------------------------------------------------------
 
-ENGINE_CONFIG := $(ROOT)/flow/$(ENGINE)/config.mk
-ENGINE_RTL    := $(ROOT)/rtl/gemm_pkg.sv $(wildcard $(ROOT)/rtl/*/*.sv)
-ENGINE_OUT    := $(ENGINE_DIR)/results
-ENGINE_SDC_ALL := $(ENGINE_SDC) $(wildcard $(dir $(ENGINE_SDC))$(ENGINE)_common.sdc)
+$(eval $(call level,$(TILE),tile,$(TILE_SDC),\
+  $(ROOT)/rtl/gemm_pkg.sv $(wildcard $(ROOT)/rtl/lib/*.sv $(ROOT)/rtl/tile/*.sv),,\
+  $(ROOT)/flow/$(TILE)/pdn.tcl,\
+  $(ROOT)/flow/$(TILE)/pins.tcl,,\
+  $(ROOT)/flow/lib/clock_balance.tcl))
 
-$(eval $(call stamp,$(ENGINE_DIR)/stamps/synth,$(call inputs_hash,$(ENGINE_CONFIG),Floorplan,\
-  $(ENGINE_RTL) $(ROOT)/flow/$(ENGINE)/tile_blackbox.tcl)))
-
-$(eval $(call stamp,$(ENGINE_DIR)/stamps/floorplan,$(call inputs_hash,$(ENGINE_CONFIG),Placement,\
-  $(ENGINE_SDC_ALL) $(ROOT)/flow/lib/netlist.tcl $(ROOT)/flow/lib/scan_swap.tcl $(ROOT)/flow/lib/parasitics.tcl \
-  $(addprefix $(ROOT)/flow/$(ENGINE)/,floorplan.tcl geometry.tcl macros.tcl pdn.tcl))))
-$(eval $(call stamp,$(ENGINE_DIR)/stamps/place,$(call inputs_hash,$(ENGINE_CONFIG),End,\
-  $(ROOT)/flow/lib/scan_stitch.tcl $(ROOT)/flow/lib/supplies.tcl $(ROOT)/flow/$(ENGINE)/pins.tcl)))
-
-TILE_VIEWS := $(TILE_DIR)/views/$(TILE).lef
-
-engine-netlist: $(ENGINE_OUT)/1_2_yosys.v
-engine-synth: $(ENGINE_OUT)/1_synth.odb
-engine-floorplan: $(ENGINE_OUT)/2_floorplan.odb
-engine-place: $(ENGINE_OUT)/3_place.odb
-engine-repair: $(ENGINE_DIR)/reports/placement_timing.rpt $(ENGINE_DIR)/reports/placed.png
-engine: engine-repair
-
-# The netlist alone needs no tile views, so CI stops here.
-$(ENGINE_OUT)/1_2_yosys.v: $(ENGINE_DIR)/stamps/synth
-	mkdir -p $(ENGINE_OUT) && cp $(ENGINE_SDC_ALL) $(ENGINE_OUT)/
-	$(call orfs,$(ENGINE),$(ENGINE_SDC),$(SYNTH_DONT_USE)) do-yosys-canonicalize do-yosys
-
-$(ENGINE_OUT)/1_synth.odb: $(ENGINE_OUT)/1_2_yosys.v
-	$(call orfs_run,$(ENGINE),$(ENGINE_SDC),$(ROOT)/flow/lib/netlist.tcl,1_synth)
-	$(call orfs_run,$(ENGINE),$(ENGINE_SDC),$(ROOT)/flow/lib/report_cells.tcl,1_3_cells)
-
-# The tile's views stand in for the tile from the floorplan on.
-$(ENGINE_OUT)/2_floorplan.odb: $(ENGINE_OUT)/1_synth.odb $(ENGINE_DIR)/stamps/floorplan $(TILE_VIEWS)
-	cp $(ENGINE_SDC_ALL) $(ENGINE_OUT)/ && cp $(ENGINE_SDC) $(ENGINE_OUT)/1_2_yosys.sdc
-	$(call orfs_run,$(ENGINE),$(ENGINE_SDC),$(ROOT)/flow/lib/netlist.tcl,1_synth)
-	$(call orfs,$(ENGINE),$(ENGINE_SDC),$(DONT_USE)) do-floorplan
-
-$(ENGINE_OUT)/3_place.odb: $(ENGINE_OUT)/2_floorplan.odb $(ENGINE_DIR)/stamps/place
-	$(call orfs,$(ENGINE),$(ENGINE_SDC),$(DONT_USE)) do-place
-
-$(ENGINE_OUT)/3_6_place_repair_timing.odb: $(ENGINE_OUT)/3_place.odb
-	$(call orfs,$(ENGINE),$(ENGINE_SDC),$(DONT_USE)) do-3_6_place_repair_timing
-
-$(ENGINE_DIR)/reports/placement_timing.rpt: $(ENGINE_OUT)/3_6_place_repair_timing.odb $(ROOT)/flow/lib/report_placement.tcl
-	$(call orfs_run,$(ENGINE),$(ENGINE_SDC),$(ROOT)/flow/lib/report_placement.tcl,3_7_report,REPORT_ODB=3_6_place_repair_timing.odb)
-
-$(ENGINE_DIR)/reports/placed.png: $(ENGINE_OUT)/3_6_place_repair_timing.odb $(ROOT)/flow/lib/picture.tcl
-	QT_QPA_PLATFORM=offscreen $(call orfs_run,$(ENGINE),$(ENGINE_SDC),$(ROOT)/flow/lib/picture.tcl,3_8_picture,\
-	  PICTURE_ODB=3_6_place_repair_timing.odb OR_ARGS=-gui)
-
-clean-engine:
-	rm -rf $(ENGINE_DIR)
+# The tile's views stand in for the tile from the netlist step on. Its
+# abstract enters the stages up to placement, and its timing views enter the
+# clock tree and the stages after it.
+$(eval $(call level,$(ENGINE),engine,$(ENGINE_SDC),\
+  $(ROOT)/rtl/gemm_pkg.sv $(wildcard $(ROOT)/rtl/*/*.sv),$(ROOT)/flow/$(ENGINE)/tile_blackbox.tcl,\
+  $(addprefix $(ROOT)/flow/$(ENGINE)/,floorplan.tcl geometry.tcl macros.tcl pdn.tcl),\
+  $(ROOT)/flow/$(ENGINE)/pins.tcl,\
+  $(BUILD)/$(TILE)/views/$(TILE).lef,\
+  $(addprefix $(ROOT)/flow/$(ENGINE)/,sram_clock_detach.tcl sram_clock_attach.tcl) $(ROOT)/flow/lib/clock_balance.tcl,\
+  $(addprefix $(BUILD)/$(TILE)/views/$(TILE)_,slow.lib typical.lib fast.lib)))
 
 # -----------------------------------------------------------------------------
 # CI
 # -----------------------------------------------------------------------------
 
-# The tile through global placement with its checks, and the engine's netlist
-# for the early sign-off check.
+# The tile through global placement with its checks, and the engine's Yosys
+# netlist for the early sign-off check, which needs no tile views.
 ci-flow: tile-checks engine-netlist
-
-# -----------------------------------------------------------------------------
-# Continuous integration
-# -----------------------------------------------------------------------------
 
 .PHONY: ci
 ci:

@@ -27,7 +27,12 @@ source [file join [file dirname [info script]] gemm_engine_common.sdc]
 # ------------------------------------------------------------------------------
 # Scan enable
 # ------------------------------------------------------------------------------
-# Scan enable reaches flops of both clocks and changes only between shift and
-# capture, so its tree is bounded to half a main period rather than timed
-# against either clock.
-set_max_delay $clk_scan_budget -from [get_ports scan_en]
+# Scan enable changes only between shift and capture, and sign-off holds it
+# by case analysis in each mode. Here it is timed as a clk input with the
+# whole main period, so that placement builds and sizes its tree across the
+# die and hold repair sees its paths. The ring_clk flops of chain 15 take it
+# across the asynchronous boundary, so those paths get the same bound.
+set_input_delay {*}$clk_reference -max 0 [get_ports scan_en]
+set_input_delay {*}$clk_reference -min 0 [get_ports scan_en]
+set_max_delay $clk_period -from [get_ports scan_en] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_ports scan_en] -to [get_clocks ring_clk]

@@ -89,3 +89,38 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/lib/supplies.tcl
 export GPL_ROUTABILITY_DRIVEN = 0
 export PLACE_DENSITY          = 0.40
 export TNS_END_PERCENT = 100
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# The tiles' clock pins are balanced against the insertion in their timing
+# views. The SRAM clock pins are hung on the register tree afterwards
+# (sram_clock_detach.tcl, sram_clock_attach.tcl).
+export CTS_ARGS           = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+                            -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 10
+export CTS_PRE_TCL        = $(LEVEL_DIR)/sram_clock_detach.tcl
+export CTS_POST_TCL       = $(LEVEL_DIR)/sram_clock_attach.tcl
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+# M8 and M9 carry no resistance in the platform, which stops the final drop
+# analysis, so they get the extraction rules' values first.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export SKIP_REPORT_METRICS          = 1
+export USE_FILL                     = 1
+export PRE_FINAL_REPORT_TCL         = $(LEVEL_DIR)/upper_layers.tcl
+
+# -----------------------------------------------------------------------------
+# Views
+# -----------------------------------------------------------------------------
+
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(wildcard $(TILE_VIEWS)/gemm_tile_typical.lib)
+
+# -----------------------------------------------------------------------------
+# End
+# -----------------------------------------------------------------------------

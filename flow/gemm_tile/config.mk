@@ -67,3 +67,35 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/lib/supplies.tcl
 
 export PLACE_DENSITY     = 0.66
 export TNS_END_PERCENT   = 100
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# The tree is built without its default root rule, since repair after the
+# tree can stop on it (ODB-0445). Repair keeps a small hold margin for the
+# level above, where flat timing reads the block's hold a few ps worse. A
+# larger one put up to seven hold buffers on each input and broke its setup.
+export CTS_ARGS           = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+                            -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 5
+export CTS_POST_TCL       = $(PROJECT_DIR)/flow/lib/clock_balance.tcl
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export SKIP_REPORT_METRICS          = 1
+export USE_FILL                     = 1
+
+# -----------------------------------------------------------------------------
+# Views
+# -----------------------------------------------------------------------------
+
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
+
+# -----------------------------------------------------------------------------
+# End
+# -----------------------------------------------------------------------------

@@ -1,12 +1,16 @@
 # =============================================================================
-# abstract.tcl : LEF and one corner's Liberty of a placed level
+# abstract.tcl : LEF and one corner's Liberty of a level
 # =============================================================================
 
 # The views are timed without the constraints' driving cells, because
 # write_timing_model counts the clock port's driver into every arc. Only one
 # corner is loaded, or the fast view takes the slow clock-to-output.
-set canonical [open $::env(RESULTS_DIR)/3_place.sdc]
-set filtered [open $::env(RESULTS_DIR)/3_place_views.sdc w]
+set stem [file rootname $::env(ABSTRACT_ODB)]
+set stage [string index $stem 0]
+set sdc [expr {$stage >= 6 ? "6_final.sdc" : $stage >= 4 ? "4_cts.sdc" : "3_place.sdc"}]
+
+set canonical [open $::env(RESULTS_DIR)/$sdc]
+set filtered [open $::env(RESULTS_DIR)/${stem}_views.sdc w]
 foreach line [split [read $canonical] \n] {
   if {![string match set_driving_cell* $line]} {
     puts $filtered $line
@@ -16,8 +20,18 @@ close $canonical
 close $filtered
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ABSTRACT_ODB) 3_place_views.sdc
-estimate_parasitics -placement
+load_design $::env(ABSTRACT_ODB) ${stem}_views.sdc
+
+if {[file exists $::env(RESULTS_DIR)/$stem.spef]} {
+  read_spef $::env(RESULTS_DIR)/$stem.spef
+} elseif {$stage >= 5} {
+  error "$stem.spef is missing"
+} else {
+  estimate_parasitics -placement
+}
+if {$stage >= 4} {
+  set_propagated_clock [all_clocks]
+}
 set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)
@@ -28,20 +42,23 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$corner $liberty
 # prices the unbuffered clock net as the block's insertion (1.9 ns for the
 # tile), which the level above then takes off every output arc. The clock
 # tree paths are set to zero to match the ideal clock of the arcs.
-set model [open $liberty]
-set lines [split [read $model] \n]
-close $model
-set pending 0
-set model [open $liberty w]
-foreach line $lines {
-  if {[string match *_clock_tree_path* $line]} {
-    set pending 2
-  } elseif {$pending && [regsub {values\("[-0-9.]+"\)} $line {values("0.00000")} line]} {
-    incr pending -1
+if {$stage < 4} {
+  set model [open $liberty]
+  set lines [split [read $model] \n]
+  close $model
+  set pending 0
+  set model [open $liberty w]
+  foreach line $lines {
+    if {[string match *_clock_tree_path* $line]} {
+      set pending 2
+    } elseif {$pending && [regsub {values\("[-0-9.]+"\)} $line {values("0.00000")} line]} {
+      incr pending -1
+    }
+    puts $model $line
   }
-  puts $model $line
+  close $model
 }
-close $model
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
 
