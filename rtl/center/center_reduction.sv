@@ -337,14 +337,38 @@ module center_reduction
   // ---------------------------------------------------------------------------
   // Fault injection
   // ---------------------------------------------------------------------------
+  // The target is decoded into registers here, next to the aligners, because
+  // the ring's configuration registers are far away. The persistent bit is
+  // registered with it, so a new target and mode reach the aligners together,
+  // one edge after the configuration changes.
+  logic               persistent;
+  logic [TILES-1:0]   target_tile;
+  logic [COLUMNS-1:0] target_column;
+  logic               target_check;
+  logic [47:0]        flip_mask;
+  logic               inject_armed;
+  logic               inject_now;
+  logic [LANES-1:0]   lane_hit;
+  logic               check_hit;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      persistent <= 1'b0;
+    end else begin
+      persistent <= inject_persistent;
+    end
+  end
+
+  // absent columns, sums 5 to 7 and bits 48 to 63 select nothing
+  always_ff @(posedge clk) begin
+    target_tile   <= TILES'(1) << inject_tile;
+    target_column <= COLUMNS'(8'd1 << inject_sum);
+    target_check  <= inject_sum == 3'd4;
+    flip_mask     <= 48'(64'd1 << inject_bit);
+  end
+
   // A single injection is taken by the next row to reach the aligners. With a
   // second pass it is held for that row's second sum cycle.
-  logic             inject_armed;
-  logic             inject_now;
-  logic [LANES-1:0] lane_hit;
-  logic             check_hit;
-  logic [47:0]      flip_mask;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       inject_armed <= 1'b0;
@@ -364,22 +388,20 @@ module center_reduction
       end
     end
 
-    assign inject_now = inject_persistent | (stage[6] ? inject_row : inject_armed);
+    assign inject_now = persistent | (stage[6] ? inject_row : inject_armed);
   end else begin : g_inject_single
-    assign inject_now = inject_persistent | inject_armed;
+    assign inject_now = persistent | inject_armed;
   end
 
-  // a sum index at or beyond COLUMNS, other than the check sum, hits nothing
   for (genvar lane = 0; lane < LANES; lane++) begin : g_hit
     if (SECOND_PASS[lane]) begin : g_two
-      assign lane_hit[lane] = inject_now & ((stage[5] & inject_sum == 3'(lane)) | (stage[6] & inject_sum == 3'(lane + 2)));
+      assign lane_hit[lane] = inject_now & ((stage[5] & target_column[lane]) | (stage[6] & target_column[lane+2]));
     end else begin : g_one
-      assign lane_hit[lane] = inject_now & stage[5] & inject_sum == 3'(lane);
+      assign lane_hit[lane] = inject_now & stage[5] & target_column[lane];
     end
   end
 
-  assign check_hit = inject_now & stage[5] & inject_sum == 3'd4;
-  assign flip_mask = 48'd1 << inject_bit;
+  assign check_hit = inject_now & stage[5] & target_check;
 
   // ---------------------------------------------------------------------------
   // Aligners
@@ -422,7 +444,7 @@ module center_reduction
       logic [COL_SUM_W-1:0] column_flip;
 
       assign column_sum = sum_data[SUM_W*tile+COL_SUM_W*lane+COL_SUM_W-1:SUM_W*tile+COL_SUM_W*lane];
-      assign column_flip = lane_hit[lane] && inject_tile == tile ? flip_mask[COL_SUM_W-1:0] : '0;
+      assign column_flip = lane_hit[lane] && target_tile[tile] ? flip_mask[COL_SUM_W-1:0] : '0;
 
       block_aligner #(.SUM_WIDTH(COL_SUM_W), .GUARD(6)) u_column (
         .block_sum (column_sum),
@@ -435,7 +457,7 @@ module center_reduction
     end
 
     assign check_sum = sum_data[SUM_W*tile+SUM_W-1:SUM_W*tile+2*COL_SUM_W];
-    assign check_flip = check_hit && inject_tile == tile ? flip_mask : '0;
+    assign check_flip = check_hit && target_tile[tile] ? flip_mask : '0;
 
     block_aligner #(.SUM_WIDTH(CHK_SUM_W), .GUARD(0)) u_check (
       .block_sum (check_sum),

@@ -45,7 +45,7 @@ module gemm_engine
   logic                         rows_enabled;
   logic                         start_allowed;
   logic                         credit;
-  logic                         credit_next;
+  logic                         credit_after_pop;
   logic                         alloc_half;
   logic [5:0]                   alloc_slot;
   logic                         row_start;
@@ -150,26 +150,26 @@ module gemm_engine
   // Input stage
   // ---------------------------------------------------------------------------
   input_stage u_input (
-    .clk           (clk),
-    .rst           (rst),
-    .rst_n_sync    (rst_n_sync),
-    .scan_en       (scan_en),
-    .act_valid     (act_valid),
-    .act_data      (act_data),
-    .act_ready     (act_ready),
-    .rows_enabled  (rows_enabled),
-    .cfg_valid     (cfg_valid),
-    .start_allowed (start_allowed),
-    .credit_next   (credit_next),
-    .alloc_half    (alloc_half),
-    .alloc_slot    (alloc_slot),
-    .row_start     (row_start),
-    .mid_row       (mid_row),
-    .captured      (captured),
-    .captured_beat (captured_beat),
-    .captured_half (captured_half),
-    .captured_slot (captured_slot),
-    .captured_data (captured_data)
+    .clk              (clk),
+    .rst              (rst),
+    .rst_n_sync       (rst_n_sync),
+    .scan_en          (scan_en),
+    .act_valid        (act_valid),
+    .act_data         (act_data),
+    .act_ready        (act_ready),
+    .rows_enabled     (rows_enabled),
+    .cfg_valid        (cfg_valid),
+    .start_allowed    (start_allowed),
+    .credit_after_pop (credit_after_pop),
+    .alloc_half       (alloc_half),
+    .alloc_slot       (alloc_slot),
+    .row_start        (row_start),
+    .mid_row          (mid_row),
+    .captured         (captured),
+    .captured_beat    (captured_beat),
+    .captured_half    (captured_half),
+    .captured_slot    (captured_slot),
+    .captured_data    (captured_data)
   );
 
   replay_buffer u_replay_buffer (
@@ -189,11 +189,14 @@ module gemm_engine
   );
 
   replay_mux u_replay_mux (
+    .clk            (clk),
+    .rst            (rst),
     .captured       (captured),
     .captured_beat  (captured_beat),
     .captured_half  (captured_half),
     .captured_slot  (captured_slot),
     .captured_data  (captured_data),
+    .read_enable    (read_enable),
     .read_valid     (replay_valid),
     .read_beat      (replay_beat),
     .read_half      (replay_half),
@@ -497,22 +500,22 @@ module gemm_engine
   // Output queue
   // ---------------------------------------------------------------------------
   output_queue u_output_queue (
-    .clk           (clk),
-    .rst           (rst),
-    .rst_n_sync    (rst_n_sync),
-    .scan_en       (scan_en),
-    .row_start     (row_start | replay_start),
-    .credit        (credit),
-    .credit_next   (credit_next),
-    .push          (check_valid),
-    .push_results  (check_results),
-    .push_first    (row_first),
-    .push_replayed (row_replayed),
-    .push_outcome  (row_outcome),
-    .res_valid     (res_valid),
-    .res_data      (res_data),
-    .res_status    (res_status),
-    .res_ready     (res_ready)
+    .clk              (clk),
+    .rst              (rst),
+    .rst_n_sync       (rst_n_sync),
+    .scan_en          (scan_en),
+    .row_start        (row_start | replay_start),
+    .credit           (credit),
+    .credit_after_pop (credit_after_pop),
+    .push             (check_valid),
+    .push_results     (check_results),
+    .push_first       (row_first),
+    .push_replayed    (row_replayed),
+    .push_outcome     (row_outcome),
+    .res_valid        (res_valid),
+    .res_data         (res_data),
+    .res_status       (res_status),
+    .res_ready        (res_ready)
   );
 
   // ---------------------------------------------------------------------------

@@ -19,7 +19,7 @@ module input_stage
   input  logic             rows_enabled,
   input  logic             cfg_valid,
   input  logic             start_allowed,
-  input  logic             credit_next,
+  input  logic             credit_after_pop,
 
   // buffer slot of the next row
   input  logic             alloc_half,
@@ -51,6 +51,9 @@ module input_stage
   // Beat count and ready
   // ---------------------------------------------------------------------------
   // Once beat 0 is in, ready stays high for beat 1 whatever else is pending.
+  // The credit ignores a row start in this cycle, which is a beat 0 and holds
+  // ready for beat 1, and a replay start, which clears start_allowed, so
+  // act_valid does not reach ready_q through the output queue.
   always_ff @(posedge clk) begin
     if (rst) begin
       mid_row  <= 1'b0;
@@ -58,7 +61,7 @@ module input_stage
       captured <= 1'b0;
     end else begin
       mid_row  <= mid_row_next;
-      ready_q  <= mid_row_next | (rows_enabled & cfg_valid & start_allowed & credit_next);
+      ready_q  <= mid_row_next | (rows_enabled & cfg_valid & start_allowed & credit_after_pop);
       captured <= accept;
     end
   end

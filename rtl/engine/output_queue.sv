@@ -13,7 +13,7 @@ module output_queue
   // credits
   input  logic             row_start,
   output logic             credit,
-  output logic             credit_next,
+  output logic             credit_after_pop,
 
   // checked rows
   input  logic             push,
@@ -64,7 +64,7 @@ module output_queue
   // ---------------------------------------------------------------------------
   assign in_flight_next = in_flight + 4'(row_start) - 4'(pop);
   assign credit = in_flight < 4'(DEPTH);
-  assign credit_next = in_flight_next < 4'(DEPTH);
+  assign credit_after_pop = (in_flight - 4'(pop)) < 4'(DEPTH);
 
   always_ff @(posedge clk) begin
     if (rst) begin

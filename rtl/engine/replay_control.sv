@@ -68,8 +68,10 @@ module replay_control
   logic [1:0][6:0] retired;
   logic [1:0][6:0] retired_next;
   logic [1:0]      done;
-  logic [1:0]      done_next;
+  logic [1:0]      done_idle;
   logic [1:0]      complete;
+  logic [1:0]      target;
+  logic [1:0]      entering;
   logic            open_new;
   logic [5:0]      newest_slot;
   logic            other_free;
@@ -123,50 +125,76 @@ module replay_control
   // ---------------------------------------------------------------------------
   // Half state
   // ---------------------------------------------------------------------------
-  always_comb begin
-    newest_next  = newest;
-    closed_next  = closed;
-    count_next   = count;
-    retired_next = retired;
-    missed_next  = missed & ~{2{cfg_clear_flag}};
+  // row_start arrives late from act_valid, so every next value is formed both
+  // for a row taken into the half and for none, and row_start selects last.
+  assign newest_next = newest ^ (row_start & open_new);
 
-    if (row_start && open_new) begin
-      newest_next           = ~newest;
-      count_next[~newest]   = 7'd1;
-      retired_next[~newest] = '0;
-      missed_next[~newest]  = 1'b0;
-      closed_next[~newest]  = 1'b0;
-    end else if (row_start) begin
-      count_next[newest]  = count[newest] + 7'd1;
-      closed_next[newest] = count[newest] == 7'(ROWS_PER_BLOCK - 1);
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    logic       opened;
+    logic       retire_here;
+    logic       restart_here;
+    logic       miss_here;
+    logic       attempt_here;
+    logic [6:0] count_row;
+    logic       closed_idle;
+    logic       closed_row;
+    logic [6:0] retired_idle;
+    logic [6:0] retired_row;
+    logic       missed_idle;
+    logic       missed_row;
+
+    assign target[h] = alloc_half == 1'(h);
+    assign entering[h] = row_start & target[h];
+    assign opened = open_new & target[h];
+    assign retire_here = retire & (head_half == 1'(h));
+    assign restart_here = miss_replay & (head_half == 1'(h));
+    assign miss_here = row_missed & (head_half == 1'(h));
+    assign attempt_here = replay_start & replay_new & (pointer_half == 1'(h));
+
+    // row count
+    assign count_row = opened ? 7'd1 : count[h] + 7'd1;
+    assign count_next[h] = entering[h] ? count_row : count[h];
+
+    // block closed after 64 rows or by a weight load
+    assign closed_idle = closed[h] | (block_close & (newest == 1'(h)));
+    assign closed_row = block_close | (~open_new & (count[h] == 7'(ROWS_PER_BLOCK - 1)));
+    assign closed_next[h] = entering[h] ? closed_row : closed_idle;
+
+    // retired rows
+    always_comb begin
+      if (restart_here) begin
+        retired_idle = '0;
+      end else if (retire_here) begin
+        retired_idle = retired[h] + 7'd1;
+      end else begin
+        retired_idle = retired[h];
+      end
     end
 
-    // weight load
-    if (block_close) begin
-      closed_next[newest_next] = 1'b1;
+    assign retired_row = (opened & ~retire_here) ? '0 : retired_idle;
+    assign retired_next[h] = entering[h] ? retired_row : retired_idle;
+
+    // miss seen in the current attempt
+    always_comb begin
+      if (miss_here) begin
+        missed_idle = 1'b1;
+      end else if (attempt_here) begin
+        missed_idle = 1'b0;
+      end else begin
+        missed_idle = missed[h] & ~cfg_clear_flag;
+      end
     end
 
-    // new replay attempt
-    if (replay_start && replay_new) begin
-      missed_next[pointer_half] = 1'b0;
-    end
+    assign missed_row = (opened & ~miss_here) ? 1'b0 : missed_idle;
+    assign missed_next[h] = entering[h] ? missed_row : missed_idle;
 
-    // checked row
-    if (retire) begin
-      retired_next[head_half] = retired[head_half] + 7'd1;
-    end
-    if (miss_replay) begin
-      retired_next[head_half] = '0;
-    end
-    if (row_missed) begin
-      missed_next[head_half] = 1'b1;
-    end
-  end
-
-  for (genvar h = 0; h < 2; h++) begin : g_done
+    // A half that takes a row cannot be done on the next edge, since its count
+    // then exceeds its retired count. When the row opens the other half, a
+    // weight load's close falls on a half that is closed either way, so
+    // completion is found without row_start and masked at the end.
     assign done[h] = closed[h] & (retired[h] == count[h]);
-    assign done_next[h] = closed_next[h] & (retired_next[h] == count_next[h]);
-    assign complete[h] = done_next[h] & ~done[h] & ~missed_next[h];
+    assign done_idle[h] = closed_idle & (retired_idle == count[h]);
+    assign complete[h] = done_idle[h] & ~done[h] & ~missed_idle & ~entering[h];
   end
 
   // The first row after reset goes to half 0.
