@@ -280,7 +280,9 @@ the center aligner's input: sum 0 to C - 1 is a weight column, 4 is the check
 sum, and other values or a bit beyond the sum's width (42 bits for a column,
 48 for the check sum) have no effect. With persistent set, every row is affected.
 Writing once as 1 affects the next row to reach the aligners after the command
-arrives in the ``clk`` domain.
+arrives in the ``clk`` domain. The center registers the target, so a change of
+the target or of the persistent bit reaches the aligners one ``clk`` cycle
+after the ``clk`` side holds it.
 
 The status, miss count and replay count registers are copies of ``clk``-domain
 state, refreshed continuously by the status transfer. A read returns a value at

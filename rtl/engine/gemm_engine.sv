@@ -49,6 +49,7 @@ module gemm_engine
   logic                         alloc_half;
   logic [5:0]                   alloc_slot;
   logic                         row_start;
+  logic                         row_started;
   logic                         mid_row;
   logic                         captured;
   logic                         captured_beat;
@@ -164,6 +165,7 @@ module gemm_engine
     .alloc_half       (alloc_half),
     .alloc_slot       (alloc_slot),
     .row_start        (row_start),
+    .row_started      (row_started),
     .mid_row          (mid_row),
     .captured         (captured),
     .captured_beat    (captured_beat),
@@ -504,7 +506,8 @@ module gemm_engine
     .rst              (rst),
     .rst_n_sync       (rst_n_sync),
     .scan_en          (scan_en),
-    .row_start        (row_start | replay_start),
+    .row_start        (row_started | replay_start),
+    .row_pending      (row_started),
     .credit           (credit),
     .credit_after_pop (credit_after_pop),
     .push             (check_valid),

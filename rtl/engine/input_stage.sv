@@ -27,6 +27,7 @@ module input_stage
 
   // row events
   output logic             row_start,
+  output logic             row_started,
   output logic             mid_row,
 
   // input register
@@ -45,6 +46,7 @@ module input_stage
   assign act_ready = ready_q & rst_n_sync;
   assign accept = act_valid & act_ready;
   assign row_start = accept & ~mid_row;
+  assign row_started = captured & ~captured_beat;
   assign mid_row_next = mid_row ^ accept;
 
   // ---------------------------------------------------------------------------

@@ -12,6 +12,7 @@ module output_queue
 
   // credits
   input  logic             row_start,
+  input  logic             row_pending,
   output logic             credit,
   output logic             credit_after_pop,
 
@@ -31,6 +32,8 @@ module output_queue
 
   // Every row from the acceptance of its beat 0 to the load of its beat 1
   // into the output register holds a credit, at most eight with res_ready high.
+  // A fresh row is counted from the cycle after its beat 0, and the credit for
+  // act_ready adds it while pending, so act_valid never reaches the counter.
   localparam int DEPTH = 8;
   localparam int ENTRY_W = 128 + 5;
 
@@ -64,7 +67,7 @@ module output_queue
   // ---------------------------------------------------------------------------
   assign in_flight_next = in_flight + 4'(row_start) - 4'(pop);
   assign credit = in_flight < 4'(DEPTH);
-  assign credit_after_pop = (in_flight - 4'(pop)) < 4'(DEPTH);
+  assign credit_after_pop = (in_flight + 4'(row_pending) - 4'(pop)) < 4'(DEPTH);
 
   always_ff @(posedge clk) begin
     if (rst) begin
