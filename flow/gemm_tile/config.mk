@@ -74,12 +74,13 @@ export TNS_END_PERCENT   = 100
 
 # The tree is built without its default root rule, since repair after the
 # tree can stop on it (ODB-0445). Repair keeps a small hold margin for the
-# level above, where flat timing reads the block's hold a few ps worse. A
-# larger one put up to seven hold buffers on each input and broke its setup.
+# level above, where flat timing reads the block's hold a few ps worse. At
+# 5 ps sign-off missed hold by 1.6 ps on three inputs at FF, and at 15 ps up
+# to seven hold buffers on each input broke its setup.
 export CTS_ARGS           = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
                             -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN  = 5
+export HOLD_SLACK_MARGIN  = 8
 export CTS_POST_TCL       = $(PROJECT_DIR)/flow/lib/clock_balance.tcl
 
 # -----------------------------------------------------------------------------
@@ -88,7 +89,6 @@ export CTS_POST_TCL       = $(PROJECT_DIR)/flow/lib/clock_balance.tcl
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export SKIP_REPORT_METRICS          = 1
-export USE_FILL                     = 1
 
 # -----------------------------------------------------------------------------
 # Views

@@ -192,12 +192,32 @@ dict for {chain path} $order {
   set old_net [$out_port getNet]
   $out_port disconnect
   $out_port connect $previous
-  if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0 && [llength [$old_net getITerms]] == 1} {
-    set tie [[lindex [$old_net getITerms] 0] getInst]
-    if {[string match TIE* [[$tie getMaster] getName]]} {
+
+  # A net that goes on serving the level keeps another name, or the written
+  # netlist drives the port from both nets.
+  if {$old_net ne "NULL" && [llength [$old_net getITerms]] > 1} {
+    $old_net rename "[$old_net getName]_chain"
+  }
+
+  # The tie cell that stood in for the chain, and any buffer after it, go.
+  while {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0 && [llength [$old_net getITerms]] == 1} {
+    set driver [[lindex [$old_net getITerms] 0] getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match TIE* $master]} {
       odb::dbNet_destroy $old_net
-      odb::dbInst_destroy $tie
+      odb::dbInst_destroy $driver
+      break
     }
+    if {![string match BUF* $master]} {
+      break
+    }
+    set input_net [[$driver findITerm A] getNet]
+    odb::dbNet_destroy $old_net
+    odb::dbInst_destroy $driver
+    set old_net $input_net
+  }
+  if {[$previous getName] ne "scan_out\[$chain\]" && [$block findNet "scan_out\[$chain\]"] eq "NULL"} {
+    $previous rename "scan_out\[$chain\]"
   }
   utl::info FLW 902 [format "Scan chain %d: %d flops of %s after %d in blocks." \
     $chain [llength $path] [dict get $chain_clock $chain] [dict get $segments $chain]]
