@@ -195,6 +195,11 @@ $(eval $(call level,$(ENGINE),engine,$(ENGINE_SDC),\
 # netlist for the early sign-off check, which needs no tile views.
 ci-flow: tile-checks engine-netlist
 
-.PHONY: ci
+.PHONY: ci signoff
 ci:
 	bash scripts/ci.sh
+
+# Both levels to GDS and views, the sign-off command on each, and the own
+# checks; the list of next work goes to build/signoff/next_work.txt.
+signoff:
+	NUM_CORES=$(NUM_CORES) bash scripts/signoff.sh

@@ -34,5 +34,5 @@ source [file join [file dirname [info script]] gemm_engine_common.sdc]
 # across the asynchronous boundary, so those paths get the same bound.
 set_input_delay {*}$clk_reference -max 0 [get_ports scan_en]
 set_input_delay {*}$clk_reference -min 0 [get_ports scan_en]
-set_max_delay $clk_period -from [get_ports scan_en] -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_ports scan_en] -to [get_clocks ring_clk]

@@ -131,8 +131,32 @@ sums to the center between tile columns 1 and 2. The east band holds the
 output queue and the res pins. Clocks, resets, ring, ``fault_flag`` and scan
 pins are on the north edge. Engine signals use M1 to M7.
 
-The outline's derivation from the tile size stands in the run records of the
-first engine placement.
+5.3 Outline
+-----------
+
+The outline follows from the tile. The tile's 6,436 um2 of cells (scan flops
+swapped in) at 58% utilization give a core of 11,088 um2, 105.30 um square,
+and with a 1.08 um core margin a tile of 107.503 um square. The engine's
+outline is then built from the tile and the SRAMs (16.72 by 84.00 um and
+16.72 by 21.60 um), with x on the 0.432 um grid where the sites and the M3 and
+M5 tracks meet and y on the 2.16 um grid of the rows and the M4 tracks.
+
+========================================  ===================================  ==========
+Dimension                                 Derivation                           Value (um)
+========================================  ===================================  ==========
+SRAM pin channel                          11.0 rounded up to the x grid        11.232
+tile channel                              10.0 rounded up to the x grid        10.368
+west band                                 3 pin channels and 4 SRAM widths     100.656
+tile pitch                                tile and one tile channel            117.936
+east band                                 20.0 rounded up to the x grid        20.304
+die width                                 west band, 3 pitches, tile, east     582.336
+die height                                width / 1.6, up to the y grid        365.040
+north and south bands                     10.0 rounded up to the y grid        10.800
+spine                                     height, bands and two tiles          127.937
+========================================  ===================================  ==========
+
+The die is 582.336 by 365.040 um (1.595:1), 212,576 um2. These sizes follow
+the tile's count at the RTL freeze of section 9 and move with it.
 
 6 Power and layers
 ==================

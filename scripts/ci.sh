@@ -17,7 +17,7 @@ mkdir -p "$LOGS"
 
 # The tile is tested where it stands, so its mutants are drawn at the engine.
 TILE_CHECKS=lock,design,bench
-ENGINE_CHECKS=lock,design,bench,mutants
+ENGINE_CHECKS=lock,design,bench,coverage,mutants
 
 passed=0
 failed=0
@@ -68,6 +68,18 @@ step tile_floorplan openroad -python -no_splash scripts/check_floorplan.py gemm_
   --config flow/gemm_tile/config.mk --odb build/gemm_tile/results/3_3_place_gp.odb
 step engine_settings openroad -python -no_splash scripts/check_floorplan.py gemm_engine \
   --config flow/gemm_engine/config.mk
+
+# ------------------------------------------------------------------------------
+# Own checks on their bad inputs, scan chains and reset of the placed tile
+# ------------------------------------------------------------------------------
+step channels_self_test python3 scripts/channels.py --self-test
+step vt_share_self_test python3 scripts/vt_share.py --self-test
+step ir_budget_self_test python3 scripts/ir_budget.py --self-test
+step flat_timing_self_test python3 scripts/flat_timing.py --self-test
+step tile_scan_flush python3 scripts/scan_flush.py tile --odb build/gemm_tile/results/3_3_place_gp.odb
+step scan_flush_self_test python3 scripts/scan_flush.py tile --odb build/gemm_tile/results/3_3_place_gp.odb --self-test
+step tile_reset_xcheck python3 scripts/reset_xcheck.py tile --odb build/gemm_tile/results/3_3_place_gp.odb
+step reset_xcheck_self_test python3 scripts/reset_xcheck.py tile --odb build/gemm_tile/results/3_3_place_gp.odb --self-test
 
 # ------------------------------------------------------------------------------
 # Summary

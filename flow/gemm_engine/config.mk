@@ -112,8 +112,12 @@ export CTS_POST_TCL       = $(LEVEL_DIR)/sram_clock_attach.tcl
 # analysis, so they get the extraction rules' values first.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export SKIP_REPORT_METRICS          = 1
-export USE_FILL                     = 1
 export PRE_FINAL_REPORT_TCL         = $(LEVEL_DIR)/upper_layers.tcl
+
+# The stream takes the routed tile's GDS. The kit's SRAMs have no layout and
+# stay as their abstracts.
+export ADDITIONAL_GDS  = $(PROJECT_DIR)/build/gemm_tile/results/6_final.gds
+export GDS_ALLOW_EMPTY = fakeram.*
 
 # -----------------------------------------------------------------------------
 # Views

@@ -69,11 +69,19 @@ module center_reduction
 
   // The tiles present their sums on the same schedule. With two columns the
   // phase-1 beat carries no column and is ignored, whether it comes or not.
-  assert property (@(posedge clk) disable iff (rst) !stage[5] || (sum_valid == '1 && sum_phase == '0));
-  assert property (@(posedge clk) disable iff (rst) (stage[5] | stage[6]) || sum_valid == '0);
+  // The checks wait for the first reset, since a gate-level run starts from
+  // random register states; the flag feeds nothing else and is not built.
+  logic schedule_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    schedule_armed <= schedule_armed | rst;
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !schedule_armed) !stage[5] || (sum_valid == '1 && sum_phase == '0));
+  assert property (@(posedge clk) disable iff (rst || !schedule_armed) (stage[5] | stage[6]) || sum_valid == '0);
 
   if (ANY_SECOND) begin : g_second_schedule
-    assert property (@(posedge clk) disable iff (rst) !stage[6] || (sum_valid == '1 && sum_phase == '1));
+    assert property (@(posedge clk) disable iff (rst || !schedule_armed) !stage[6] || (sum_valid == '1 && sum_phase == '1));
   end
 
   // ---------------------------------------------------------------------------

@@ -34,7 +34,15 @@ module tile_beat_select
     end
   end
 
-  phase_predicted : assert property (@(posedge clk) disable iff (rst) !act_valid || act_phase == next_phase);
+  // The check waits for the first reset, since a gate-level run starts from
+  // random register states; the flag feeds nothing else and is not built.
+  logic phase_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    phase_armed <= phase_armed | rst;
+  end
+
+  phase_predicted : assert property (@(posedge clk) disable iff (rst || !phase_armed) !act_valid || act_phase == next_phase);
 
   // selected halves
   // The halves are reloaded in the cycle after the phase or the store changes,
