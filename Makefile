@@ -184,7 +184,7 @@ $(eval $(call level,$(ENGINE),engine,$(ENGINE_SDC),\
   $(addprefix $(ROOT)/flow/$(ENGINE)/,floorplan.tcl geometry.tcl macros.tcl pdn.tcl),\
   $(ROOT)/flow/$(ENGINE)/pins.tcl,\
   $(BUILD)/$(TILE)/views/$(TILE).lef,\
-  $(addprefix $(ROOT)/flow/$(ENGINE)/,sram_clock_detach.tcl sram_clock_attach.tcl) $(ROOT)/flow/lib/clock_balance.tcl,\
+  $(ROOT)/flow/$(ENGINE)/sram_clock_early.tcl $(ROOT)/flow/lib/clock_balance.tcl,\
   $(addprefix $(BUILD)/$(TILE)/views/$(TILE)_,slow.lib typical.lib fast.lib)))
 
 # -----------------------------------------------------------------------------

@@ -95,14 +95,16 @@ export TNS_END_PERCENT = 100
 # -----------------------------------------------------------------------------
 
 # The tiles' clock pins are balanced against the insertion in their timing
-# views. The SRAM clock pins are hung on the register tree afterwards
-# (sram_clock_detach.tcl, sram_clock_attach.tcl).
+# views. The SRAM clock pins are then moved up the register tree until they
+# arrive 60 ps ahead of the input register (sram_clock_early.tcl). Scan
+# paths between branches of different insertion take many hold buffers, so
+# repair may add more than its default share.
 export CTS_ARGS           = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
                             -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
+export CTS_POST_TCL       = $(PROJECT_DIR)/flow/lib/clock_balance.tcl $(LEVEL_DIR)/sram_clock_early.tcl
+export CTS_REPAIR_ARGS    = -max_buffer_percent 40
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 10
-export CTS_PRE_TCL        = $(LEVEL_DIR)/sram_clock_detach.tcl
-export CTS_POST_TCL       = $(LEVEL_DIR)/sram_clock_attach.tcl
+export HOLD_SLACK_MARGIN  = 0
 
 # -----------------------------------------------------------------------------
 # Routing

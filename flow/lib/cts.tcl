@@ -54,7 +54,7 @@ orfs_write_sdc $::env(RESULTS_DIR)/4_0_cts_tree.sdc
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
-repair_timing_helper
+repair_timing_helper {*}[expr {[info exists ::env(CTS_REPAIR_ARGS)] ? $::env(CTS_REPAIR_ARGS) : ""}]
 detailed_placement
 global_connect
 check_placement -verbose

@@ -233,6 +233,7 @@ module gemm_engine
     .clk             (clk),
     .rst             (rst),
     .scan_en         (scan_en),
+    .wgt_ready       (wgt_ready),
     .wgt_accept      (wgt_accept),
     .wgt_data        (wgt_data),
     .wgt_beat        (wgt_beat),

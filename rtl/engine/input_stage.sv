@@ -71,9 +71,12 @@ module input_stage
   // ---------------------------------------------------------------------------
   // Input register
   // ---------------------------------------------------------------------------
+  // The register loads whenever act_ready is high, so that the port's valid
+  // never reaches the clock gate, which sits early in the clock tree. A beat
+  // loaded without act_valid is never marked captured and is not used.
   clock_gate u_input_gate (
     .clk         (clk),
-    .enable      (accept),
+    .enable      (act_ready),
     .test_enable (scan_en),
     .gated_clk   (input_clk)
   );

@@ -30,11 +30,13 @@ module output_queue
   input  logic             res_ready
 );
 
-  // Every row from the acceptance of its beat 0 to the load of its beat 1
-  // into the output register holds a credit, at most eight with res_ready high.
-  // A fresh row is counted from the cycle after its beat 0, and the credit for
-  // act_ready adds it while pending, so act_valid never reaches the counter.
-  localparam int DEPTH = 8;
+  // Every row from the acceptance of its beat 0 to the cycle after the load of
+  // its beat 1 into the output register holds a credit, at most nine with
+  // res_ready high. A fresh row is counted from the cycle after its beat 0,
+  // and the credit for act_ready adds it while pending, so act_valid never
+  // reaches the counter. The credit returns a cycle after the pop, so
+  // res_ready does not cross the die to act_ready in one cycle.
+  localparam int DEPTH = 9;
   localparam int ENTRY_W = 128 + 5;
 
   logic [ENTRY_W-1:0] entry [DEPTH];
@@ -58,6 +60,7 @@ module output_queue
   logic               load_first;
   logic               bypass;
   logic               pop;
+  logic               popped;
   logic               output_clk;
   logic [RES_W-1:0]   next_data;
   logic [3:0]         next_status;
@@ -65,15 +68,17 @@ module output_queue
   // ---------------------------------------------------------------------------
   // Credits
   // ---------------------------------------------------------------------------
-  assign in_flight_next = in_flight + 4'(row_start) - 4'(pop);
+  assign in_flight_next = in_flight + 4'(row_start) - 4'(popped);
   assign credit = in_flight < 4'(DEPTH);
-  assign credit_after_pop = (in_flight + 4'(row_pending) - 4'(pop)) < 4'(DEPTH);
+  assign credit_after_pop = (in_flight + 4'(row_pending) - 4'(popped)) < 4'(DEPTH);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       in_flight <= '0;
+      popped    <= 1'b0;
     end else begin
       in_flight <= in_flight_next;
+      popped    <= pop;
     end
   end
 

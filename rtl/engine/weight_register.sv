@@ -10,6 +10,7 @@ module weight_register
   input  logic                   scan_en,
 
   // accepted beat
+  input  logic                   wgt_ready,
   input  logic                   wgt_accept,
   input  logic [WGT_W-1:0]       wgt_data,
   input  logic [5:0]             wgt_beat,
@@ -48,9 +49,12 @@ module weight_register
     end
   end
 
+  // The register loads whenever wgt_ready is high, so that the port's valid
+  // never reaches the clock gate. A beat loaded without wgt_valid is never
+  // marked valid and is not used.
   clock_gate u_weight_gate (
     .clk         (clk),
-    .enable      (wgt_accept),
+    .enable      (wgt_ready),
     .test_enable (scan_en),
     .gated_clk   (weight_clk)
   );
