@@ -50,6 +50,7 @@ module gemm_engine
   logic [5:0]                   alloc_slot;
   logic                         row_start;
   logic                         row_started;
+  logic                         load_seen;
   logic                         mid_row;
   logic                         captured;
   logic                         captured_beat;
@@ -459,13 +460,25 @@ module gemm_engine
   // ---------------------------------------------------------------------------
   // Replay control
   // ---------------------------------------------------------------------------
+  // A weight load closes the open block the cycle after wgt_valid is seen,
+  // so that the port does not reach the block state in its own cycle. No row
+  // starts in that cycle: act_ready is then low, or high only for the beat 1
+  // of a row that started with wgt_valid, whose half is the one closed.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_seen <= 1'b0;
+    end else begin
+      load_seen <= wgt_valid;
+    end
+  end
+
   replay_control u_replay_control (
     .clk                (clk),
     .rst                (rst),
     .row_start          (row_start),
     .mid_row            (mid_row),
     .captured           (captured),
-    .block_close        (wgt_valid),
+    .block_close        (load_seen),
     .alloc_half         (alloc_half),
     .alloc_slot         (alloc_slot),
     .start_allowed      (start_allowed),
