@@ -85,7 +85,7 @@ $$(eval $$(call stamp,$$($(2)_DIR)/stamps/place,$$(call inputs_hash,$$($(2)_CONF
   $(ROOT)/flow/lib/scan_stitch.tcl $(ROOT)/flow/lib/supplies.tcl $(7))))
 $$(eval $$(call stamp,$$($(2)_DIR)/stamps/cts,$$(call inputs_hash,$$($(2)_CONFIG),Routing,\
   $(ROOT)/flow/lib/cts.tcl $(9) $$(wildcard $(10)))))
-$$(eval $$(call stamp,$$($(2)_DIR)/stamps/route,$$(call inputs_hash,$$($(2)_CONFIG),End,$(ROOT)/flow/lib/eco.tcl)))
+$$(eval $$(call stamp,$$($(2)_DIR)/stamps/route,$$(call inputs_hash,$$($(2)_CONFIG),End,)))
 $$(eval $$(call stamp,$$($(2)_DIR)/stamps/views,$$($(2)_VIEWS_SOURCE)))
 
 .PHONY: $(2) $(2)-synth $(2)-netlist $(2)-floorplan $(2)-place $(2)-checks $(2)-repair $(2)-abstract clean-$(2)
@@ -145,11 +145,8 @@ $$($(2)_OUT)/4_cts.odb: $$($(2)_OUT)/3_6_place_repair_timing.odb $$($(2)_DIR)/st
 $$($(2)_OUT)/5_1_grt.odb: $$($(2)_OUT)/4_cts.odb $$($(2)_DIR)/stamps/route
 	$$(call orfs,$(1),$(3),$$(DONT_USE)) do-5_1_grt
 
-# The last violations are repaired on the routed database (eco.tcl), which
-# writes 5_route.odb over the stock flow's copy.
 $$($(2)_OUT)/5_route.odb: $$($(2)_OUT)/5_1_grt.odb
 	$$(call orfs,$(1),$(3),$$(DONT_USE)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	$$(call orfs_run,$(1),$(3),eco.tcl,5_4_eco)
 
 $$($(2)_OUT)/6_final.odb: $$($(2)_OUT)/5_route.odb
 	$$(call orfs,$(1),$(3),$$(DONT_USE)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

@@ -307,3 +307,35 @@ The bench takes the following readings where the specification leaves room.
   2.4 says that it saturates at the limit, which the bench does not follow.
 * ``wgt_valid`` is held from the scale beat to the last beat, as decision D11
   of the replay protocol requires of the sender.
+
+8 Own checks on the layout
+==========================
+
+The sign-off command judges each level on its own. The checks below cover
+what it leaves out. Each has a self-test that must see it fail on a bad
+input, and each fails when an input file, a report section or a tool is
+missing. ``make signoff`` runs them on the final databases, and CI runs the
+self-tests and the tile's scan and reset checks on the placed tile.
+
+========================  ===========================================================  =================================================
+Script                    Check                                                        Bad input of the self-test
+========================  ===========================================================  =================================================
+``scan_flush.py``         traces every chain from ``scan_in`` to ``scan_out`` through  a chain with one SI tied low, a chain with one SE
+                          cells and tile macros, flushes patterns through it in        tied low
+                          Icarus in shift mode, holds chains 0 to 14 (engine) and 0
+                          to 7 (tile) within 10% of their mean
+``reset_xcheck.py``       four-state simulation through reset; no control output      a control output's flop fed back on itself
+                          unknown afterwards
+``flat_timing.py``        the engine with every tile copy's netlist and SPEF, SS and   missing or empty SPEF, missing tile netlist, a
+                          FF, func and shift; clock arrival at every register group    clock pin off the tree, an unclocked register
+``vt_share.py``           SLVT cells at most 25% of each level's standard cells       a netlist and a database with 30% SLVT
+``ir_budget.py``          the tile's and the engine's static drop added per rail       made-up reports at 3.1%, unparsed figures, a
+                          against 3% of the supply                                     missing rail
+``channels.py``           tile channels at most 12 um, SRAM pin channels at least 10  a tile moved 4 um and an SRAM moved 2 um
+                          um, the tile's placed utilization
+``check_floorplan.py``    pin sides, macro orientation, keep-outs and routing layers   the floorplan case under ``tests/cases/``
+========================  ===========================================================  =================================================
+
+The engine's scan flush keeps only the cells on clock, scan-enable and scan
+paths by default, since with ``scan_en`` high the flops ignore their functional
+inputs.

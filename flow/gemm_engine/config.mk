@@ -113,6 +113,12 @@ export HOLD_SLACK_MARGIN  = 0
 # M8 and M9 carry no resistance in the platform, which stops the final drop
 # analysis, so they get the extraction rules' values first.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Sign-off's extraction gave the scan enable tree slews up to 0.38 ns
+# against the 0.32 ns limit, where the flow's estimate after global routing
+# had met it, so repair after global routing keeps a margin.
+export SLEW_MARGIN                  = 20
+export CAP_MARGIN                   = 10
 export SKIP_REPORT_METRICS          = 1
 export PRE_FINAL_REPORT_TCL         = $(LEVEL_DIR)/upper_layers.tcl
 

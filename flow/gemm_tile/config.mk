@@ -88,6 +88,12 @@ export CTS_POST_TCL       = $(PROJECT_DIR)/flow/lib/clock_balance.tcl
 # -----------------------------------------------------------------------------
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Sign-off's extraction gave the scan enable tree slews up to 0.38 ns
+# against the 0.32 ns limit, where the flow's estimate after global routing
+# had met it, so repair after global routing keeps a margin.
+export SLEW_MARGIN                  = 20
+export CAP_MARGIN                   = 10
 export SKIP_REPORT_METRICS          = 1
 
 # -----------------------------------------------------------------------------
