@@ -264,14 +264,13 @@ first-row base of the running exponent        The bound exponent is ``max(Emax +
 at 4 instead of 0 (``row_checker``)           ``Amax <= 15``. A base of 4 changes ``Emax`` only when it is below
                                               4, where the floor gives -145 either way, and a later row that
                                               raises ``Emax`` above 4 gives the same maximum from either base.
-product valid of tile 4 held high             The tree and the half and block sums then reload on idle cycles.
-(``gemm_tile``)                               The data and phase held on the distribution bus are those of the
-                                              last beat, because the input register and the replay read register
-                                              keep their last beat and a replay reads both beats on consecutive
-                                              edges. A reload therefore takes the same sum, and an extra sum beat
-                                              reaches the tile output register one edge after the center has
-                                              taken the real one. With two columns the center reads the tile's
-                                              valid and phase only in assertions.
+product valid of tile 4 held high             The tree and the half and block sums then reload on idle cycles,
+(``gemm_tile``)                               from whatever the distribution bus holds (the input register loads
+                                              whenever ``act_ready`` is high). Each extra sum beat reaches the
+                                              tile output register after the center has taken the real one, and
+                                              the next row's sum replaces it before the center reads again. With
+                                              two columns the center reads the tile's valid and phase only in
+                                              assertions.
 ============================================  ==================================================================
 
 6 Not tested
