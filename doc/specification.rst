@@ -156,7 +156,7 @@ spine                                     height, bands and two tiles          1
 ========================================  ===================================  ==========
 
 The die is 582.336 by 365.040 um (1.595:1), 212,576 um2. These sizes follow
-the tile's count at the RTL freeze of section 9 and move with it.
+the tile's count at the RTL freeze of section 10 and move with it.
 
 6 Power and layers
 ==================
@@ -202,6 +202,33 @@ rule where it is seen.
    consecutive-miss counter advances once per failed block attempt.
 6. A miss that no replay follows has its own outcome code, kept miss, and the
    receiver keeps that block's rows.
+
+9 Clock trees
+=============
+
+Each level's tree is built from BUFx12 buffers in LVT, with wire estimates
+on M5, and the flow constraints are read again after the tree so that every
+port budget counts from the registers' mean clock arrival. The tree builder
+balances the free registers against the gated branches with chains of delay
+buffers, and a step after it removes delay buffers from a chain while its
+registers stay later than the mean by more than half a buffer.
+
+At the engine the tiles' clock pins are balanced against the insertion that
+their timing views give (about 280 ps at SS). Each SRAM then gets a clock
+buffer of its own beside its clock pin, fed from the first net up its
+branch that arrives 100 ps ahead of the input register's mean, so that the
+SRAM is clocked at least 60 ps early. Its 50 ps input hold is then met
+without buffer chains, and the read path to the far tiles gains the same
+time.
+
+10 RTL freeze
+=============
+
+The RTL is frozen at the release that carries this section. The tile's and
+the engine's RTL change from here on only for a reason from a report, a
+review or a failing test, given in the commit that makes the change. The
+outline of section 5.3 follows the tile's count at the freeze (48,051 cells
+synthesized, 6,436 um2 with scan flops).
 
 .. include:: spec/tile.rst
 

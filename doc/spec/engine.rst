@@ -50,10 +50,12 @@ replay the SRAM read register takes the place of the input register.
 ------------------
 
 The input register holds one beat (1,056 bits) with its beat number, buffer
-half and row slot. It is clocked through a clock gate enabled by the
-acceptance of a beat, so it holds its value between beats. A one-bit
-register, ``captured``, marks the cycle after an acceptance, in which the
-beat is on the distribution bus and is written to the replay buffer.
+half and row slot. It is clocked through a clock gate enabled by
+``act_ready``, a register, so that ``act_valid`` never reaches the gate, which
+sits early in the clock tree. A beat loaded without ``act_valid`` is never
+used. A one-bit register, ``captured``, marks the cycle after an acceptance,
+in which the beat is on the distribution bus and is written to the replay
+buffer.
 
 2.2 act_ready
 -------------
@@ -112,8 +114,8 @@ scales from bits 31:0 of the scale word and beat 1 scales from bits 63:32.
 ----------------------
 
 In the cycle after a replay read the distribution bus carries the SRAM read
-data. In every other cycle it carries the input register, which holds the
-last accepted beat while ``act_valid`` on the bus is low. The bus also
+data. In every other cycle it carries the input register, whose contents
+count only while ``act_valid`` on the bus is high. The bus also
 carries ``dist_act_first``, which is 1 on both beats of a row in slot 0 of
 its half, for an original row and for a replayed one.
 
@@ -138,7 +140,7 @@ Register          Function
 
 ``loading`` rises at the first edge at which ``load_pending`` is already
 set, no row is half accepted and every accepted row has retired, and falls
-with the last beat. A ``wgt_valid`` that is seen closes the open block at the same edge.
+with the last beat. A ``wgt_valid`` that is seen closes the open block one edge later, from a register, which closes the same half: no row can start at that edge.
 ``settle`` is loaded with 18 by the last beat, so the first row beat after a
 load is accepted at the earliest on the 20th edge after the edge that took
 the last weight beat. A tile then receives its next
@@ -148,8 +150,9 @@ needs.
 4.2 Tile distribution
 ---------------------
 
-The weight register captures each accepted beat through a clock gate and
-decodes its tile and column. In the next cycle it drives the tiles and the
+The weight register captures each accepted beat through a clock gate
+enabled by ``wgt_ready`` and decodes its tile and column. A beat loaded
+without ``wgt_valid`` is never marked valid. In the next cycle it drives the tiles and the
 center as follows.
 
 ===========  ========================  ===================  =======================================
@@ -268,13 +271,16 @@ Signal                      Value
 ---------------------
 
 A row holds a credit from the edge that accepts its beat 0, or reads its
-beat 0 from the buffer, to the edge that loads its beat 1 into the output
-register. With ``res_ready`` high and the beats back to back, beat 0 is
-taken at edge t1 - 1 and beat 1 is loaded at edge t1 + 14, so a credit is
-held for 15 edges. Rows start at most every second edge, so at most eight
-rows hold a credit at once, and the queue has eight entries.
+beat 0 from the buffer, to the edge after the one that loads its beat 1 into
+the output register. With ``res_ready`` high and the beats back to back,
+beat 0 is taken at edge t1 - 1 and the credit returns at edge t1 + 15, so a
+credit is held for 16 edges. Rows start at most every second edge, so at
+most eight rows hold a credit at once. The queue has nine credits and nine
+entries, one more than that, because the credit counter is updated late at
+both ends to keep the ports off the long paths: a fresh row is counted the
+edge after its beat 0, and a returned credit the edge after its pop.
 
-A new row starts only when fewer than eight rows hold a credit after the
+A new row starts only when fewer than nine rows hold a credit after the
 edge, which with ``res_ready`` high never stops input. When ``res_ready`` is
 low, every row that holds a credit reaches the queue and finds an entry.
 
