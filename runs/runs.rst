@@ -3,8 +3,10 @@ Wineberry-GEMM run table
 ==========================
 
 Each row is a run that decided something. WNS, TNS and hold are at SS with 5%
-OCV and the specification's uncertainty, with ideal clocks before the clock
-tree. Area is standard-cell area without taps.
+OCV and the specification's uncertainty: with ideal clocks before the clock
+tree, propagated after it, and the sign-off command's own figures (setup at
+SS, hold at the worst corner) for routed runs. Area is standard-cell area
+without taps.
 
 =====  ============  ===============  ========  ========  ========  ========  =====  ==========
 Run    Level         Stage reached    WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um2)
@@ -15,9 +17,20 @@ R03    gemm_tile     placement        +6.5      0         +0.1      n/a       n/
 R04    gemm_engine   RTL bench        n/a       n/a       n/a       n/a       n/a    n/a
 R05    gemm_engine   synthesis        n/a       n/a       n/a       n/a       n/a    17,558 (macros included)
 R06    gemm_engine   placement        -376.3    -1376884  +0.0      0 (GR)    n/a    7,581 (own cells)
+R07    gemm_engine   placement        -23.0     -105.1    +0.0      n/a       n/a    7,176 (own cells)
+R08    gemm_tile     clock tree       -4.5      -4.5      +4.9      n/a       n/a    n/a
+R09    gemm_tile     sign-off         +13.6     0         -1.6      0         0      6,674
+R10    gemm_engine   placement        -3.2      -3.2      +0.0      n/a       n/a    7,372 (own cells)
+R11    gemm_tile     sign-off         +7.9      0         +1.7      0         0      6,732
+R12    gemm_engine   clock tree       -94.2     -28952    -14.9     n/a       n/a    n/a
+R13    gemm_engine   ENGINE_STAGE
 =====  ============  ===============  ========  ========  ========  ========  =====  ==========
 
 The records are R01 (first synthesis of the tile), R02 (first placement of
 the tile), R03 (tile placed at 889 ps), R04 (testbench on the RTL), R05 (first
-synthesis of the engine) and R06 (first placement of the engine). GR marks
-an overflow from a scratch global route of the placement.
+synthesis of the engine), R06 (first placement of the engine), R07 and R10
+(the engine placed after the RTL fixes), R08 (the tile's clock tree), R09 and
+R11 (the routed tile and its sign-off), R12 (the engine's clock tree) and R13
+(the routed engine and its sign-off). GR marks an overflow from a scratch
+global route of the placement. The R12 figures include the scan-enable
+paths that the flow times and sign-off holds constant.

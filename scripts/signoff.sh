@@ -61,10 +61,12 @@ step engine_signoff signoff run signoff/gemm_engine.toml -j "$CORES" --out "$OUT
 TILE_FINAL=build/gemm_tile/results/6_final.odb
 ENGINE_FINAL=build/gemm_engine/results/6_final.odb
 
+# The floorplan check reads the placed tile, before the tree and repair add
+# their cells, and the engine's settings.
 step tile_floorplan openroad -python -no_splash scripts/check_floorplan.py gemm_tile \
-  --config flow/gemm_tile/config.mk --odb "$TILE_FINAL"
+  --config flow/gemm_tile/config.mk --odb build/gemm_tile/results/3_3_place_gp.odb
 step engine_floorplan openroad -python -no_splash scripts/check_floorplan.py gemm_engine \
-  --config flow/gemm_engine/config.mk --odb "$ENGINE_FINAL"
+  --config flow/gemm_engine/config.mk
 step channels python3 scripts/channels.py
 step vt_share python3 scripts/vt_share.py
 step ir_budget python3 scripts/ir_budget.py

@@ -119,6 +119,12 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # had met it, so repair after global routing keeps a margin.
 export SLEW_MARGIN                  = 20
 export CAP_MARGIN                   = 10
+
+# Timing repair after global routing worked through 4,241 endpoints, most
+# of them scan-enable pins that sign-off holds constant, at about a hundred
+# iterations a minute without moving the worst slack (R13), so the engine
+# is routed on the repair of its clock tree step.
+export SKIP_INCREMENTAL_REPAIR      = 1
 export SKIP_REPORT_METRICS          = 1
 export PRE_FINAL_REPORT_TCL         = $(LEVEL_DIR)/upper_layers.tcl
 
