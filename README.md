@@ -9,7 +9,7 @@ center reduction, the checker, the output queue and a register ring node. A
 cycles. A check column carried through the same datapath catches arithmetic
 faults, and a failed 64-row block is replayed from the buffer.
 
-![Tile routed (run R11)](runs/pictures/tile_routed_r09.png)
+![Engine routed with its eight tiles (run R13)](runs/pictures/engine_routed_r13.png)
 
 The design is not signed off. This release is the first full pass: both
 levels are laid out to GDS and the sign-off command has been run on each.
@@ -19,9 +19,23 @@ The RTL is frozen (specification, section 10).
 
 The table gives each target of the specification against the figure measured
 so far, with the run that measured it (records in `runs/`). Figures come
-from commit ENGINE_COMMIT unless the run record names another.
+from commit 78fea55 (engine) and the commits that run R11 names (tile).
 
-ENGINE_TABLE
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Main clock, tile | 889 ps at SS, 5% OCV | +7.9 ps setup WNS at SS, +1.7 ps hold WNS (sign-off) | R11 |
+| Main clock, engine | 889 ps at SS, 5% OCV | -153.9 ps setup WNS at SS, -93.4 ps hold WNS (sign-off, missed) | R13 |
+| Placement timing, engine | -45 ps at most | -8.0 ps, scan-enable pins only (all functional paths met) | R12 |
+| Outline | 1.6:1, channels at most 12 um | 582.336 x 365.040 um (1.595:1), 10.4 um tile channels | R13 |
+| Throughput | 2.0 cycles per row at most | 2.000 | R13 |
+| Latency | 17 edges at most | 15 (fresh rows) | R13 |
+| Tile size | 27,000 cells planned | 48,051 at 2 columns | R11 |
+| Engine own size | 20,000 cells planned, 40,000 at most | 50,554 at synthesis (over the ceiling), 67,572 placed and routed | R13 |
+| Tile utilization | 58% | 57.3% placed, 61.1% routed | R11 |
+| SLVT share | 25% of cells at most | tile 0.55%, engine 1.57% | R11, R13 |
+| Static IR drop | 3% per rail (1.0% tile, 2.0% engine) | tile 0.28%, engine 2.32% (missed), 2.60% in sum | R11, R13 |
+| Layers | tile M1 to M6, engine M1 to M7 | as specified | R11, R13 |
+| DRC | none | tile 0, engine ENGINE_DRC | R11, R13 |
 
 ## Use
 
@@ -58,4 +72,20 @@ stands in `signoff/pending`.
 Every open sign-off item stands in `signoff/pending` with its figure and
 cause. The main ones:
 
-OPEN_LIST
+- The engine misses the main clock by 153.9 ps at SS and hold by 93.4 ps,
+  with 220 ps of skew among its registers from its clock tree (R13). The
+  tree, and repair after global routing on functional paths only, are the
+  next work.
+- The engine's static drop is 2.32% against its 2.0% share, and 361 pins
+  miss the slew limit. The tile's scan-enable tree has 25 to 37 pins over
+  the slew limit. A scripted repair on the routed database crashed in
+  detailed routing and is not in the flow (R11).
+- The tile's mutants score 80% against 85%: the survivors change the check
+  lane by less than the checker's bound, or logic that two columns leave
+  unused.
+- The tile is 1.8 times its planned size and the engine's own logic about
+  2.5 times, with `COLUMNS` at 2, the value nearest the plan.
+- The latency of replayed rows is not seen at the ports, so the acceptance
+  run shows the bound on fresh rows only.
+- The own scan trace stops in engine chain 8, which the flush simulation
+  shows whole.
