@@ -40,8 +40,16 @@ SRAM clock insertion, SS (flat)       613 to 717 ps
 static IR drop                        2.32% VDD, 2.30% VSS (limit 2.0%)
 SLVT share                            1.57% (own check)
 router violations after routing      0
+DRC (sign-off)                        0, on 437 of the die's 2,183 windows
+power, workload at TT                 260.1 mW
+cells placed                          67,572 (50,537 at synthesis)
 gate-level runs                       24 of 24
 ====================================  ===================================
+
+Sign-off passed 24 checks, among them DRC (the deck ran on 437 of the
+die's 2,183 windows), LVS, equivalence, the gate-level runs and the mutants,
+and failed five: slack, clocks, electrical, IR drop and levels (the tile's
+own run says FAIL).
 
 The worst setup path runs from ``u_center/inject_armed`` to
 ``u_center/column_rows[1]``, and the center's paths make up most of the 835.

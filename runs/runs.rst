@@ -23,7 +23,7 @@ R09    gemm_tile     sign-off         +13.6     0         -1.6      0         0 
 R10    gemm_engine   placement        -3.2      -3.2      +0.0      n/a       n/a    7,372 (own cells)
 R11    gemm_tile     sign-off         +7.9      0         +1.7      0         0      6,732
 R12    gemm_engine   clock tree       -94.2     -28952    -14.9     n/a       n/a    n/a
-R13    gemm_engine   ENGINE_STAGE
+R13    gemm_engine   sign-off         -153.9    -27100    -93.4     0         0      8,275 (own cells)
 =====  ============  ===============  ========  ========  ========  ========  =====  ==========
 
 The records are R01 (first synthesis of the tile), R02 (first placement of

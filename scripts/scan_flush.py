@@ -21,7 +21,8 @@ BALANCED = {"tile": range(0, 8), "engine": range(0, 15)}
 BALANCE_LIMIT = 0.10
 SHIFT_PERIOD_NS = 10
 SIM_LIMIT_S = 1500
-BUFFER_DEPTH = 16
+# Hold repair puts chains of a dozen buffers or more between scan flops.
+BUFFER_DEPTH = 64
 MAX_JOBS = 4
 
 # Shift mode: resets released, functional inputs idle, both clocks together.

@@ -30,12 +30,13 @@ from commit 78fea55 (engine) and the commits that run R11 names (tile).
 | Throughput | 2.0 cycles per row at most | 2.000 | R13 |
 | Latency | 17 edges at most | 15 (fresh rows) | R13 |
 | Tile size | 27,000 cells planned | 48,051 at 2 columns | R11 |
-| Engine own size | 20,000 cells planned, 40,000 at most | 50,554 at synthesis (over the ceiling), 67,572 placed and routed | R13 |
+| Engine own size | 20,000 cells planned, 40,000 at most | 50,537 at synthesis (over the ceiling), 67,572 placed and routed | R13 |
 | Tile utilization | 58% | 57.3% placed, 61.1% routed | R11 |
 | SLVT share | 25% of cells at most | tile 0.55%, engine 1.57% | R11, R13 |
 | Static IR drop | 3% per rail (1.0% tile, 2.0% engine) | tile 0.28%, engine 2.32% (missed), 2.60% in sum | R11, R13 |
 | Layers | tile M1 to M6, engine M1 to M7 | as specified | R11, R13 |
-| DRC | none | tile 0, engine ENGINE_DRC | R11, R13 |
+| Power, workload at TT | none given | tile 21.5 mW, engine 260.1 mW | R11, R13 |
+| DRC | none | tile 0, engine 0 (the deck ran on 437 of the die's 2,183 windows) | R11, R13 |
 
 ## Use
 
