@@ -62,11 +62,15 @@ at SS, most of them port buffers, which no repair after global routing saw.
 3 Own checks
 ============
 
-The scan trace of the final engine stopped in chain 8 after 2,338 flops, at
-net ``u_input/_0325_``, so the balance and unchained-flop checks failed too,
-while the flush simulation of chain 8 found 2,712 stages. The reset check
-passed (5 of 5 control outputs known). The channels, SLVT share and
-floorplan settings passed.
+The scan trace of the final engine first stopped in chain 8 after 2,338
+flops, at a flop whose output reaches the next scan input through a chain of
+hold buffers longer than the trace's limit of 16 cells. With the limit at 64
+(commit c4c3189), all 16 chains traced and flushed in shift mode, at 2,702 to
+2,765 flops for chains 0 to 14 (within 1.4% of their mean) and 115 for chain
+15, with no flop left out (18 passed, 0 failed, 963 s of simulation). The
+reset check passed (5 of 5 control outputs known). The channels, SLVT share,
+floorplan settings and summed IR drop (2.60% on VDD, 2.58% on VSS, limit 3%)
+passed.
 
 4 Next work
 ===========

@@ -88,5 +88,5 @@ cause. The main ones:
   2.5 times, with `COLUMNS` at 2, the value nearest the plan.
 - The latency of replayed rows is not seen at the ports, so the acceptance
   run shows the bound on fresh rows only.
-- The own scan trace stops in engine chain 8, which the flush simulation
-  shows whole.
+- `make signoff` has not yet been run as one call; its steps were run one
+  by one for this release.
