@@ -55,3 +55,12 @@ and detailed routing) was tried on a copy of this tile and stopped: the
 detailed router found broken connections on untouched nets and crashed
 (segmentation fault) in its first iteration, so it is not part of the flow.
 The mutant survivors are open in signoff/pending.
+
+4 Rerun with the slew margin
+============================
+
+The tile was routed again from global routing with the 20% slew margin
+(commit a5c7638) and signed off again. Repair after global routing found no
+net to change, and every sign-off figure above came out the same, the
+scan-enable slews among them. So the margin does not reach the misses, whose
+cause is the gap between the flow's estimate and sign-off's extraction.
