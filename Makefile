@@ -66,7 +66,10 @@ endef
 # -----------------------------------------------------------------------------
 
 # level, target prefix, constraints, RTL, synthesis scripts, floorplan
-# scripts, placement scripts, views of the blocks inside
+# scripts, placement scripts, views of the blocks inside, clock tree
+# scripts, timing views of the blocks inside, constraints from the clock tree
+# on (the first constraints if empty), repair script on the routed database
+# (none if empty)
 define level
 $(2)_DIR     := $(BUILD)/$(1)
 $(2)_OUT     := $(BUILD)/$(1)/results
@@ -84,8 +87,8 @@ $$(eval $$(call stamp,$$($(2)_DIR)/stamps/floorplan,$$(call inputs_hash,$$($(2)_
 $$(eval $$(call stamp,$$($(2)_DIR)/stamps/place,$$(call inputs_hash,$$($(2)_CONFIG),Clock tree,\
   $(ROOT)/flow/lib/scan_stitch.tcl $(ROOT)/flow/lib/supplies.tcl $(7))))
 $$(eval $$(call stamp,$$($(2)_DIR)/stamps/cts,$$(call inputs_hash,$$($(2)_CONFIG),Routing,\
-  $(ROOT)/flow/lib/cts.tcl $(9) $$(wildcard $(10)))))
-$$(eval $$(call stamp,$$($(2)_DIR)/stamps/route,$$(call inputs_hash,$$($(2)_CONFIG),End,)))
+  $(ROOT)/flow/lib/cts.tcl $(9) $(11) $$(wildcard $(10)))))
+$$(eval $$(call stamp,$$($(2)_DIR)/stamps/route,$$(call inputs_hash,$$($(2)_CONFIG),End,$(12))))
 $$(eval $$(call stamp,$$($(2)_DIR)/stamps/views,$$($(2)_VIEWS_SOURCE)))
 
 .PHONY: $(2) $(2)-synth $(2)-netlist $(2)-floorplan $(2)-place $(2)-checks $(2)-repair $(2)-abstract clean-$(2)
@@ -139,14 +142,18 @@ $$($(2)_DIR)/reports/placed.png: $$($(2)_OUT)/3_6_place_repair_timing.odb $(ROOT
 
 # The flow SDC is read again after the tree, against the built clock.
 $$($(2)_OUT)/4_cts.odb: $$($(2)_OUT)/3_6_place_repair_timing.odb $$($(2)_DIR)/stamps/cts
-	$$(call orfs_run,$(1),$(3),cts.tcl,4_1_cts,CTS_ODB=3_6_place_repair_timing.odb FLOW_SDC=$(3))
+	$$(call orfs_run,$(1),$(3),cts.tcl,4_1_cts,CTS_ODB=3_6_place_repair_timing.odb FLOW_SDC=$(strip $(or $(11),$(3))))
 	cp $$($(2)_OUT)/4_1_cts.odb $$@
 
 $$($(2)_OUT)/5_1_grt.odb: $$($(2)_OUT)/4_cts.odb $$($(2)_DIR)/stamps/route
 	$$(call orfs,$(1),$(3),$$(DONT_USE)) do-5_1_grt
 
+# With a repair script, the routed and filled database is kept as
+# 5_3_routed.odb and the script's result becomes 5_route.odb.
 $$($(2)_OUT)/5_route.odb: $$($(2)_OUT)/5_1_grt.odb
 	$$(call orfs,$(1),$(3),$$(DONT_USE)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(if $(12),cp $$@ $$($(2)_OUT)/5_3_routed.odb && \
+	  $$(call orfs_run,$(1),$(3),$(notdir $(strip $(12))),5_4_eco,ECO_ODB=5_3_routed.odb))
 
 $$($(2)_OUT)/6_final.odb: $$($(2)_OUT)/5_route.odb
 	$$(call orfs,$(1),$(3),$$(DONT_USE)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
@@ -184,8 +191,11 @@ $(eval $(call level,$(ENGINE),engine,$(ENGINE_SDC),\
   $(addprefix $(ROOT)/flow/$(ENGINE)/,floorplan.tcl geometry.tcl macros.tcl pdn.tcl),\
   $(ROOT)/flow/$(ENGINE)/pins.tcl,\
   $(BUILD)/$(TILE)/views/$(TILE).lef,\
-  $(ROOT)/flow/$(ENGINE)/sram_clock_early.tcl $(ROOT)/flow/lib/clock_balance.tcl,\
-  $(addprefix $(BUILD)/$(TILE)/views/$(TILE)_,slow.lib typical.lib fast.lib)))
+  $(addprefix $(ROOT)/flow/$(ENGINE)/,tile_clock_off.tcl sram_clock_early.tcl tile_clock_tree.tcl) \
+  $(addprefix $(ROOT)/flow/lib/,clock_balance.tcl clock_far_sinks.tcl clock_leaf_balance.tcl),\
+  $(addprefix $(BUILD)/$(TILE)/views/$(TILE)_,slow.lib typical.lib fast.lib),\
+  $(ROOT)/constraints/$(ENGINE)_tree.sdc,\
+  $(ROOT)/flow/lib/eco.tcl))
 
 # -----------------------------------------------------------------------------
 # CI

@@ -213,13 +213,27 @@ balances the free registers against the gated branches with chains of delay
 buffers, and a step after it removes delay buffers from a chain while its
 registers stay later than the mean by more than half a buffer.
 
-At the engine the tiles' clock pins are balanced against the insertion that
-their timing views give (about 280 ps at SS). Each SRAM then gets a clock
-buffer of its own beside its clock pin, fed from the first net up its
-branch that arrives 100 ps ahead of the input register's mean, so that the
-SRAM is clocked at least 60 ps early. Its 50 ps input hold is then met
-without buffer chains, and the read path to the far tiles gains the same
-time.
+At the engine the tiles' clock pins are taken off the clock net before the
+tree is built, so that the tree builder balances only the engine's
+registers, clock gates and SRAMs. The tiles then get a trunk of their own
+from the clock root: a buffer at the middle of the spine, one between each
+pair of tile columns and one at each column, which drives the north and the
+south tile's pin across the spine. Delay buffers at the root of the trunk
+bring the tiles' registers (the pin arrival plus the middle of the shortest
+and longest clock tree paths of the tile's timing views, 248 ps at SS and
+153 ps at FF) to the mean arrival of the engine's ``clk`` registers.
+
+Three steps follow the tree builder at the engine. Register clock pins more
+than 60 um from their leaf buffer, such as the ring's port registers on the
+far side of a tile, get a buffer of their own. Each leaf driver whose
+registers arrive early against the 90th percentile of its clock's leaves
+gets a chain of delay buffers, counted from both corners, which holds the
+port registers inside the sign-off window of 5% of the period around the
+mean. Each SRAM then gets a clock buffer of its own beside its clock pin,
+fed from the first net up its branch that arrives 100 ps ahead of the input
+register's mean, so that the SRAM is clocked at least 60 ps early. Its 50 ps
+input hold is then met without buffer chains, and the read path to the far
+tiles gains the same time.
 
 10 RTL freeze
 =============

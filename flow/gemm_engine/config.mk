@@ -94,17 +94,25 @@ export TNS_END_PERCENT = 100
 # Clock tree
 # -----------------------------------------------------------------------------
 
-# The tiles' clock pins are balanced against the insertion in their timing
-# views. The SRAM clock pins are then moved up the register tree until they
-# arrive 60 ps ahead of the input register (sram_clock_early.tcl). Scan
-# paths between branches of different insertion take many hold buffers, so
-# repair may add more than its default share.
+# The tiles' clock pins are taken off before the tree and get a trunk of
+# their own after it, balanced so that their registers (by the insertion in
+# their timing views) meet the engine's clk registers (tile_clock_tree.tcl).
+# Register clock pins far from their leaf buffer get a buffer of their own
+# (clock_far_sinks.tcl), and early leaves get delay buffers up to the 90th
+# percentile of their clock's leaves (clock_leaf_balance.tcl). The SRAM clock
+# pins are then moved up the register tree until they arrive 100 ps ahead of
+# the input register (sram_clock_early.tcl). Scan paths between branches of different insertion
+# take many hold buffers, so repair may add more than its default share.
 export CTS_ARGS           = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
                             -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
-export CTS_POST_TCL       = $(PROJECT_DIR)/flow/lib/clock_balance.tcl $(LEVEL_DIR)/sram_clock_early.tcl
+export CTS_PRE_TCL        = $(LEVEL_DIR)/tile_clock_off.tcl
+export CTS_POST_TCL       = $(addprefix $(PROJECT_DIR)/flow/lib/,clock_balance.tcl clock_far_sinks.tcl clock_leaf_balance.tcl) \
+                            $(addprefix $(LEVEL_DIR)/,sram_clock_early.tcl tile_clock_tree.tcl)
 export CTS_REPAIR_ARGS    = -max_buffer_percent 40
-export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 0
+# Repair keeps a small margin against the difference between the flow's
+# estimates and sign-off's extraction.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 5
 
 # -----------------------------------------------------------------------------
 # Routing
@@ -122,9 +130,9 @@ export CAP_MARGIN                   = 10
 
 # Timing repair after global routing worked through 4,241 endpoints, most
 # of them scan-enable pins that sign-off holds constant, at about a hundred
-# iterations a minute without moving the worst slack (R13), so the engine
-# is routed on the repair of its clock tree step.
-export SKIP_INCREMENTAL_REPAIR      = 1
+# iterations a minute without moving the worst slack (R13). From the clock
+# tree on, scan enable is out of the flow's timing (gemm_engine_tree.sdc),
+# and the repair runs.
 export SKIP_REPORT_METRICS          = 1
 export PRE_FINAL_REPORT_TCL         = $(LEVEL_DIR)/upper_layers.tcl
 
