@@ -149,11 +149,12 @@ $$($(2)_OUT)/5_1_grt.odb: $$($(2)_OUT)/4_cts.odb $$($(2)_DIR)/stamps/route
 	$$(call orfs,$(1),$(3),$$(DONT_USE)) do-5_1_grt
 
 # With a repair script, the routed and filled database is kept as
-# 5_3_routed.odb and the script's result becomes 5_route.odb.
+# 5_3_routed.odb and the script's result becomes 5_route.odb. A failed
+# repair takes 5_route.odb away, so that the next call repeats it.
 $$($(2)_OUT)/5_route.odb: $$($(2)_OUT)/5_1_grt.odb
 	$$(call orfs,$(1),$(3),$$(DONT_USE)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(if $(12),cp $$@ $$($(2)_OUT)/5_3_routed.odb && \
-	  $$(call orfs_run,$(1),$(3),$(notdir $(strip $(12))),5_4_eco,ECO_ODB=5_3_routed.odb))
+	  { $$(call orfs_run,$(1),$(3),$(notdir $(strip $(12))),5_4_eco,ECO_ODB=5_3_routed.odb) || { rm -f $$@; exit 1; }; })
 
 $$($(2)_OUT)/6_final.odb: $$($(2)_OUT)/5_route.odb
 	$$(call orfs,$(1),$(3),$$(DONT_USE)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

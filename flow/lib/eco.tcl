@@ -17,10 +17,13 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-# The one set of extraction rules serves both corners.
-proc eco_extract {} {
+# The one set of extraction rules serves both corners: extraction annotates
+# one corner, and the SPEF read back annotates every corner.
+proc eco_extract {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  read_spef $::env(RESULTS_DIR)/$name.spef
 }
 
 proc eco_report {when} {
@@ -28,12 +31,13 @@ proc eco_report {when} {
   report_tns
   report_worst_slack -max
   report_worst_slack -min
-  foreach kind {slew capacitance fanout} {
+  # the fanout count crashed this build of OpenROAD (signal 11)
+  foreach kind {slew capacitance} {
     puts "max $kind violations: [sta::max_${kind}_violation_count]"
   }
 }
 
-eco_extract
+eco_extract 5_4_eco_before
 eco_report "before repair, extracted"
 
 set block [ord::get_db_block]
@@ -122,7 +126,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-eco_extract
+eco_extract 5_4_eco_after
 eco_report "after repair and routing, extracted"
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
