@@ -190,9 +190,13 @@ row is transferred 15 clock edges after the edge that captured the row's beat 1
 in the input register, or, for a replayed row, in the replay buffer's read
 register. The specification's limit is 17 edges. A replayed row passes the
 same pipeline from the read register as a fresh row from the input register.
-The read register is not seen at the ports, so the ports show the latency of
-fresh rows only. When the two beats of a row
-are back to back, this is 16 edges from beat 0.
+The read register is not seen at the ports. The earliest edge at which it can
+read a replayed row's beat 1 follows from port events (the miss's outcome 13
+edges after the missed row's beat 1, the first read one edge after that and at
+least two edges after the last accepted beat, and the rows of one replay two
+edges apart), and a replayed row's latency is counted from that edge, which
+never understates it. When the two beats of a row are back to back, the
+latency is 16 edges from beat 0.
 
 5.3 Flow control
 ----------------

@@ -32,7 +32,7 @@ The units of the bench are listed below.
 Module                     Function
 =========================  ====================================================
 ``gemm_engine_tb``         clocks, resets, the engine and the twelve runs
-``bench_pkg``              case sets, directed rows and their column model, settings and counters
+``bench_pkg``              case sets, directed and exact rows, column and check-sum models, settings and counters
 ``activation_driver``      rows on the activation port, with gaps between and within rows
 ``weight_driver``          panels on the weight port
 ``result_receiver``        result port pace and the receiver's status rules
@@ -80,8 +80,11 @@ The following rules are checked at every edge of every run.
      - replay protocol, section 2.5
    * - every accepted row is taken exactly once, in order
      - replay protocol, section 2.5
-   * - latency at most 17 edges for every row timed at the ports
+   * - latency at most 17 edges for every timed row, fresh or replayed
      - interface, section 5.2
+   * - a replayed row leaves at least 15 edges after the earliest read of its
+       beat 1
+     - interface, section 5.2, engine, sections 3.2, 5.4 and 7
    * - ``act_ready``, ``wgt_ready``, ``res_valid``, ``fault_flag`` low 1 ps after ``rst_n`` falls and at every edge while it is low
      - interface, section 8
    * - valid bit of ``ring_out`` low during ``ring_rst_n`` and in the first cycle after it
@@ -91,6 +94,9 @@ The following rules are checked at every edge of every run.
    * - the bench's column model gives the results of every row of ``random``,
        ``tile_scales`` and ``workload`` before it is used (run ``directed``)
      - arithmetic, section 3
+   * - the bench's check sum of every exact row equals its column sums
+       (run ``directed``)
+     - arithmetic, section 2.2
 
 The receiver model names each result row by its position in the order of
 acceptance. After a miss of row r, the discarded rows that follow are r + 1
@@ -98,6 +104,23 @@ onwards, and the replay starts at row 0 of r's block and re-issues every row
 whose beat 0 was accepted up to the edge at which the miss left the engine.
 A row is timed when the output queue has drained since the last cycle in
 which a result beat waited for ``res_ready``, and no beat waited since.
+
+A replayed row's latency counts from the edge at which the replay buffer's
+read register takes its beat 1, which the ports do not show. The bench counts
+from the earliest edge at which the specification lets that read take place,
+which follows from what the ports show. The missed row takes its outcome 13
+edges after its own beat 1 (engine, section 7). Beat 0 of the replay's first
+row is read one edge after that at the earliest, at least two edges after the
+last accepted beat (engine, section 3.2), and after the last read of an
+earlier replay, whose half-read row keeps its beat 1 (engine, section 5.4).
+The last accepted beat is beat 1 of the last row whose beat 0 was accepted by
+the miss's edge. Each row of a replay is read two edges after the one before
+it, and a replayed row that misses hands its own earliest edge on to its
+replay. The true read can only come later, so the latency counted this way is
+never below the true one, and a count of 17 or less shows the limit. Because
+the buffer feeds the same pipeline as the input register, a count below 15
+also fails (interface, section 5.2), since the buffer would then have read
+earlier than the specification allows.
 
 Fault injection inverts bit 47 of the check sum of the tile whose largest
 column scale is the panel's largest. The results of such a row are exact, so
@@ -134,6 +157,49 @@ of the tile with the largest combined exponent. With every activation scale
 at 127 the inverted bit weighs ``2^(4 - Amax) * B``, that is 2B at
 ``Amax = 3`` and B / 8 at ``Amax = 7`` (arithmetic, section 5). Byte 94 of
 beat 0 is element 14 of block 5.
+
+2.2 Exact rows
+--------------
+
+A fault-free row's difference ``D`` lies far inside the bound, so an error of
+a few units in a check sum changes no outcome in the case sets. The eleventh
+set, ``exact``, is made by the bench at run time with a panel of its own so
+that ``D`` is known to the last unit. Its operands are listed below.
+
+=========================  ===============================================================
+Operand                    Values
+=========================  ===============================================================
+activation scales          127
+column 0 scale             127 in every tile
+other column scales        123 in every tile
+weight elements            exponent fields 0 to 5, a quarter zero
+activation elements        block 0 only, exponent fields 0 to 7 with one field of 7 in
+                           every row, a quarter zero
+=========================  ===============================================================
+
+No step of the arithmetic then drops a bit. The check vector's shift of 4
+acts on weights that are whole multiples of 2^-9, every block sits at its
+lane's alignment exponent, the column sums stay below 2^24 and round exactly,
+and the check sum stays below 2^28 units and fits the checker's 33-bit
+mantissa.
+``D`` is therefore exactly 0 (arithmetic, sections 2 to 4). The bench forms
+each row's check sum from its own copy of the check vector (arithmetic,
+section 2.2) and fails the set if it differs from the column sums.
+
+The rows are sent with a persistent injection into bit 23 of the check sum of
+tile 0 and a miss limit of 1. With ``Emax = 254`` and ``Amax = 7`` the bound
+is ``B = 2`` and bit 23 weighs exactly B, so ``D`` is -B where that bit was 0
+and +B where it was 1. The first passes and the second is a kept miss
+(arithmetic, section 4.3, and interface, section 6.2), and the bench expects
+that outcome in every row. A check sum of tile 0 that is too large by one
+unit or more moves ``D`` below the end it sat on and changes the outcome. One
+that is too small leaves the outcome as it was, so the rows rely on a faulty
+bit raising the sum in some rows and lowering it in others. The set is drawn
+afresh for each of eight panels of 16 rows, which varies the check vectors as
+well as the rows.
+
+Tile 0 is the copy in which the tile's sign-off draws its mutants, and the
+eight copies are one RTL module.
 
 3 Runs
 ======
@@ -179,14 +245,16 @@ below with what it adds to the checks of section 2.
      - One injected row in a stream with gaps between beats: one miss,
        discarded rows, a replay, every row taken once, counters. Then an
        injection aimed at a chosen row and a load raised during its replay.
-     - acceptance, interface 6.1, 9
+       Every row is timed, replayed rows included.
+     - acceptance, interface 5.2, 6.1, 9
      - passes
    * - ``inject_persistent``
      - A NaN row followed by two blocks and a load (R2). Persistent injection
        with limit 3 (two misses, then the flag and kept misses, R5), a clear
        with injection on (three misses again, R6), limit 1, and three blocks
-       with NaN rows and a load after the flag (R2).
-     - R2, R5, R6, acceptance
+       with NaN rows and a load after the flag (R2). Every row is timed,
+       replayed rows included.
+     - R2, R5, R6, acceptance, interface 5.2
      - passes
    * - ``nan_bound``
      - ``nan_block``: an injection aimed at row 4 after the NaN row 0 misses,
@@ -229,8 +297,9 @@ below with what it adds to the checks of section 2.
        protocol. The directed rows of section 2.1: sums of a few units,
        row 4 first in its block passes the injection, row 6 after row 5 in
        one block passes it, and row 6 first in a block after row 5 misses
-       it and passes its replay.
-     - R1, P1a, P1b, interface 6.2, arithmetic 3.3, 4.2
+       it and passes its replay. The exact rows of section 2.2 on both ends
+       of the pass range.
+     - R1, P1a, P1b, interface 6.2, arithmetic 2.2, 3.3, 4.2, 4.3
      - passes
    * - ``mixed``
      - 24 rounds of random rows, gaps, receiver stalls, once commands, loads,
@@ -249,13 +318,15 @@ a kept miss, which lets the load go ahead after exactly two replays.
 
 The status in section 3 was measured with the case sets in ``tests/cases/``
 at two columns per tile, the value of ``COLUMNS`` in this release. Every run
-passes, and the twelve runs take about 2 s together.
+passes, and the twelve runs take about 2 s together. Seven runs time 522
+replayed rows, and every one of them counts exactly 15 edges, as every timed
+fresh row does.
 
 5 Mutants without a port effect
 ===============================
 
-Two mutants of the sign-off draw change no value at any port, so no test can
-catch them. They are listed below with the reason.
+Three mutants of the sign-off draws change no value at the engine's ports, so
+no test of this bench can catch them. They are listed below with the reason.
 
 ============================================  ==================================================================
 Mutant                                        Reason
@@ -271,6 +342,18 @@ product valid of tile 4 held high             The tree and the half and block su
                                               the next row's sum replaces it before the center reads again. With
                                               two columns the center reads the tile's valid and phase only in
                                               assertions.
+output register enable of tile 0 held         The register then also loads in cycles in which ``sum_valid`` is
+high (``gemm_tile``, ``u_output_gate``)       low. Its input in those cycles is the phase-1 word, which is zero
+                                              at two columns, and the register already holds that word after
+                                              the second sum beat of every row. It holds another word in such a
+                                              cycle only after a ``rst`` that arrives with ``block_valid`` high,
+                                              or from power-up, and the next row's phase-0 word overwrites it
+                                              before the center reads. At two columns the center's aligners
+                                              load the tile's sums only at stage 5 of its own row schedule,
+                                              when both versions hold that row's phase-0 word, and ``rst``
+                                              clears the schedule together with the tiles. The change is seen
+                                              at the tile's own ``sum_data`` port, which the engine's bench
+                                              cannot reach.
 ============================================  ==================================================================
 
 6 Not tested
@@ -278,9 +361,9 @@ product valid of tile 4 held high             The tree and the half and block su
 
 The following points are not tested by the bench.
 
-* The latency of a replayed row. It is counted from the replay buffer's read
-  register, which the ports do not show, so only rows with the replayed bit
-  clear are timed.
+* The edge at which the replay buffer reads a replayed row. The bench times
+  such a row from the earliest edge that the specification allows (section
+  2), which bounds its latency from above.
 * Saturation of the miss and replay counts at 16'hFFFF, which needs 65,535
   misses.
 * The value read from bits that the register table does not list (miss limit

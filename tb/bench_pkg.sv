@@ -10,7 +10,7 @@ package bench_pkg;
   // Case sets
   // ---------------------------------------------------------------------------
   localparam int CASE_SETS = 9;
-  localparam int SETS      = 10;
+  localparam int SETS      = 11;
   localparam int MAX_ROWS  = 256;
 
   localparam int SET_RANDOM       = 0;
@@ -23,6 +23,7 @@ package bench_pkg;
   localparam int SET_NAN_BLOCK    = 7;
   localparam int SET_SECOND_PANEL = 8;
   localparam int SET_DIRECTED     = 9;
+  localparam int SET_EXACT        = 10;
 
   localparam logic [2:0] PASS      = OUTCOME_PASS;
   localparam logic [2:0] MISS      = OUTCOME_MISS;
@@ -53,6 +54,7 @@ package bench_pkg;
       SET_WORKLOAD:     return "workload";
       SET_NAN_BLOCK:    return "nan_block";
       SET_DIRECTED:     return "directed";
+      SET_EXACT:        return "exact";
       default:          return "second_panel";
     endcase
   endfunction
@@ -331,6 +333,133 @@ package bench_pkg;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Check sums
+  // ---------------------------------------------------------------------------
+  function automatic int panel_scale(int set, int tile, int column);
+    return int'(panel_beats[set * WGT_BEATS][8 * (4 * tile + column) +: 8]);
+  endfunction
+
+  // entry k of the tile's check vector, 13 fraction bits
+  function automatic longint check_entry(int set, int tile, int k);
+    logic [7:0] w;
+    int         largest;
+    int         shift;
+    longint     term;
+    longint     entry;
+
+    largest = 0;
+    for (int j = 0; j < COLUMNS; j++) begin
+      if (panel_scale(set, tile, j) > largest) begin
+        largest = panel_scale(set, tile, j);
+      end
+    end
+    entry = 0;
+    for (int j = 0; j < COLUMNS; j++) begin
+      w = panel_beats[set * WGT_BEATS + 1 + TILES * j + tile][8 * k +: 8];
+      term = longint'({w[6:3] != 0, w[2:0]}) <<< ((w[6:3] == 0 ? 1 : int'(w[6:3])) + 3);
+      shift = largest - panel_scale(set, tile, j);
+      entry += (w[7] ? -term : term) >>> (shift < 31 ? shift : 31);
+    end
+    return entry;
+  endfunction
+
+  function automatic longint check_sum(int set, logic [ACT_W-1:0] beat0, logic [ACT_W-1:0] beat1, int tile);
+    logic [7:0] a;
+    longint     activation;
+    longint     total;
+
+    total = 0;
+    for (int k = 0; k < BLOCK; k++) begin
+      a = row_element(beat0, beat1, tile, k);
+      activation = longint'({a[6:3] != 0, a[2:0]}) <<< ((a[6:3] == 0 ? 1 : int'(a[6:3])) - 1);
+      total += (a[7] ? -activation : activation) * check_entry(set, tile, k);
+    end
+    return total;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Exact set
+  // ---------------------------------------------------------------------------
+  // Only block 0 carries elements, every scale is 127 except those of columns
+  // 1 and above, which lie EXACT_SHIFT below column 0, and no field is large.
+  // The check vector, both alignments, the rounding and the window then drop
+  // nothing, so the difference D of a row is exactly 0. With a persistent
+  // injection into bit EXACT_BIT of the check sum of tile 0, D is exactly -B
+  // (a pass) where that bit was 0 and +B (a miss) where it was 1. The set is
+  // drawn again for each of EXACT_DRAWS panels.
+  localparam int EXACT_DRAWS      = 8;
+  localparam int EXACT_ROWS       = 16;
+  localparam int EXACT_TOP        = 7;
+  localparam int EXACT_WEIGHT_TOP = 5;
+  localparam int EXACT_SHIFT      = 4;
+  localparam int EXACT_BIT        = EXACT_TOP + 16;
+
+  // A quarter of the elements are zero.
+  function automatic logic [7:0] exact_element(int top);
+    if ($urandom_range(3) == 0) begin
+      return 8'h00;
+    end
+    return {1'($urandom_range(1)), 4'($urandom_range(top)), 3'($urandom_range(7))};
+  endfunction
+
+  // Returns the number of rows whose check sum differs from their column sums.
+  function automatic int build_exact();
+    logic [WGT_W-1:0] beat;
+    logic [ACT_W-1:0] beat0;
+    logic [ACT_W-1:0] beat1;
+    longint           check_total;
+    longint           column_total;
+    int               errors;
+
+    // panel
+    beat = '0;
+    for (int t = 0; t < TILES; t++) begin
+      for (int j = 0; j < COLUMNS; j++) begin
+        beat[8 * (4 * t + j) +: 8] = j == 0 ? 8'd127 : 8'(127 - EXACT_SHIFT);
+      end
+    end
+    panel_beats[SET_EXACT * WGT_BEATS] = beat;
+    for (int i = 1; i < WGT_BEATS; i++) begin
+      for (int k = 0; k < BLOCK; k++) begin
+        beat[8 * k +: 8] = exact_element(EXACT_WEIGHT_TOP);
+      end
+      panel_beats[SET_EXACT * WGT_BEATS + i] = beat;
+    end
+    panel_length_ok[SET_EXACT] = 1'b1;
+
+    // rows, one element of block 0 at the top field
+    errors = 0;
+    set_rows[SET_EXACT] = EXACT_ROWS;
+    for (int row = 0; row < set_rows[SET_EXACT]; row++) begin
+      beat0 = '0;
+      beat1 = '0;
+      for (int i = 0; i < BEAT_ELEMENTS; i++) begin
+        beat0[8 * i +: 8] = exact_element(EXACT_TOP);
+        beat1[8 * i +: 8] = exact_element(EXACT_TOP);
+      end
+      beat0[8 * $urandom_range(BEAT_ELEMENTS - 1) +: 8] = {1'($urandom_range(1)), 4'(EXACT_TOP), 3'($urandom_range(7))};
+      for (int b = 0; b < 4; b++) begin
+        beat0[1024 + 8 * b +: 8] = 8'd127;
+        beat1[1024 + 8 * b +: 8] = 8'd127;
+      end
+      row_beats[(SET_EXACT * MAX_ROWS + row) * 2] = beat0;
+      row_beats[(SET_EXACT * MAX_ROWS + row) * 2 + 1] = beat1;
+
+      check_total = check_sum(SET_EXACT, beat0, beat1, 0);
+      column_total = 0;
+      for (int j = 0; j < COLUMNS; j++) begin
+        column_total += block_sum(SET_EXACT, beat0, beat1, 0, j) <<< (j == 0 ? 4 + EXACT_SHIFT : 4);
+      end
+      if ((check_total <<< EXACT_SHIFT) != column_total) begin
+        errors++;
+      end
+      expected_rows[SET_EXACT * MAX_ROWS + row] = {check_total[EXACT_BIT] ? 4'(KEPT_MISS) : 4'(PASS),
+                                                   row_results(SET_EXACT, beat0, beat1)};
+    end
+    return errors;
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Accepted rows since the last rst_n
   // ---------------------------------------------------------------------------
   typedef struct {
@@ -380,8 +509,8 @@ package bench_pkg;
   // ---------------------------------------------------------------------------
   // Outcomes
   // ---------------------------------------------------------------------------
-  // Policy for rows that the case set expects to pass: exact, a miss allowed,
-  // or a miss required.
+  // Policy for checked rows: the set's own outcome, a miss allowed, or a miss
+  // required.
   typedef enum int {FAULTS_NONE, FAULTS_POSSIBLE, FAULTS_CERTAIN} fault_policy_t;
 
   fault_policy_t fault_policy;
@@ -413,10 +542,14 @@ package bench_pkg;
   // ---------------------------------------------------------------------------
   // Latency
   // ---------------------------------------------------------------------------
+  localparam int LATENCY_EDGES = 15;
+
   int     latency_limit;
   int     latency_max;
   int     latency_rows;
   int     latency_skipped;
+  int     replayed_rows;
+  int     replayed_min;
   longint res_stall_edge;
   longint res_idle_edge;
 
@@ -488,6 +621,8 @@ package bench_pkg;
     latency_max = 0;
     latency_rows = 0;
     latency_skipped = 0;
+    replayed_rows = 0;
+    replayed_min = 1000;
     res_stall_edge = -1;
     res_idle_edge = -1;
     flag_rises = 0;

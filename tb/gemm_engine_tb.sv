@@ -198,6 +198,9 @@ module gemm_engine_tb;
   function automatic void summary();
     $display("SUMMARY checks %0d failures %0d rows compared %0d latency rows %0d (not timed %0d) largest latency %0d",
              checks, failures, rows_compared, latency_rows, latency_skipped, latency_max);
+    if (replayed_rows > 0) begin
+      $display("SUMMARY replayed rows timed %0d, smallest latency %0d", replayed_rows, replayed_min);
+    end
     $display("SUMMARY outcomes pass %0d miss %0d discarded %0d unchecked %0d kept miss %0d",
              outcome_count[0], outcome_count[1], outcome_count[2], outcome_count[3], outcome_count[4]);
   endfunction
@@ -651,7 +654,8 @@ module gemm_engine_tb;
     wait_settled("rows after the load during a replay");
     config_settle();
     ring_expect(REG_REPLAYS, 16'hFFFF, 16'h0002, "replay count after the aimed injection");
-    note("the latency of replayed rows is counted from the replay buffer's read register, which the ports do not show");
+    check(latency_skipped == 0 && replayed_rows > 0,
+          $sformatf("single injection: %0d rows not timed, %0d replayed rows timed", latency_skipped, replayed_rows));
   endtask
 
   // ===========================================================================
@@ -758,6 +762,8 @@ module gemm_engine_tb;
     quiet_faults();
     queue_rows(SET_WORKLOAD, 0, 16);
     wait_settled("rows after the injection is off");
+    check(latency_skipped == 0 && replayed_rows > 0,
+          $sformatf("persistent injection: %0d rows not timed, %0d replayed rows timed", latency_skipped, replayed_rows));
   endtask
 
   // ===========================================================================
@@ -1329,6 +1335,24 @@ module gemm_engine_tb;
     wait_settled("narrow first row after a wide block");
     check(result_rows.size() == mark + 2 && result_rows[mark].outcome == MISS && result_rows[mark + 1].outcome == PASS,
           "a narrow first row did not miss an injection of 2B and pass its replay");
+    quiet_faults();
+
+    // Exact rows with an injection of exactly B into the check sum of tile 0
+    // sit on the ends of the pass range, so each outcome depends on every
+    // bit of that check sum. Limit 1 keeps every miss and replays nothing.
+    ring_write(REG_MISS_LIMIT, 16'h0001);
+    ring_write(REG_INJECT, inject_word(1'b1, 1'b0, 0, 4, EXACT_BIT));
+    config_settle();
+    mark = result_rows.size();
+    for (int draw = 0; draw < EXACT_DRAWS; draw++) begin
+      check(build_exact() == 0, $sformatf("draw %0d of the exact set is not exact", draw));
+      load(SET_EXACT);
+      queue_rows(SET_EXACT, 0, set_rows[SET_EXACT]);
+      wait_settled($sformatf("exact rows on the ends of the pass range, draw %0d", draw));
+    end
+    check(count_outcome(mark, PASS) > 0 && count_outcome(mark, KEPT_MISS) > 0,
+          $sformatf("exact rows: %0d passes and %0d kept misses, both ends wanted", count_outcome(mark, PASS),
+                    count_outcome(mark, KEPT_MISS)));
     quiet_faults();
   endtask
 

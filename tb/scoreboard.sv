@@ -29,7 +29,7 @@ module scoreboard
       allowed = row.outcome == UNCHECKED;
     end else begin
       case (fault_policy)
-        FAULTS_NONE:     allowed = row.outcome == PASS;
+        FAULTS_NONE:     allowed = row.outcome == outcome;
         FAULTS_POSSIBLE: allowed = row.outcome == PASS || faulted;
         default:         allowed = faulted;
       endcase
