@@ -126,7 +126,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# Extraction drops the router's patches, so the database is written first.
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 eco_extract 5_4_eco_after
 eco_report "after repair and routing, extracted"
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -9,7 +9,7 @@ center reduction, the checker, the output queue and a register ring node. A
 cycles. A check column carried through the same datapath catches arithmetic
 faults, and a failed 64-row block is replayed from the buffer.
 
-![Engine routed with its eight tiles (run R13)](runs/pictures/engine_routed_r13.png)
+![Engine routed with its eight tiles (run R14)](runs/pictures/engine_routed_r14.png)
 
 The design is not signed off. This release is the first full pass: both
 levels are laid out to GDS and the sign-off command has been run on each.
@@ -19,24 +19,24 @@ The RTL is frozen (specification, section 10).
 
 The table gives each target of the specification against the figure measured
 so far, with the run that measured it (records in `runs/`). Figures come
-from commit 78fea55 (engine) and the commits that run R11 names (tile).
+from commit b054212 (engine, R14) and the commits that run R11 names (tile).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Main clock, tile | 889 ps at SS, 5% OCV | +7.9 ps setup WNS at SS, +1.7 ps hold WNS (sign-off) | R11 |
-| Main clock, engine | 889 ps at SS, 5% OCV | -153.9 ps setup WNS at SS, -93.4 ps hold WNS (sign-off, missed) | R13 |
+| Main clock, engine | 889 ps at SS, 5% OCV | -37.8 ps setup WNS at SS, -1.8 ps hold WNS at FF (sign-off, missed) | R14 |
 | Placement timing, engine | -45 ps at most | -8.0 ps, scan-enable pins only (all functional paths met) | R12 |
 | Outline | 1.6:1, channels at most 12 um | 582.336 x 365.040 um (1.595:1), 10.4 um tile channels | R13 |
 | Throughput | 2.0 cycles per row at most | 2.000 | R13 |
-| Latency | 17 edges at most | 15 (fresh rows) | R13 |
+| Latency | 17 edges at most | 15, fresh and replayed rows | R14 |
 | Tile size | 27,000 cells planned | 48,051 at 2 columns | R11 |
 | Engine own size | 20,000 cells planned, 40,000 at most | 50,537 at synthesis (over the ceiling), 67,572 placed and routed | R13 |
 | Tile utilization | 58% | 57.3% placed, 61.1% routed | R11 |
-| SLVT share | 25% of cells at most | tile 0.55%, engine 1.57% | R11, R13 |
-| Static IR drop | 3% per rail (1.0% tile, 2.0% engine) | tile 0.28%, engine 2.32% (missed), 2.60% in sum | R11, R13 |
+| SLVT share | 25% of cells at most | tile 0.55%, engine 3.09% | R11, R14 |
+| Static IR drop | 3% per rail (1.0% tile, 2.0% engine) | tile 0.28%, engine 2.72% (missed), 3.00% in sum | R11, R14 |
 | Layers | tile M1 to M6, engine M1 to M7 | as specified | R11, R13 |
 | Power, workload at TT | none given | tile 21.5 mW, engine 260.1 mW | R11, R13 |
-| DRC | none | tile 0, engine 0 (the deck ran on 437 of the die's 2,183 windows) | R11, R13 |
+| DRC | none | tile 0, engine failed (51,790 V1 enclosure errors after the repair stage dropped the router's patches) | R11, R14 |
 
 ## Use
 
@@ -73,20 +73,19 @@ stands in `signoff/pending`.
 Every open sign-off item stands in `signoff/pending` with its figure and
 cause. The main ones:
 
-- The engine misses the main clock by 153.9 ps at SS and hold by 93.4 ps,
-  with 220 ps of skew among its registers from its clock tree (R13). The
-  tree, and repair after global routing on functional paths only, are the
-  next work.
-- The engine's static drop is 2.32% against its 2.0% share, and 361 pins
+- The engine's repair on the routed database extracted before writing the
+  database, which dropped the router's patches, so R14's routed engine
+  fails the routing check, DRC and LVS. The stage now writes first; that
+  fix has not been run.
+- With its rebuilt clock tree the engine misses the main clock by 37.8 ps at
+  SS (`act_valid` into the replay control) and hold by 1.8 ps at FF; flat
+  timing reads -199.2 ps into tile 7 where the tile's view reads -37.8 ps
+  (R14).
+- The engine's static drop is 2.72% against its 2.0% share, and 28 pins
   miss the slew limit. The tile's scan-enable tree has 25 to 37 pins over
-  the slew limit. A scripted repair on the routed database crashed in
-  detailed routing and is not in the flow (R11).
-- The tile's mutants score 80% against 85%: the survivors change the check
-  lane by less than the checker's bound, or logic that two columns leave
-  unused.
+  the slew limit.
+- `make signoff` was run as one call from a clean checkout of R13's flow
+  (R15). It reproduced the tile and not the engine (setup -292.5 ps against
+  R13's -153.9 ps), and it has not been run on R14's flow.
 - The tile is 1.8 times its planned size and the engine's own logic about
   2.5 times, with `COLUMNS` at 2, the value nearest the plan.
-- The latency of replayed rows is not seen at the ports, so the acceptance
-  run shows the bound on fresh rows only.
-- `make signoff` has not yet been run as one call; its steps were run one
-  by one for this release.
