@@ -182,7 +182,8 @@ $(eval $(call level,$(TILE),tile,$(TILE_SDC),\
   $(ROOT)/rtl/gemm_pkg.sv $(wildcard $(ROOT)/rtl/lib/*.sv $(ROOT)/rtl/tile/*.sv),,\
   $(ROOT)/flow/$(TILE)/pdn.tcl,\
   $(ROOT)/flow/$(TILE)/pins.tcl,,\
-  $(ROOT)/flow/lib/clock_balance.tcl))
+  $(ROOT)/flow/lib/clock_balance.tcl,,,\
+  $(ROOT)/flow/lib/eco.tcl))
 
 # The tile's views stand in for the tile from the netlist step on. Its
 # abstract enters the stages up to placement, and its timing views enter the

@@ -17,6 +17,18 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# The technology LEF gives the cut layers no resistance, so extraction would
+# leave every via out. They take the platform's values (kilohms) from its RC
+# script, as sign-off's extraction does.
+set rc_script [open $::env(SET_RC_TCL)]
+foreach line [split [read $rc_script] "\n"] {
+  if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kohms]} {
+    [[ord::get_db_tech] findLayer $cut] setResistance [expr {$kohms * 1000.0}]
+    puts "ECO: $cut at [expr {$kohms * 1000.0}] ohms"
+  }
+}
+close $rc_script
+
 # The one set of extraction rules serves both corners: extraction annotates
 # one corner, and the SPEF read back annotates every corner.
 proc eco_extract {name} {
@@ -50,7 +62,61 @@ foreach inst [$block getInsts] {
 # Repair
 # -----------------------------------------------------------------------------
 remove_fillers
-repair_design_helper
+
+# Repair here runs without estimated parasitics (EST-0027), so the wires of
+# the nets it builds are not priced, and in R14 the full route afterwards
+# left 25 signal nets of 130 to 240 um over the slew limit. Long wires are
+# therefore also broken by length, which needs no parasitics.
+set eco_max_wire_um 100
+repair_design -verbose -max_wire_length $eco_max_wire_um \
+  -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+# repair_design judges a net by its own wire estimate and leaves the far
+# loads of wide nets over the slew limit (the tile's scan enable, R11).
+# Each net with a load over the limit is split by position into groups of
+# 16 loads, each behind a buffer at its centre.
+sta::with_output_to_variable slew_report { report_check_types -max_slew -violators }
+set slow_nets {}
+foreach line [split $slew_report "\n"] {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    if {[llength $pin] == 1 && [get_property $pin direction] eq "input"} {
+      set net_name [get_full_name [get_nets -of_objects $pin]]
+      if {$net_name ni $slow_nets} {
+        lappend slow_nets $net_name
+      }
+    }
+  }
+}
+
+set group 16
+set dbu [$block getDbUnitsPerMicron]
+foreach net_name $slow_nets {
+  set net [get_nets [string map {[ \\[ ] \\]} $net_name]]
+  set loads {}
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend loads [list $x $y $pin]
+  }
+  set loads [lsort -real -index 0 $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first $group} {
+    set chunk [lrange $loads $first [expr {$first + $group - 1}]]
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach load $chunk {
+      lassign $load x y pin
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend pins $pin
+    }
+    set x [expr {double($sum_x) / [llength $chunk] / $dbu}]
+    set y [expr {double($sum_y) / [llength $chunk] / $dbu}]
+    insert_buffer -net $net -load_pins $pins -buffer_cell BUFx4f_ASAP7_75t_L \
+      -location [list $x $y] -buffer_name slew_split -net_name slew_split
+  }
+  puts "ECO: $net_name split into groups of $group loads"
+}
 repair_timing_helper -setup
 repair_timing_helper -hold
 
