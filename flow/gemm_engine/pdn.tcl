@@ -12,16 +12,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # -----------------------------------------------------------------------------
 
 # The M8 and M9 mesh is fed at its M9 pins. M7 and M8 cross the tiles, whose
-# obstructions end at M6, and M5 and M6 serve the engine's own cells. At a
-# pitch of 21.6 um the engine dropped 2.32% against its 2.0% (R13), most of
-# it along M8 between the M9 and M7 crossings beside the SRAMs, where sign-off
-# reads M8 and M9 at 0.4 ohm a square; both now stand at 10.8 um.
+# obstructions end at M6, and M5 and M6 serve the engine's own cells.
+# M5 and M6 keep the kit's 5.4 um pitch because the rows in the channels
+# beside the SRAMs draw about ten times the spine's current per area. At
+# 10.8 um those rows hung from one M5 strap with M6 crossings 10.8 um apart,
+# and the drop built up in the rails, the M2 to M5 stacks and M5 (R14).
 define_pdn_grid -name engine -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid engine -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid engine -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid engine -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 0.3
-add_pdn_stripe -grid engine -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid engine -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid engine -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid engine -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid engine -layer M8 -width 1.6   -spacing 1.6   -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid engine -layer M9 -width 1.6   -spacing 1.6   -pitch 10.8 -offset 2.0
