@@ -38,6 +38,41 @@ set corner $::env(CORNERS)
 set liberty $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $liberty
 
+# The model's arcs are scalar and were taken with ideal input edges, which
+# hid the first cell's delay behind a slow edge: a 1.43 ns edge at a tile
+# input cost 150 ps in flat timing that the view did not show (R14). Setup
+# arcs are therefore taken again at the input slew limit, and every data
+# input carries that limit, so the level above must meet it. Hold arcs keep
+# the ideal edge, which is their worst case.
+set input_slew_limit 100
+set data_inputs [lmap port [all_inputs -no_clocks] {get_name $port}]
+set_input_transition $input_slew_limit [all_inputs -no_clocks]
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $liberty.slow_edge
+
+set model [open $liberty]
+set ideal [split [read $model] \n]
+close $model
+set model [open $liberty.slow_edge]
+set slow [split [read $model] \n]
+close $model
+file delete $liberty.slow_edge
+
+set model [open $liberty w]
+set kind ""
+set pin ""
+foreach line $ideal slow_line $slow {
+  regexp {(?:pin|bus)\("([^"]+)"\)} $line -> pin
+  regexp {timing_type : (\w+);} $line -> kind
+  if {[string match setup_* $kind]} {
+    set line $slow_line
+  }
+  puts $model $line
+  if {[regexp {^(\s*)direction : input;} $line -> indent] && $pin in $data_inputs} {
+    puts $model "${indent}max_transition : $input_slew_limit;"
+  }
+}
+close $model
+
 # Before the tree is built, clocks are ideal at both levels, but the model
 # prices the unbuffered clock net as the block's insertion (1.9 ns for the
 # tile), which the level above then takes off every output arc. The clock
