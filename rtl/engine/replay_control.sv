@@ -69,9 +69,20 @@ module replay_control
   logic [1:0][6:0] retired_next;
   logic [1:0]      done;
   logic [1:0]      done_idle;
-  logic [1:0]      complete;
   logic [1:0]      target;
-  logic [1:0]      entering;
+  logic [1:0]      complete_without_row;
+  logic [1:0]      complete_with_row;
+  logic            newest_with_row;
+  logic [1:0]      closed_without_row;
+  logic [1:0]      closed_with_row;
+  logic [1:0]      missed_without_row;
+  logic [1:0]      missed_with_row;
+  logic [1:0][6:0] count_with_row;
+  logic [1:0][6:0] retired_without_row;
+  logic [1:0][6:0] retired_with_row;
+  logic [3:0]      misses_without_row;
+  logic [3:0]      misses_with_row;
+  logic [3:0]      misses_next;
   logic            open_new;
   logic [5:0]      newest_slot;
   logic            other_free;
@@ -127,7 +138,9 @@ module replay_control
   // ---------------------------------------------------------------------------
   // row_start arrives late from act_valid, so every next value is formed both
   // for a row taken into the half and for none, and row_start selects last.
-  assign newest_next = newest ^ (row_start & open_new);
+  // The select is a module of its own, so that synthesis cannot fold
+  // row_start into the counters and comparators ahead of it.
+  assign newest_with_row = newest ^ open_new;
 
   for (genvar h = 0; h < 2; h++) begin : g_half
     logic       opened;
@@ -144,7 +157,6 @@ module replay_control
     logic       missed_row;
 
     assign target[h] = alloc_half == 1'(h);
-    assign entering[h] = row_start & target[h];
     assign opened = open_new & target[h];
     assign retire_here = retire & (head_half == 1'(h));
     assign restart_here = miss_replay & (head_half == 1'(h));
@@ -153,12 +165,13 @@ module replay_control
 
     // row count
     assign count_row = opened ? 7'd1 : count[h] + 7'd1;
-    assign count_next[h] = entering[h] ? count_row : count[h];
+    assign count_with_row[h] = target[h] ? count_row : count[h];
 
     // block closed after 64 rows or by a weight load
     assign closed_idle = closed[h] | (block_close & (newest == 1'(h)));
     assign closed_row = block_close | (~open_new & (count[h] == 7'(ROWS_PER_BLOCK - 1)));
-    assign closed_next[h] = entering[h] ? closed_row : closed_idle;
+    assign closed_without_row[h] = closed_idle;
+    assign closed_with_row[h] = target[h] ? closed_row : closed_idle;
 
     // retired rows
     always_comb begin
@@ -172,7 +185,8 @@ module replay_control
     end
 
     assign retired_row = (opened & ~retire_here) ? '0 : retired_idle;
-    assign retired_next[h] = entering[h] ? retired_row : retired_idle;
+    assign retired_without_row[h] = retired_idle;
+    assign retired_with_row[h] = target[h] ? retired_row : retired_idle;
 
     // miss seen in the current attempt
     always_comb begin
@@ -186,7 +200,8 @@ module replay_control
     end
 
     assign missed_row = (opened & ~miss_here) ? 1'b0 : missed_idle;
-    assign missed_next[h] = entering[h] ? missed_row : missed_idle;
+    assign missed_without_row[h] = missed_idle;
+    assign missed_with_row[h] = target[h] ? missed_row : missed_idle;
 
     // A half that takes a row cannot be done on the next edge, since its count
     // then exceeds its retired count. When the row opens the other half, a
@@ -194,8 +209,21 @@ module replay_control
     // completion is found without row_start and masked at the end.
     assign done[h] = closed[h] & (retired[h] == count[h]);
     assign done_idle[h] = closed_idle & (retired_idle == count[h]);
-    assign complete[h] = done_idle[h] & ~done[h] & ~missed_idle & ~entering[h];
+    assign complete_without_row[h] = done_idle[h] & ~done[h] & ~missed_idle;
+    assign complete_with_row[h] = complete_without_row[h] & ~target[h];
   end
+
+  assign misses_without_row = (|complete_without_row) ? 4'd0 : counter_after;
+  assign misses_with_row = (|complete_with_row) ? 4'd0 : counter_after;
+
+  row_start_select #(
+    .WIDTH (37)
+  ) u_row_start_select (
+    .row_start   (row_start),
+    .without_row ({newest, closed_without_row, missed_without_row, count, retired_without_row, misses_without_row}),
+    .with_row    ({newest_with_row, closed_with_row, missed_with_row, count_with_row, retired_with_row, misses_with_row}),
+    .selected    ({newest_next, closed_next, missed_next, count_next, retired_next, misses_next})
+  );
 
   // The first row after reset goes to half 0.
   always_ff @(posedge clk) begin
@@ -336,7 +364,7 @@ module replay_control
       consecutive_misses <= '0;
       fault_flag         <= 1'b0;
     end else begin
-      consecutive_misses <= (|complete) ? 4'd0 : counter_after;
+      consecutive_misses <= misses_next;
       fault_flag         <= flag_kept | (row_missed & reach);
     end
   end
