@@ -103,11 +103,13 @@ export TNS_END_PERCENT = 100
 # pins are then moved up the register tree until they arrive 100 ps ahead of
 # the input register (sram_clock_early.tcl). Scan paths between branches of different insertion
 # take many hold buffers, so repair may add more than its default share.
+# The ring_clk root wire is buffered through a tile channel last
+# (ring_clock_root.tcl).
 export CTS_ARGS           = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
                             -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
 export CTS_PRE_TCL        = $(LEVEL_DIR)/tile_clock_off.tcl
 export CTS_POST_TCL       = $(addprefix $(PROJECT_DIR)/flow/lib/,clock_balance.tcl clock_far_sinks.tcl clock_leaf_balance.tcl) \
-                            $(addprefix $(LEVEL_DIR)/,sram_clock_early.tcl tile_clock_tree.tcl)
+                            $(addprefix $(LEVEL_DIR)/,sram_clock_early.tcl tile_clock_tree.tcl ring_clock_root.tcl)
 export CTS_REPAIR_ARGS    = -max_buffer_percent 40
 # Repair keeps a small margin against the difference between the flow's
 # estimates and sign-off's extraction.
