@@ -113,7 +113,7 @@ foreach net_name $slow_nets {
     set x [expr {double($sum_x) / [llength $chunk] / $dbu}]
     set y [expr {double($sum_y) / [llength $chunk] / $dbu}]
     insert_buffer -net $net -load_pins $pins -buffer_cell BUFx4f_ASAP7_75t_L \
-      -location [list $x $y] -buffer_name slew_split -net_name slew_split
+      -location [list $x $y] -buffer_name slew_split -net_name slew_split_net
   }
   puts "ECO: $net_name split into groups of $group loads"
 }
