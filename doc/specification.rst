@@ -235,6 +235,16 @@ register's mean, so that the SRAM is clocked at least 60 ps early. Its 50 ps
 input hold is then met without buffer chains, and the read path to the far
 tiles gains the same time.
 
+The ``ring_clk`` pin lies on the north edge and the root of its tree in the
+spine, so its root wire gets a buffer under the pin and a second halfway
+down the nearest channel between north tiles.
+
+Both levels end with a repair on the routed database. The design is
+extracted with the platform's via resistances, repaired for slew, setup and
+hold, and routed again around the placement of the unchanged cells. A net
+whose loads are over the slew limit after extraction is split by position
+into groups of 16 loads, each behind a buffer of its own.
+
 10 RTL freeze
 =============
 
@@ -243,6 +253,18 @@ the engine's RTL change from here on only for a reason from a report, a
 review or a failing test, given in the commit that makes the change. The
 outline of section 5.3 follows the tile's count at the freeze (48,051 cells
 synthesized, 6,436 um2 with scan flops).
+
+The table lists the RTL changes made since the freeze, each with the report
+that called for it.
+
+=============================  ==============================================  ==================================
+Change                         Reason                                          Behaviour
+=============================  ==============================================  ==================================
+Replay control: ``row_start``  Sign-off of run R14 missed setup by 37.8 ps     unchanged (equivalence check of
+selects the next state last,   from ``act_valid`` into the replay control,     the old and new replay control,
+in ``row_start_select``        where synthesis had folded ``row_start`` 11     284 points proved)
+                               gates deep into the counters and compares
+=============================  ==============================================  ==================================
 
 .. include:: spec/tile.rst
 

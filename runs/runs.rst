@@ -26,6 +26,7 @@ R12    gemm_engine   clock tree       -94.2     -28952    -14.9     n/a       n/
 R13    gemm_engine   sign-off         -153.9    -27100    -93.4     0         0      8,275 (own cells)
 R14    gemm_engine   sign-off         -37.8     -219      -1.8      0         n/a    n/a (routing check failed)
 R15    gemm_engine   sign-off         -292.5    -34660    -105.0    0         0      8,630 (own cells)
+R17    gemm_tile     sign-off         -23.3     -73       +1.8      0         0      6,753
 =====  ============  ===============  ========  ========  ========  ========  =====  ==========
 
 The records are R01 (first synthesis of the tile), R02 (first placement of
@@ -35,6 +36,8 @@ synthesis of the engine), R06 (first placement of the engine), R07 and R10
 R11 (the routed tile and its sign-off), R12 (the engine's clock tree), R13
 (the routed engine and its sign-off), R14 (the engine's rebuilt clock tree,
 repair after global routing and on the routed database) and R15 (``make
-signoff`` from a clean checkout of R13's flow, engine figures). GR marks an overflow from a scratch
+signoff`` from a clean checkout of R13's flow, engine figures), R16 (``make
+signoff`` from a clean checkout of R14's flow, which reproduced R14) and R17
+(the tile repaired on its routed database). GR marks an overflow from a scratch
 global route of the placement. The R12 figures include the scan-enable
 paths that the flow times and sign-off holds constant.

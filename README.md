@@ -19,11 +19,12 @@ The RTL is frozen (specification, section 10).
 
 The table gives each target of the specification against the figure measured
 so far, with the run that measured it (records in `runs/`). Figures come
-from commit b054212 (engine, R14) and the commits that run R11 names (tile).
+from commit 690d2b4 (tile, R17), commit 086a538 (engine, R16, a clean
+rebuild that reproduced R14) and the commits that run R11 names.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, tile | 889 ps at SS, 5% OCV | +7.9 ps setup WNS at SS, +1.7 ps hold WNS (sign-off) | R11 |
+| Main clock, tile | 889 ps at SS, 5% OCV | -23.3 ps setup WNS at SS (7 input-port paths, missed), +1.8 ps hold WNS at FF (sign-off); R11 had +7.9 ps before the repair stage | R17 |
 | Main clock, engine | 889 ps at SS, 5% OCV | -37.8 ps setup WNS at SS, -1.8 ps hold WNS at FF (sign-off, missed) | R14 |
 | Placement timing, engine | -45 ps at most | -8.0 ps, scan-enable pins only (all functional paths met) | R12 |
 | Outline | 1.6:1, channels at most 12 um | 582.336 x 365.040 um (1.595:1), 10.4 um tile channels | R13 |
@@ -32,7 +33,7 @@ from commit b054212 (engine, R14) and the commits that run R11 names (tile).
 | Tile size | 27,000 cells planned | 48,051 at 2 columns | R11 |
 | Engine own size | 20,000 cells planned, 40,000 at most | 50,537 at synthesis (over the ceiling), 67,572 placed and routed | R13 |
 | Tile utilization | 58% | 57.3% placed, 61.1% routed | R11 |
-| SLVT share | 25% of cells at most | tile 0.55%, engine 3.09% | R11, R14 |
+| SLVT share | 25% of cells at most | tile 0.55%, engine 3.09% | R16 |
 | Static IR drop | 3% per rail (1.0% tile, 2.0% engine) | tile 0.28%, engine 2.72% (missed), 3.00% in sum | R11, R14 |
 | Layers | tile M1 to M6, engine M1 to M7 | as specified | R11, R13 |
 | Power, workload at TT | none given | tile 21.5 mW, engine 260.1 mW | R11, R13 |
@@ -73,19 +74,18 @@ stands in `signoff/pending`.
 Every open sign-off item stands in `signoff/pending` with its figure and
 cause. The main ones:
 
-- The engine's repair on the routed database extracted before writing the
-  database, which dropped the router's patches, so R14's routed engine
-  fails the routing check, DRC and LVS. The stage now writes first; that
-  fix has not been run.
-- With its rebuilt clock tree the engine misses the main clock by 37.8 ps at
-  SS (`act_valid` into the replay control) and hold by 1.8 ps at FF; flat
-  timing reads -199.2 ps into tile 7 where the tile's view reads -37.8 ps
-  (R14).
+- The engine misses the main clock by 37.8 ps at SS and hold by 1.8 ps at FF
+  (R14, reproduced by R16). The causes are the `act_valid` path into the
+  replay control, slow input edges into tiles 7 and 3, and one output path.
+  Flat timing reads -199.2 ps into tile 7, because the tile's view priced no
+  input edge.
 - The engine's static drop is 2.72% against its 2.0% share, and 28 pins
-  miss the slew limit. The tile's scan-enable tree has 25 to 37 pins over
-  the slew limit.
-- `make signoff` was run as one call from a clean checkout of R13's flow
-  (R15). It reproduced the tile and not the engine (setup -292.5 ps against
-  R13's -153.9 ps), and it has not been run on R14's flow.
+  miss the slew limit (`ring_clk` root and 25 long wires).
+- Commits 0e4c267 to 690d2b4 change the engine's grid, the replay control's
+  RTL, the tile's views, the `ring_clk` root and the repair stage for these
+  misses. The engine has not been rebuilt with them.
+- The tile, repaired on its routed database (R17), now meets the slew limit
+  but misses setup by 23.3 ps on 7 input-port paths, where the repair added
+  hold buffers.
 - The tile is 1.8 times its planned size and the engine's own logic about
   2.5 times, with `COLUMNS` at 2, the value nearest the plan.
