@@ -26,6 +26,7 @@ R12    gemm_engine   clock tree       -94.2     -28952    -14.9     n/a       n/
 R13    gemm_engine   sign-off         -153.9    -27100    -93.4     0         0      8,275 (own cells)
 R14    gemm_engine   sign-off         -37.8     -219      -1.8      0         n/a    n/a (routing check failed)
 R15    gemm_engine   sign-off         -292.5    -34660    -105.0    0         0      8,630 (own cells)
+R16    gemm_engine   sign-off         -37.8     -219      -1.8      0         0      n/a (same cells as R14)
 R17    gemm_tile     sign-off         -23.3     -73       +1.8      0         0      6,753
 =====  ============  ===============  ========  ========  ========  ========  =====  ==========
 

@@ -25,7 +25,7 @@ rebuild that reproduced R14) and the commits that run R11 names.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Main clock, tile | 889 ps at SS, 5% OCV | -23.3 ps setup WNS at SS (7 input-port paths, missed), +1.8 ps hold WNS at FF (sign-off); R11 had +7.9 ps before the repair stage | R17 |
-| Main clock, engine | 889 ps at SS, 5% OCV | -37.8 ps setup WNS at SS, -1.8 ps hold WNS at FF (sign-off, missed) | R14 |
+| Main clock, engine | 889 ps at SS, 5% OCV | -37.8 ps setup WNS at SS, -1.8 ps hold WNS at FF (sign-off, missed) | R14, R16 |
 | Placement timing, engine | -45 ps at most | -8.0 ps, scan-enable pins only (all functional paths met) | R12 |
 | Outline | 1.6:1, channels at most 12 um | 582.336 x 365.040 um (1.595:1), 10.4 um tile channels | R13 |
 | Throughput | 2.0 cycles per row at most | 2.000 | R13 |
@@ -37,7 +37,7 @@ rebuild that reproduced R14) and the commits that run R11 names.
 | Static IR drop | 3% per rail (1.0% tile, 2.0% engine) | tile 0.28%, engine 2.72% (missed), 3.00% in sum | R11, R14 |
 | Layers | tile M1 to M6, engine M1 to M7 | as specified | R11, R13 |
 | Power, workload at TT | none given | tile 21.5 mW, engine 260.1 mW | R11, R13 |
-| DRC | none | tile 0, engine failed (51,790 V1 enclosure errors after the repair stage dropped the router's patches) | R11, R14 |
+| DRC | none | tile 0, engine 0 (routing check, LVS and the deck on 437 of 2,183 windows pass) | R17, R16 |
 
 ## Use
 
