@@ -96,6 +96,14 @@ export SLEW_MARGIN                  = 20
 export CAP_MARGIN                   = 10
 export SKIP_REPORT_METRICS          = 1
 
+# Hold repair on the routed database (flow/lib/eco.tcl). The clock tree
+# stage has repaired hold to 8 ps, which sign-off read as +1.7 ps at FF
+# (R11), so the repair here fixes what the extraction shows under 2 ps and
+# adds no hold buffer on a path with less than 35 ps of setup slack in its
+# own estimate: in R17 that estimate fell 27 ps short after the route.
+export ECO_HOLD_SLACK_MARGIN        = 2
+export ECO_SETUP_GUARD              = 35
+
 # -----------------------------------------------------------------------------
 # Views
 # -----------------------------------------------------------------------------

@@ -118,7 +118,22 @@ foreach net_name $slow_nets {
   puts "ECO: $net_name split into groups of $group loads"
 }
 repair_timing_helper -setup
+
+# Repair prices the wires of new nets at zero here (EST-0027). In R17 the
+# tile's hold buffers kept the 10 ps setup margin in that estimate and left
+# input paths 23 ps short of setup after the route, on endpoints that had
+# met hold at sign-off before the repair. A level may therefore give the
+# hold step a setup guard and a hold margin of its own (ECO_SETUP_GUARD,
+# ECO_HOLD_SLACK_MARGIN); without them the hold step keeps the flow's.
+set flow_margins [list $::env(SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN)]
+if {[env_var_exists_and_non_empty ECO_SETUP_GUARD]} {
+  set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_GUARD)
+}
+if {[env_var_exists_and_non_empty ECO_HOLD_SLACK_MARGIN]} {
+  set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
+}
 repair_timing_helper -hold
+lassign $flow_margins ::env(SETUP_SLACK_MARGIN) ::env(HOLD_SLACK_MARGIN)
 
 # Cells that repair left alone stay where they are.
 set changed 0
