@@ -28,6 +28,7 @@ R14    gemm_engine   sign-off         -37.8     -219      -1.8      0         n/
 R15    gemm_engine   sign-off         -292.5    -34660    -105.0    0         0      8,630 (own cells)
 R16    gemm_engine   sign-off         -37.8     -219      -1.8      0         0      n/a (same cells as R14)
 R17    gemm_tile     sign-off         -23.3     -73       +1.8      0         0      6,753
+R18    gemm_tile     sign-off         -3.5      -3.5      +0.2      0         0      6,734
 =====  ============  ===============  ========  ========  ========  ========  =====  ==========
 
 The records are R01 (first synthesis of the tile), R02 (first placement of
@@ -38,7 +39,8 @@ R11 (the routed tile and its sign-off), R12 (the engine's clock tree), R13
 (the routed engine and its sign-off), R14 (the engine's rebuilt clock tree,
 repair after global routing and on the routed database) and R15 (``make
 signoff`` from a clean checkout of R13's flow, engine figures), R16 (``make
-signoff`` from a clean checkout of R14's flow, which reproduced R14) and R17
-(the tile repaired on its routed database). GR marks an overflow from a scratch
+signoff`` from a clean checkout of R14's flow, which reproduced R14), R17
+(the tile repaired on its routed database) and R18 (the same repair with a
+hold guard). GR marks an overflow from a scratch
 global route of the placement. The R12 figures include the scan-enable
 paths that the flow times and sign-off holds constant.

@@ -16,15 +16,15 @@ gemm_engine,timed_endpoints,30536
 gemm_engine,wire_length_um,1.27339e+06
 gemm_tile,bench_cycles_per_row,2
 gemm_tile,bench_latency_cycles,15
-gemm_tile,cell_area_um2,6753.4
+gemm_tile,cell_area_um2,6734.15
 gemm_tile,core_area_um2,11088.1
 gemm_tile,die_area_um2,11556.9
 gemm_tile,excepted_endpoints,0
 gemm_tile,exceptions,2
-gemm_tile,hold_slack_ns,0.001821
+gemm_tile,hold_slack_ns,0.000164
 gemm_tile,period_ns,0.889
-gemm_tile,power_mw,21.557
-gemm_tile,setup_slack_ns,-0.0233
+gemm_tile,power_mw,21.5255
+gemm_tile,setup_slack_ns,-0.003454
 gemm_tile,synth_cells,48051
 gemm_tile,timed_endpoints,17976
-gemm_tile,wire_length_um,217040
+gemm_tile,wire_length_um,215287

@@ -19,12 +19,12 @@ The RTL is frozen (specification, section 10).
 
 The table gives each target of the specification against the figure measured
 so far, with the run that measured it (records in `runs/`). Figures come
-from commit 690d2b4 (tile, R17), commit 086a538 (engine, R16, a clean
+from commit 1948432 (tile, R18), commit 086a538 (engine, R16, a clean
 rebuild that reproduced R14) and the commits that run R11 names.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, tile | 889 ps at SS, 5% OCV | -23.3 ps setup WNS at SS (7 input-port paths, missed), +1.8 ps hold WNS at FF (sign-off); R11 had +7.9 ps before the repair stage | R17 |
+| Main clock, tile | 889 ps at SS, 5% OCV | -3.5 ps setup WNS at SS (1 input-port path, missed), +0.2 ps hold WNS at FF (sign-off); R11 had +7.9 ps before the repair stage | R18 |
 | Main clock, engine | 889 ps at SS, 5% OCV | -37.8 ps setup WNS at SS, -1.8 ps hold WNS at FF (sign-off, missed) | R14, R16 |
 | Placement timing, engine | -45 ps at most | -8.0 ps, scan-enable pins only (all functional paths met) | R12 |
 | Outline | 1.6:1, channels at most 12 um | 582.336 x 365.040 um (1.595:1), 10.4 um tile channels | R13 |
@@ -84,8 +84,8 @@ cause. The main ones:
 - Commits 0e4c267 to 690d2b4 change the engine's grid, the replay control's
   RTL, the tile's views, the `ring_clk` root and the repair stage for these
   misses. The engine has not been rebuilt with them.
-- The tile, repaired on its routed database (R17), now meets the slew limit
-  but misses setup by 23.3 ps on 7 input-port paths, where the repair added
-  hold buffers.
+- The tile misses setup by 3.5 ps on one input-port path and meets hold by
+  0.2 ps at FF (R18): its input registers' clock is early against the mean
+  at SS and late at FF, which narrows the input window at both ends.
 - The tile is 1.8 times its planned size and the engine's own logic about
   2.5 times, with `COLUMNS` at 2, the value nearest the plan.
