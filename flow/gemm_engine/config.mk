@@ -137,6 +137,7 @@ export CAP_MARGIN                   = 10
 # and the repair runs.
 export SKIP_REPORT_METRICS          = 1
 export PRE_FINAL_REPORT_TCL         = $(LEVEL_DIR)/upper_layers.tcl
+export ECO_ALLOW_CONGESTION         = 1
 
 # The stream takes the routed tile's GDS. The kit's SRAMs have no layout and
 # stay as their abstracts.

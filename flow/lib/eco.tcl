@@ -182,8 +182,17 @@ foreach net [$block getNets] {
 }
 puts "ECO: wires of $taken nets taken up"
 
+# In R19 the engine's repair added 3,074 buffers, and global routing stopped
+# on overflow in one corner alone (1,632 over 821 edges, all at x < 25 um and
+# y from 50 to 100 um, where 407 pins and the input register already hold
+# 3,159 buffers). With ECO_ALLOW_CONGESTION a level leaves such overflow to
+# detailed routing, and the routing check judges the result.
 source $::env(FASTROUTE_TCL)
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+set grt_args $::env(GLOBAL_ROUTE_ARGS)
+if {[env_var_equals ECO_ALLOW_CONGESTION 1]} {
+  lappend grt_args -allow_congestion
+}
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$grt_args
 if {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_GRT]} {
   repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
   check_placement -verbose
