@@ -29,6 +29,7 @@ R15    gemm_engine   sign-off         -292.5    -34660    -105.0    0         0 
 R16    gemm_engine   sign-off         -37.8     -219      -1.8      0         0      n/a (same cells as R14)
 R17    gemm_tile     sign-off         -23.3     -73       +1.8      0         0      6,753
 R18    gemm_tile     sign-off         -3.5      -3.5      +0.2      0         0      6,734
+R19    gemm_engine   global route     -84.0     -301      +5.0      0         n/a    n/a (repair stage routing)
 =====  ============  ===============  ========  ========  ========  ========  =====  ==========
 
 The records are R01 (first synthesis of the tile), R02 (first placement of
@@ -40,7 +41,8 @@ R11 (the routed tile and its sign-off), R12 (the engine's clock tree), R13
 repair after global routing and on the routed database) and R15 (``make
 signoff`` from a clean checkout of R13's flow, engine figures), R16 (``make
 signoff`` from a clean checkout of R14's flow, which reproduced R14), R17
-(the tile repaired on its routed database) and R18 (the same repair with a
-hold guard). GR marks an overflow from a scratch
+(the tile repaired on its routed database) R18 (the same repair with a
+hold guard) and R19 (the engine rebuilt with the fixes since R16; its
+figures are the flow's after global routing). GR marks an overflow from a scratch
 global route of the placement. The R12 figures include the scan-enable
 paths that the flow times and sign-off holds constant.

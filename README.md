@@ -83,7 +83,11 @@ cause. The main ones:
   miss the slew limit (`ring_clk` root and 25 long wires).
 - Commits 0e4c267 to 690d2b4 change the engine's grid, the replay control's
   RTL, the tile's views, the `ring_clk` root and the repair stage for these
-  misses. The engine has not been rebuilt with them.
+  misses. The engine was rebuilt with them in R19 (placement +5.0 ps,
+  -84.0 ps after global routing at `wgt_ready`). Its repair stage stopped
+  once on routing overflow in the input register's corner at the west pins,
+  and its second try had not finished detailed routing when this was
+  written, so the engine's sign-off figures are still R16's.
 - The tile misses setup by 3.5 ps on one input-port path and meets hold by
   0.2 ps at FF (R18): its input registers' clock is early against the mean
   at SS and late at FF, which narrows the input window at both ends.
