@@ -64,15 +64,34 @@ Worst setup path at SS (excerpt of sign-off's ``timing/func/SS/setup.rpt``)::
 3 Cause of what remains
 =======================
 
-The input registers' clock runs through a chain of five delay buffers from
-the clock balance. Against the reference register that sign-off picks at the
-mean arrival, the input registers are 44 ps early at SS and 21 ps late at FF.
-Setup at SS thus leaves the input path about 134 ps, and hold at FF asks it
-for about 30 ps, so the tile's input paths sit between the two limits with
-little room: 0.2 ps of hold at FF and -3.5 ps of setup at SS. A balance that
-holds the input registers at the mean at both corners, rather than on
-average, is the change that would open the window; it means a new clock tree
-for the tile and was not made in this run.
+The input registers sit at the tile's mean clock arrival at both corners
+(``act_data_q`` +1.1 ps at SS and -1.7 ps at FF, each register taken midway
+between early and late arrival, measured on R18's final database and SPEF
+in one session a corner). The offsets in the reports come from the checks
+themselves. Setup compares the late arrival of the reference register with
+the early arrival of the capture register, and hold the reverse, over two
+clock paths that share only the clock port.
+
+==============================================  =====================  =====================
+Part                                            setup at SS            hold at FF
+==============================================  =====================  =====================
+offset seen by the check                        -43.7 ps               +20.9 ps
+early and late spread of the two clock paths    42.8 ps                23.3 ps
+of which the clock port's driving cell          13.7 ps                4.2 ps
+==============================================  =====================  =====================
+
+The rest of the spread is the 5% derate on clock paths of about 290 ps (SS)
+and 165 ps (FF). The input path thus has about 135 ps at SS for setup, and
+hold at FF asks about 30 ps of it. The worst setup path, ``act_data[87]``,
+still carries a hold buffer of the clock tree stage (``hold7170``, 26 ps at
+SS) while its hold slack is 37 ps at FF.
+
+Two changes were measured on the routed database outside the flow. Without
+``set_driving_cell`` on the clock port (``[all_inputs -no_clocks]``), the
+worst input paths read setup +4.5 ps at SS and hold +4.6 ps at FF. With the
+balance chain's delay stages after the first as BUFx2 instead of BUFx12,
+hold at FF reads +8.0 ps and setup at SS -8.9 ps. Neither went through the
+flow or sign-off.
 
 The own scan flush of the final netlist passed 10 of 10 items (chains 0
 to 7 within 0.6% of their mean) and the reset check 2 of 2.

@@ -68,11 +68,23 @@ at FF, with the two clock pins 82 ps apart (420.7 and 502.9 ps) and +7.4 ps
 of slack. Where the difference arose between the clock tree stage and the
 routed extraction was not traced.
 
-3 Not checked
+3 Stop
+======
+
+The second detailed routing was stopped by hand after its eighth pass, since
+it was no longer converging. Its violation counts were::
+
+  31,341  11,383  10,148  6,605  6,108  5,591  5,387  5,296
+
+R16's repair went from 21,136 to 0 in seven passes. Where the remaining
+violations lie was not read, since the router writes its report only at the
+end. The likely cause is the overflow corner of the first try, and the
+repair's buffers there are the next thing to change, for example by keeping
+its hold and wire buffers out of the pin band.
+
+4 Not checked
 =============
 
-At the time of this record the second detailed routing had reached 6,605
-violations after its fourth pass (R16's repair: 1,864 after its third and 0
-after its seventh), so the engine's final database, views and sign-off of
-this build do not exist yet. The engine's sign-off figures in the README
-remain R16's.
+The engine's final database, views and sign-off of this build do not exist,
+so the engine's sign-off figures in the README remain R16's. The flow's
+global-routing figures above are the only timing of this build.

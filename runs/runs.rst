@@ -29,7 +29,7 @@ R15    gemm_engine   sign-off         -292.5    -34660    -105.0    0         0 
 R16    gemm_engine   sign-off         -37.8     -219      -1.8      0         0      n/a (same cells as R14)
 R17    gemm_tile     sign-off         -23.3     -73       +1.8      0         0      6,753
 R18    gemm_tile     sign-off         -3.5      -3.5      +0.2      0         0      6,734
-R19    gemm_engine   global route     -84.0     -301      +5.0      0         n/a    n/a (repair stage routing)
+R19    gemm_engine   global route     -84.0     -301      +5.0      0         n/a    n/a (repair routing stopped)
 =====  ============  ===============  ========  ========  ========  ========  =====  ==========
 
 The records are R01 (first synthesis of the tile), R02 (first placement of

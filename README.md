@@ -86,10 +86,11 @@ cause. The main ones:
   misses. The engine was rebuilt with them in R19 (placement +5.0 ps,
   -84.0 ps after global routing at `wgt_ready`). Its repair stage stopped
   once on routing overflow in the input register's corner at the west pins,
-  and its second try had not finished detailed routing when this was
-  written, so the engine's sign-off figures are still R16's.
+  and its second try was stopped at 5,296 detailed-routing violations
+  after eight passes, so the engine's sign-off figures are still R16's.
 - The tile misses setup by 3.5 ps on one input-port path and meets hold by
-  0.2 ps at FF (R18): its input registers' clock is early against the mean
-  at SS and late at FF, which narrows the input window at both ends.
+  0.2 ps at FF (R18). The input window is narrowed at both ends by the
+  early and late spread of the clock paths, part of which is the driving
+  cell that the constraints put on the clock port.
 - The tile is 1.8 times its planned size and the engine's own logic about
   2.5 times, with `COLUMNS` at 2, the value nearest the plan.
