@@ -49,6 +49,19 @@ was written for the changed repair script, so that ``make engine`` went on
 from the repaired database. Global and detailed routing before the repair
 are not affected by the repair script.
 
+The static drop of the new grid was estimated on the routed database
+before the repair with ``analyze_power_grid``, sign-off's layer and via
+resistances and R14's per-instance power as sign-off's IR inputs give it
+(the same method read R14's 2.72% exactly). Instances whose names match
+R14's carry 248 of R14's 262 mW, and the rest were left at zero.
+
+==========  ===============  ==================
+Rail        R14 (sign-off)   R19 (estimate)
+==========  ===============  ==================
+VDD         2.72%            0.85%
+VSS         2.36%            0.64%
+==========  ===============  ==================
+
 2 Causes found
 ==============
 
