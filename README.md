@@ -79,8 +79,10 @@ cause. The main ones:
   replay control, slow input edges into tiles 7 and 3, and one output path.
   Flat timing reads -199.2 ps into tile 7, because the tile's view priced no
   input edge.
-- The engine's static drop is 2.72% against its 2.0% share, and 28 pins
-  miss the slew limit (`ring_clk` root and 25 long wires).
+- The engine's static drop is 2.72% against its 2.0% share (R14), and 28
+  pins miss the slew limit (`ring_clk` root and 25 long wires). On R19's
+  routed database the new grid's drop is estimated at 0.85%, outside
+  sign-off.
 - Commits 0e4c267 to 690d2b4 change the engine's grid, the replay control's
   RTL, the tile's views, the `ring_clk` root and the repair stage for these
   misses. The engine was rebuilt with them in R19 (placement +5.0 ps,
