@@ -88,7 +88,8 @@ $$(eval $$(call stamp,$$($(2)_DIR)/stamps/place,$$(call inputs_hash,$$($(2)_CONF
   $(ROOT)/flow/lib/scan_stitch.tcl $(ROOT)/flow/lib/supplies.tcl $(7))))
 $$(eval $$(call stamp,$$($(2)_DIR)/stamps/cts,$$(call inputs_hash,$$($(2)_CONFIG),Routing,\
   $(ROOT)/flow/lib/cts.tcl $(9) $(11) $$(wildcard $(10)))))
-$$(eval $$(call stamp,$$($(2)_DIR)/stamps/route,$$(call inputs_hash,$$($(2)_CONFIG),End,$(12))))
+$$(eval $$(call stamp,$$($(2)_DIR)/stamps/route,$$(call inputs_hash,$$($(2)_CONFIG),Repair on the routed database,/dev/null)))
+$$(eval $$(call stamp,$$($(2)_DIR)/stamps/eco,$$(call inputs_hash,$$($(2)_CONFIG),End,$(12))))
 $$(eval $$(call stamp,$$($(2)_DIR)/stamps/views,$$($(2)_VIEWS_SOURCE)))
 
 .PHONY: $(2) $(2)-synth $(2)-netlist $(2)-floorplan $(2)-place $(2)-checks $(2)-repair $(2)-abstract clean-$(2)
@@ -149,12 +150,20 @@ $$($(2)_OUT)/5_1_grt.odb: $$($(2)_OUT)/4_cts.odb $$($(2)_DIR)/stamps/route
 	$$(call orfs,$(1),$(3),$$(DONT_USE)) do-5_1_grt
 
 # With a repair script, the routed and filled database is kept as
-# 5_3_routed.odb and the script's result becomes 5_route.odb. A failed
-# repair takes 5_route.odb away, so that the next call repeats it.
+# 5_3_routed.odb and the script's result becomes 5_route.odb, as a stage of
+# its own: a change to the repair alone starts from the routed database. A
+# failed repair takes 5_route.odb away, so that the next call repeats it.
+ifeq ($(strip $(12)),)
 $$($(2)_OUT)/5_route.odb: $$($(2)_OUT)/5_1_grt.odb
 	$$(call orfs,$(1),$(3),$$(DONT_USE)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	$(if $(12),cp $$@ $$($(2)_OUT)/5_3_routed.odb && \
-	  { $$(call orfs_run,$(1),$(3),$(notdir $(strip $(12))),5_4_eco,ECO_ODB=5_3_routed.odb) || { rm -f $$@; exit 1; }; })
+else
+$$($(2)_OUT)/5_3_routed.odb: $$($(2)_OUT)/5_1_grt.odb
+	$$(call orfs,$(1),$(3),$$(DONT_USE)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $$($(2)_OUT)/5_route.odb $$@
+
+$$($(2)_OUT)/5_route.odb: $$($(2)_OUT)/5_3_routed.odb $$($(2)_DIR)/stamps/eco
+	$$(call orfs_run,$(1),$(3),$(notdir $(strip $(12))),5_4_eco,ECO_ODB=5_3_routed.odb) || { rm -f $$@; exit 1; }
+endif
 
 $$($(2)_OUT)/6_final.odb: $$($(2)_OUT)/5_route.odb
 	$$(call orfs,$(1),$(3),$$(DONT_USE)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

@@ -137,12 +137,27 @@ export CAP_MARGIN                   = 10
 # and the repair runs.
 export SKIP_REPORT_METRICS          = 1
 export PRE_FINAL_REPORT_TCL         = $(LEVEL_DIR)/upper_layers.tcl
-export ECO_ALLOW_CONGESTION         = 1
 
 # The stream takes the routed tile's GDS. The kit's SRAMs have no layout and
 # stay as their abstracts.
 export ADDITIONAL_GDS  = $(PROJECT_DIR)/build/gemm_tile/results/6_final.gds
 export GDS_ALLOW_EMPTY = fakeram.*
+
+# -----------------------------------------------------------------------------
+# Repair on the routed database
+# -----------------------------------------------------------------------------
+
+# Global routing after the repair may leave overflow to detailed routing,
+# and the routing check judges the result (R19).
+export ECO_ALLOW_CONGESTION         = 1
+
+# Hold misses on the routed database are taken first by swapping BUFx2 on
+# their paths for its RVT twin, which has the same footprint and pins. In a
+# probe of the hold steps alone on R19's routed database, 1,443 swaps left
+# 543 hold buffers to insert, 150 of them at the west pins; without swaps,
+# after the wire repair, the hold step had inserted 1,226 there, 413 at the
+# west pins. 3 ps is the expected gain a swap at FF.
+export ECO_HOLD_SWAP                = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R 3
 
 # -----------------------------------------------------------------------------
 # Views

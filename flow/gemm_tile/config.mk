@@ -96,6 +96,10 @@ export SLEW_MARGIN                  = 20
 export CAP_MARGIN                   = 10
 export SKIP_REPORT_METRICS          = 1
 
+# -----------------------------------------------------------------------------
+# Repair on the routed database
+# -----------------------------------------------------------------------------
+
 # Hold repair on the routed database (flow/lib/eco.tcl). The clock tree
 # stage has repaired hold to 8 ps, which sign-off read as +1.7 ps at FF
 # (R11), so the repair here fixes what the extraction shows under 2 ps and

@@ -132,6 +132,85 @@ if {[env_var_exists_and_non_empty ECO_SETUP_GUARD]} {
 if {[env_var_exists_and_non_empty ECO_HOLD_SLACK_MARGIN]} {
   set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
 }
+
+# Hold repair by threshold swap. In R19 the engine's repair put 413 hold
+# buffers at the west pins, where the input register's paths already held
+# 2,936 hold buffers of the earlier stages, and global routing overflowed
+# there; the same database routed again without the repair had no overflow.
+# A level may therefore name a cell, a slower twin of the same footprint and
+# pins, and the twin's expected hold gain in ps (ECO_HOLD_SWAP). Cells of the
+# first type on the data path of an endpoint under the hold margin then
+# become the twin, as many as the miss needs at that gain, nearest the
+# endpoint first; a swap that leaves less setup slack at the cell's output
+# than the hold step's setup guard is undone. A swap moves no cell and no
+# wire. The twin is then also free for the hold step's own buffers.
+proc eco_hold_swap {from to hold_margin setup_guard per_cell} {
+  set kept 0
+  set reverted 0
+  set barred [dict create]
+  for {set round 1} {$round <= 8} {incr round} {
+    # A path object does not survive a change to the netlist, so the paths
+    # are read out in full before any cell changes.
+    set work {}
+    foreach path [find_timing_paths -path_delay min -slack_max $hold_margin \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      set cells {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output"} {
+          set inst [get_cells -of_objects $pin]
+          set name [get_full_name $inst]
+          if {[get_property $inst ref_name] eq $from && ![dict exists $barred $name]} {
+            lappend cells $name [get_full_name $pin]
+          }
+        }
+      }
+      lappend work [get_property $path slack] $cells
+    }
+    # Each endpoint takes as many swaps as its miss needs at the expected
+    # gain a cell, nearest the endpoint first.
+    set changed {}
+    foreach {slack cells} $work {
+      set need [expr {int(ceil(($hold_margin - $slack) / $per_cell))}]
+      set pairs {}
+      foreach {name pin} $cells { set pairs [linsert $pairs 0 [list $name $pin]] }
+      foreach pair [lrange $pairs 0 [expr {$need - 1}]] {
+        lassign $pair name pin
+        set inst [get_cells $name]
+        if {[get_property $inst ref_name] eq $from} {
+          replace_cell $inst $to
+          lappend changed $name $pin
+        }
+      }
+    }
+    # Swaps that leave less setup slack than the guard go back.
+    set back {}
+    foreach {name pin} $changed {
+      if {[get_property [sta::find_pin $pin] slack_max] < $setup_guard} {
+        lappend back $name
+      }
+    }
+    foreach name $back {
+      replace_cell [get_cells $name] $from
+      dict set barred $name 1
+    }
+    set n [expr {[llength $changed] / 2 - [llength $back]}]
+    incr kept $n
+    incr reverted [llength $back]
+    puts "ECO: hold swap round $round, [expr {[llength $work] / 2}] endpoints under the margin, $n cells to $to, [llength $back] back"
+    if {$n == 0} {
+      break
+    }
+  }
+  puts "ECO: hold swap kept $kept cells, $reverted returned for setup"
+  return $kept
+}
+
+if {[env_var_exists_and_non_empty ECO_HOLD_SWAP]} {
+  lassign $::env(ECO_HOLD_SWAP) swap_from swap_to swap_gain
+  unset_dont_use [get_lib_cells */$swap_to]
+  eco_hold_swap $swap_from $swap_to $::env(HOLD_SLACK_MARGIN) $::env(SETUP_SLACK_MARGIN) $swap_gain
+}
 repair_timing_helper -hold
 lassign $flow_margins ::env(SETUP_SLACK_MARGIN) ::env(HOLD_SLACK_MARGIN)
 
