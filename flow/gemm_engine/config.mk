@@ -151,6 +151,9 @@ export GDS_ALLOW_EMPTY = fakeram.*
 # and the routing check judges the result (R19).
 export ECO_ALLOW_CONGESTION         = 1
 
+# The repair's new nets take their placement estimate (R20, flow/lib/eco.tcl).
+export ECO_PRICE_NEW_NETS           = 1
+
 # Hold misses on the routed database are taken first by swapping BUFx2 on
 # their paths for its RVT twin, which has the same footprint and pins. In a
 # probe of the hold steps alone on R19's routed database, 1,443 swaps left

@@ -49,6 +49,17 @@ proc eco_report {when} {
   }
 }
 
+# Nets that the repair builds have no extraction. In R20 the engine's repair
+# priced them at zero (EST-0027): the wire repair put BUFx2 cells on long
+# wires, and the route afterwards read setup -154.3 ps where the extraction
+# before the repair had read -83.2 ps. With ECO_PRICE_NEW_NETS, every net is
+# first given its placement estimate and the extraction then replaces it
+# for the nets that exist; the nets that the repair builds or changes take
+# the estimate again. On R19's routed database the wire repair then chose
+# BUFx6f cells for 1,820 of 2,405 buffers.
+if {[env_var_equals ECO_PRICE_NEW_NETS 1]} {
+  estimate_parasitics -placement
+}
 eco_extract 5_4_eco_before
 eco_report "before repair, extracted"
 
@@ -63,10 +74,10 @@ foreach inst [$block getInsts] {
 # -----------------------------------------------------------------------------
 remove_fillers
 
-# Repair here runs without estimated parasitics (EST-0027), so the wires of
-# the nets it builds are not priced, and in R14 the full route afterwards
-# left 25 signal nets of 130 to 240 um over the slew limit. Long wires are
-# therefore also broken by length, which needs no parasitics.
+# Without ECO_PRICE_NEW_NETS, repair here runs without estimated parasitics
+# (EST-0027), so the wires of the nets it builds are not priced, and in R14
+# the full route afterwards left 25 signal nets of 130 to 240 um over the
+# slew limit. Long wires are therefore also broken by length.
 set eco_max_wire_um 100
 repair_design -verbose -max_wire_length $eco_max_wire_um \
   -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
@@ -119,10 +130,10 @@ foreach net_name $slow_nets {
 }
 repair_timing_helper -setup
 
-# Repair prices the wires of new nets at zero here (EST-0027). In R17 the
-# tile's hold buffers kept the 10 ps setup margin in that estimate and left
-# input paths 23 ps short of setup after the route, on endpoints that had
-# met hold at sign-off before the repair. A level may therefore give the
+# Without ECO_PRICE_NEW_NETS, repair prices the wires of new nets at zero
+# here (EST-0027). In R17 the tile's hold buffers kept the 10 ps setup
+# margin in that estimate and left input paths 23 ps short of setup after
+# the route, on endpoints that had met hold at sign-off before the repair. A level may therefore give the
 # hold step a setup guard and a hold margin of its own (ECO_SETUP_GUARD,
 # ECO_HOLD_SLACK_MARGIN); without them the hold step keeps the flow's.
 set flow_margins [list $::env(SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN)]
