@@ -13,11 +13,7 @@ set_timing_derate -late  1.05 -net_delay
 # ------------------------------------------------------------------------------
 # Drivers and loads
 # ------------------------------------------------------------------------------
-# The clock port is left out: in the engine it is driven by the engine's
-# clock tree, and a driving cell on it adds a delay that the early and late
-# clock paths do not share, with no reconvergence credit. In R18 this took
-# 13.7 ps at SS and 4.2 ps at FF from the input window (run R21).
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # ------------------------------------------------------------------------------
