@@ -30,6 +30,8 @@ R16    gemm_engine   sign-off         -37.8     -219      -1.8      0         0 
 R17    gemm_tile     sign-off         -23.3     -73       +1.8      0         0      6,753
 R18    gemm_tile     sign-off         -3.5      -3.5      +0.2      0         0      6,734
 R19    gemm_engine   global route     -84.0     -301      +5.0      0         n/a    n/a (repair routing stopped)
+R20    gemm_engine   sign-off         -73.6     -2453     -30.7     0         0      n/a (not read)
+R21    gemm_tile     sign-off         +12.6     0         +1.6      0         0      n/a
 =====  ============  ===============  ========  ========  ========  ========  =====  ==========
 
 The records are R01 (first synthesis of the tile), R02 (first placement of
@@ -42,7 +44,9 @@ repair after global routing and on the routed database) and R15 (``make
 signoff`` from a clean checkout of R13's flow, engine figures), R16 (``make
 signoff`` from a clean checkout of R14's flow, which reproduced R14), R17
 (the tile repaired on its routed database) R18 (the same repair with a
-hold guard) and R19 (the engine rebuilt with the fixes since R16; its
-figures are the flow's after global routing). GR marks an overflow from a scratch
+hold guard), R19 (the engine rebuilt with the fixes since R16; its
+figures are the flow's after global routing), R20 (the engine's repair on
+R19's routed database, routed, and its sign-off on R18's tile views) and
+R21 (the tile without a driving cell on its clock port). GR marks an overflow from a scratch
 global route of the placement. The R12 figures include the scan-enable
 paths that the flow times and sign-off holds constant.

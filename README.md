@@ -9,7 +9,7 @@ center reduction, the checker, the output queue and a register ring node. A
 cycles. A check column carried through the same datapath catches arithmetic
 faults, and a failed 64-row block is replayed from the buffer.
 
-![Engine routed with its eight tiles (run R14)](runs/pictures/engine_routed_r14.png)
+![Engine with its eight tiles, final database of run R20](runs/pictures/engine_routed_r20.png)
 
 The design is not signed off. This release is the first full pass: both
 levels are laid out to GDS and the sign-off command has been run on each.
@@ -19,25 +19,25 @@ The RTL is frozen (specification, section 10).
 
 The table gives each target of the specification against the figure measured
 so far, with the run that measured it (records in `runs/`). Figures come
-from commit 1948432 (tile, R18), commit 086a538 (engine, R16, a clean
-rebuild that reproduced R14) and the commits that run R11 names.
+from commit 1948432 (tile, R18), commit 490e8d8 (engine, R20, built and
+signed off on R18's tile) and the commits that runs R11 to R16 name.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, tile | 889 ps at SS, 5% OCV | -3.5 ps setup WNS at SS (1 input-port path, missed), +0.2 ps hold WNS at FF (sign-off); R11 had +7.9 ps before the repair stage | R18 |
-| Main clock, engine | 889 ps at SS, 5% OCV | -37.8 ps setup WNS at SS, -1.8 ps hold WNS at FF (sign-off, missed) | R14, R16 |
+| Main clock, tile | 889 ps at SS, 5% OCV | -3.5 ps setup WNS at SS (1 input-port path, missed), +0.2 ps hold WNS at FF (sign-off); a build without the clock port's driving cell met both but failed sign-off's constraint check (R21) | R18, R21 |
+| Main clock, engine | 889 ps at SS, 5% OCV | -65.9 ps setup WNS at SS (143 endpoints) and -73.6 ps at the outputs, -30.7 ps hold WNS at FF (sign-off, missed); R16 had -37.8 and -1.8 ps | R20 |
 | Placement timing, engine | -45 ps at most | -8.0 ps, scan-enable pins only (all functional paths met) | R12 |
 | Outline | 1.6:1, channels at most 12 um | 582.336 x 365.040 um (1.595:1), 10.4 um tile channels | R13 |
 | Throughput | 2.0 cycles per row at most | 2.000 | R13 |
 | Latency | 17 edges at most | 15, fresh and replayed rows | R14 |
 | Tile size | 27,000 cells planned | 48,051 at 2 columns | R11 |
-| Engine own size | 20,000 cells planned, 40,000 at most | 50,537 at synthesis (over the ceiling), 67,572 placed and routed | R13 |
+| Engine own size | 20,000 cells planned, 40,000 at most | 50,537 at synthesis (over the ceiling), 79,057 placed and routed | R13, R20 |
 | Tile utilization | 58% | 57.3% placed, 61.1% routed | R11 |
-| SLVT share | 25% of cells at most | tile 0.55%, engine 3.09% | R16 |
-| Static IR drop | 3% per rail (1.0% tile, 2.0% engine) | tile 0.28%, engine 2.72% (missed), 3.00% in sum | R11, R14 |
+| SLVT share | 25% of cells at most | tile 0.56%, engine 3.91% | R18, R20 |
+| Static IR drop | 3% per rail (1.0% tile, 2.0% engine) | tile 0.284% VDD and 0.276% VSS, engine 0.908% and 1.187%, 1.19% and 1.46% in sum | R18, R20 |
 | Layers | tile M1 to M6, engine M1 to M7 | as specified | R11, R13 |
-| Power, workload at TT | none given | tile 21.5 mW, engine 260.1 mW | R11, R13 |
-| DRC | none | tile 0, engine 0 (routing check, LVS and the deck on 437 of 2,183 windows pass) | R17, R16 |
+| Power, workload at TT | none given | tile 21.5 mW, engine 265.8 mW | R18, R20 |
+| DRC | none | tile 0, engine 0 (routing check, LVS and the deck on 437 of 2,183 windows pass) | R18, R20 |
 
 ## Use
 
@@ -74,25 +74,31 @@ stands in `signoff/pending`.
 Every open sign-off item stands in `signoff/pending` with its figure and
 cause. The main ones:
 
-- The engine misses the main clock by 37.8 ps at SS and hold by 1.8 ps at FF
-  (R14, reproduced by R16). The causes are the `act_valid` path into the
-  replay control, slow input edges into tiles 7 and 3, and one output path.
-  Flat timing reads -199.2 ps into tile 7, because the tile's view priced no
-  input edge.
-- The engine's static drop is 2.72% against its 2.0% share (R14), and 28
-  pins miss the slew limit (`ring_clk` root and 25 long wires). On R19's
-  routed database the new grid's drop is estimated at 0.85%, outside
-  sign-off.
-- Commits 0e4c267 to 690d2b4 change the engine's grid, the replay control's
-  RTL, the tile's views, the `ring_clk` root and the repair stage for these
-  misses. The engine was rebuilt with them in R19 (placement +5.0 ps,
-  -84.0 ps after global routing at `wgt_ready`). Its repair stage stopped
-  once on routing overflow in the input register's corner at the west pins,
-  and its second try was stopped at 5,296 detailed-routing violations
-  after eight passes, so the engine's sign-off figures are still R16's.
-- The tile misses setup by 3.5 ps on one input-port path and meets hold by
-  0.2 ps at FF (R18). The input window is narrowed at both ends by the
-  early and late spread of the clock paths, part of which is the driving
-  cell that the constraints put on the clock port.
+- The engine misses the main clock (R20): setup by 65.9 ps at SS and by
+  73.6 ps at the outputs, hold by 30.7 ps at FF, and its port registers
+  spread 171.6 ps from the mean. The output misses, the hold misses in
+  the center and the port skew trace to one buffer of the register tree,
+  `clkbuf_3_6_1_clk_regs`, which reaches four of its 16 leaves with
+  0.40 ns edges, so that their registers (the reset synchronizer among
+  them) arrive up to 214 ps after it. The repair on the routed database
+  also routes the clock nets again after it has timed its fixes. The other
+  setup misses are tile inputs from the input register, the replay
+  multiplexer and the weight register. A tree without such leaves, and the
+  clock wires kept through the repair, need the engine rebuilt from its
+  clock tree stage; neither was tried.
+- The tile misses setup by 3.5 ps on one input-port path (R18), so the
+  engine's level check fails with it. Without the driving cell on its
+  clock port the tile met setup and hold at sign-off (R21), but sign-off's
+  constraint check asks for a driving cell on every input, the clock port
+  included, so the change was taken back. A driving cell that matches the
+  engine's clock tree buffer is the next trial; it was not built.
+- Seven pins miss the slew limit at the engine (four of them the leaves
+  above, two tile inputs at 0.110 and 0.102 ns against 0.100 ns).
+- The limit that adds 3.0 mW to each SRAM's own Liberty power overstates
+  the specification's 3 mW per SRAM. The engine's IR check passes with it
+  (R20), so no pending row carries it.
+- The engine's mutant check passed with one survivor, a constant bit in
+  the row checker's `base_exponent` (R20). By reasoning it changes only
+  rows whose bound stays at its floor; no test was written for it.
 - The tile is 1.8 times its planned size and the engine's own logic about
   2.5 times, with `COLUMNS` at 2, the value nearest the plan.
