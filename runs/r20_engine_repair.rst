@@ -28,11 +28,12 @@ Probe                                         Result
 ============================================  =====================================
 every wire taken up, global route, no         0 overflow after 14 extra iterations
 repair                                        (4 minutes)
-the repair's hold step alone (R19's           1,226 hold buffers, 413 in the band
-settings, after the wire repair)
+the repair's hold step (R19's settings,       1,226 hold buffers, 413 of them at
+after the wire repair)                        x below 25 um, y 50 to 100 um
 BUFx2 swapped for BUFx2 RVT on the paths of   1,443 swaps (4 undone for setup),
-hold misses first, then the hold step         hold endpoints 664 to 443, then 543
-                                              hold buffers, 150 in the band
+hold misses first, then the hold step, no     hold endpoints 664 to 443, then 543
+wire repair                                   hold buffers, 150 of them at x below
+                                              25 um, y 32 to 110 um
 wires of the changed nets alone taken up      global routing of the 7,364 open nets
 (the rest kept)                               around the kept wires: 2,621
                                               overflow; detailed routing stopped at
@@ -84,8 +85,9 @@ The worst setup path runs from the reset synchronizer
 ``u_reset/u_sync/rst_n_sync`` to ``res_valid`` through ``wire54398``, a
 BUFx2 SLVT that drives 14.5 fF with a 67.6 ps edge. The repair prices the
 nets it builds at zero (EST-0027), so the wire repair had chosen the
-smallest buffers: the final netlist holds 1,499 BUFx2 SLVT and 532 BUFx3
-SLVT wire buffers.
+smallest buffers: of the final netlist's buffers named ``wire`` (from
+this repair and the one after global routing), 1,499 are BUFx2 SLVT and
+532 BUFx3 SLVT.
 
 3 R20b: the repair's new nets priced
 ====================================
@@ -121,7 +123,8 @@ Setup misses by start and end: ``u_reset`` to ``u_output_queue`` 20,
 3 and 7 22, ``u_center`` to ``u_center`` 17. Hold misses: ``u_center`` to
 ``u_center`` 113 (90 on D pins), ``u_ring`` to the replay control 10.
 
-Both worst paths end at the register tree's buffer ``clkbuf_3_6_1_clk_regs``.
+The late clock of both worst paths comes through the register tree's
+buffer ``clkbuf_3_6_1_clk_regs``.
 The repair takes up every signal wire and routes the whole design again, the
 clock nets included, so that net was routed again after the repair had
 timed its hold fixes against the old route. Keeping the clock nets' wires
@@ -150,8 +153,8 @@ overwritten by that start.
 kernel's out-of-memory handler ended it after 19 of its checks, about 19
 minutes in, while the tile's build in a separate clone (R21), the flat
 timing check and the engine's scan flush ran beside it; its main process
-then held 27 GB. The other checks were run in a second call
-alone, ``--only mutants,gatesim,routing,power,ir,drc,lvs,sdc,constrained,
+then held 27 GB. The other checks were run in a second call,
+``--only mutants,gatesim,routing,power,ir,drc,lvs,sdc,constrained,
 exceptions,clocks,levels,goals,faults,record -j 8 --out
 build/signoff/gemm_engine_rest``. Neither call wrote the run record, so
 ``runs/signoff.csv`` keeps the engine's earlier figures.
@@ -187,7 +190,7 @@ clocks and levels stay open under their pending rows. The IR check failed
 only because the pending row of R14's drop still stood, and the row is now
 removed. The goals check of the second call found no bench figures,
 since the bench ran in the first call, and the record check failed on the
-wire length against R16's recorded figure; neither call could write a new
+wire length against R16's recorded figure; neither call wrote a new
 record.
 
 The slew misses are the inputs of ``clkbuf_leaf_12_clk_regs`` to

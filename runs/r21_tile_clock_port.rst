@@ -20,7 +20,7 @@ NUM_CORES=4``).
 =======
 
 A first build with the constraint change, before it was committed (commit
-490e8d8 with the change in the work tree), was judged by ``signoff run
+630a1cc with the change in the work tree), was judged by ``signoff run
 signoff/gemm_tile.toml -j 4 --only slack,clocks``:
 
 ==============================  ==================  =====================
