@@ -62,7 +62,7 @@ both edges, min and max, and the clock port now had none::
           fail driver/func: clk: no set_driving_cell for both edges, min and max
           fail driver/shift: clk: no set_driving_cell for both edges, min and max
 
-So the change fails sign-off, and it was taken back (commit 90f225c), with
+So the change fails sign-off, and it was taken back (commit 8781fa7), with
 R18's tile in the build again; the early tile check then passed. The
 clone's build is kept outside the project. A driving cell on the clock
 port that matches the buffer of the engine's tree that drives the tile's

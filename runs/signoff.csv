@@ -21,10 +21,10 @@ gemm_tile,core_area_um2,11088.1
 gemm_tile,die_area_um2,11556.9
 gemm_tile,excepted_endpoints,0
 gemm_tile,exceptions,2
-gemm_tile,hold_slack_ns,0.000164
+gemm_tile,hold_slack_ns,0.003296
 gemm_tile,period_ns,0.889
-gemm_tile,power_mw,21.5255
-gemm_tile,setup_slack_ns,-0.003454
+gemm_tile,power_mw,21.5236
+gemm_tile,setup_slack_ns,0.001212
 gemm_tile,synth_cells,48051
 gemm_tile,timed_endpoints,17976
 gemm_tile,wire_length_um,215287

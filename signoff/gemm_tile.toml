@@ -40,7 +40,7 @@ sdc  = ["constraints/gemm_tile_shift.sdc"]
 # ports get half a period in every mode.
 [[timing.port]]
 name      = "clk"
-driver    = "BUFx2_ASAP7_75t_R"
+driver    = "BUFx8_ASAP7_75t_L"
 
 [[timing.port]]
 name      = "act_*"
