@@ -32,6 +32,9 @@ R18    gemm_tile     sign-off         -3.5      -3.5      +0.2      0         0 
 R19    gemm_engine   global route     -84.0     -301      +5.0      0         n/a    n/a (repair routing stopped)
 R20    gemm_engine   sign-off         -73.6     -2453     -30.7     0         0      n/a (not read)
 R21    gemm_tile     sign-off         +12.6     0         +1.6      0         0      n/a
+R22    gemm_tile     sign-off         +1.2      0         +3.3      0         0      6,734
+R22    gemm_engine   sign-off         -98.8     -2454     -24.7     0         0      9,693 (own cells)
+R23    gemm_engine   global route     -24.6     -75       -26.7     0         n/a    n/a
 =====  ============  ===============  ========  ========  ========  ========  =====  ==========
 
 The records are R01 (first synthesis of the tile), R02 (first placement of
@@ -46,7 +49,11 @@ signoff`` from a clean checkout of R14's flow, which reproduced R14), R17
 (the tile repaired on its routed database) R18 (the same repair with a
 hold guard), R19 (the engine rebuilt with the fixes since R16; its
 figures are the flow's after global routing), R20 (the engine's repair on
-R19's routed database, routed, and its sign-off on R18's tile views) and
-R21 (the tile without a driving cell on its clock port). GR marks an overflow from a scratch
+R19's routed database, routed, and its sign-off on R18's tile views),
+R21 (the tile without a driving cell on its clock port), R22 (R18's tile
+signed off with the engine's clock driver on its clock port, and the
+engine rebuilt from its clock tree with far clock buffers in pairs, taken
+back) and R23 (a trial of the engine's clock tree on a branch, judged at
+global routing). GR marks an overflow from a scratch
 global route of the placement. The R12 figures include the scan-enable
 paths that the flow times and sign-off holds constant.

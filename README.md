@@ -13,19 +13,21 @@ faults, and a failed 64-row block is replayed from the buffer.
 
 The design is not signed off. This release is the first full pass: both
 levels are laid out to GDS and the sign-off command has been run on each.
+The tile passes sign-off (R22); the engine does not (R20).
 The RTL is frozen (specification, section 10).
 
 ## Targets
 
 The table gives each target of the specification against the figure measured
 so far, with the run that measured it (records in `runs/`). Figures come
-from commit 1948432 (tile, R18), commit 490e8d8 (engine, R20, built and
-signed off on R18's tile) and the commits that runs R11 to R16 name.
+from commit 1948432 (tile layout, R18) with the sign-off constraints of
+commit f7e71fe (tile sign-off, R22), commit 490e8d8 (engine, R20, built
+and signed off on R18's tile) and the commits that runs R11 to R16 name.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, tile | 889 ps at SS, 5% OCV | -3.5 ps setup WNS at SS (1 input-port path, missed), +0.2 ps hold WNS at FF (sign-off); a build without the clock port's driving cell met both but failed sign-off's constraint check (R21) | R18, R21 |
-| Main clock, engine | 889 ps at SS, 5% OCV | -65.9 ps setup WNS at SS (143 endpoints) and -73.6 ps at the outputs, -30.7 ps hold WNS at FF (sign-off, missed); R16 had -37.8 and -1.8 ps | R20 |
+| Main clock, tile | 889 ps at SS, 5% OCV | +1.2 ps setup WNS at SS, +3.3 ps hold WNS at FF, with the clock port driven by BUFx8_ASAP7_75t_L (sign-off passed) | R22 |
+| Main clock, engine | 889 ps at SS, 5% OCV | -65.9 ps setup WNS at SS (143 endpoints) and -73.6 ps at the outputs, -30.7 ps hold WNS at FF (sign-off, missed); R16 had -37.8 and -1.8 ps; a rebuild with far clock buffers in pairs read -84.6, -98.8 and -24.7 ps and was taken back (R22) | R20, R22 |
 | Placement timing, engine | -45 ps at most | -8.0 ps, scan-enable pins only (all functional paths met) | R12 |
 | Outline | 1.6:1, channels at most 12 um | 582.336 x 365.040 um (1.595:1), 10.4 um tile channels | R13 |
 | Throughput | 2.0 cycles per row at most | 2.000 | R13 |
@@ -83,15 +85,17 @@ cause. The main ones:
   them) arrive up to 214 ps after it. The repair on the routed database
   also routes the clock nets again after it has timed its fixes. The other
   setup misses are tile inputs from the input register, the replay
-  multiplexer and the weight register. A tree without such leaves, and the
-  clock wires kept through the repair, need the engine rebuilt from its
-  clock tree stage; neither was tried.
-- The tile misses setup by 3.5 ps on one input-port path (R18), so the
-  engine's level check fails with it. Without the driving cell on its
-  clock port the tile met setup and hold at sign-off (R21), but sign-off's
-  constraint check asks for a driving cell on every input, the clock port
-  included, so the change was taken back. A driving cell that matches the
-  engine's clock tree buffer is the next trial; it was not built.
+  multiplexer and the weight register. R22 rebuilt the engine from its
+  clock tree stage with a buffer pair for every group of clock buffers
+  more than 100 um from its driver; the trunk between the pair still took
+  129 ps round tile 1, setup got worse (-84.6 ps) and 1,062 port registers
+  fell outside the skew limit, so the change was taken back. The R23
+  trial (branch `r23-far-retap`) feeds each late far group from higher
+  in the tree, timed on a global route: setup read -24.6 ps at global
+  routing against R22's -108.0 ps, but two of its moves rest on an
+  untraced lateness reading in the ring's status branch, hold stopped at
+  -26.7 ps there, and it was not routed. Keeping the clock wires through
+  the repair was not tried.
 - Seven pins miss the slew limit at the engine (four of them the leaves
   above, two tile inputs at 0.110 and 0.102 ns against 0.100 ns).
 - The limit that adds 3.0 mW to each SRAM's own Liberty power overstates
