@@ -108,7 +108,7 @@ export TNS_END_PERCENT = 100
 export CTS_ARGS           = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
                             -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
 export CTS_PRE_TCL        = $(LEVEL_DIR)/tile_clock_off.tcl
-export CTS_POST_TCL       = $(addprefix $(PROJECT_DIR)/flow/lib/,clock_balance.tcl clock_far_sinks.tcl clock_leaf_balance.tcl) \
+export CTS_POST_TCL       = $(addprefix $(PROJECT_DIR)/flow/lib/,clock_balance.tcl clock_far_sinks.tcl clock_far_retap.tcl clock_leaf_balance.tcl) \
                             $(addprefix $(LEVEL_DIR)/,sram_clock_early.tcl tile_clock_tree.tcl ring_clock_root.tcl)
 export CTS_REPAIR_ARGS    = -max_buffer_percent 40
 # Repair keeps a small margin against the difference between the flow's

@@ -71,3 +71,99 @@ foreach net [$block getNets] {
 }
 puts "clock nets with far register pins: $far_index"
 global_connect
+
+# A clock buffer can also reach other clock buffers over a long wire. In R20
+# the register tree's clkbuf_3_6_1_clk_regs, south of tile 1, fed four leaf
+# buffers on the north edge, 115 to 145 um away across the tile, and twelve
+# near ones on the same net. At sign-off's extraction the far leaves sat
+# behind 5.4 to 6.2 kohm of wire and took 0.40 ns edges; their registers
+# arrived up to 214 ps after the mean at SS, and the long wire's load slowed
+# the near leaves too (103 ps of wire at FF to clkbuf_leaf_23_clk_regs).
+# Clock buffer loads more than far_leaf_um from their driver are grouped by
+# distance (far_leaf_group_um) and each group gets two buffers: one at the
+# driver, which takes the long wire off the driver's net, and one at the
+# group's centre, which drives the group over short wires.
+set far_leaf_um 100.0
+set far_leaf_group_um 50.0
+
+proc far_leaf_distance {a b} {
+  return [ord::dbu_to_microns [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]]
+}
+
+set far_leaf_index 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set driver_centre [far_sinks_centre $driver]
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    if {[far_leaf_distance [far_sinks_centre $iterm] $driver_centre] > $far_leaf_um} {
+      lappend far $iterm
+    }
+  }
+
+  # groups: the load farthest from the driver and every other far load
+  # within far_leaf_group_um of it, until none is left
+  while {[llength $far]} {
+    set seed [lindex $far 0]
+    foreach iterm $far {
+      if {[far_leaf_distance [far_sinks_centre $iterm] $driver_centre] >
+          [far_leaf_distance [far_sinks_centre $seed] $driver_centre]} {
+        set seed $iterm
+      }
+    }
+    set group {}
+    set rest {}
+    foreach iterm $far {
+      if {[far_leaf_distance [far_sinks_centre $iterm] [far_sinks_centre $seed]] <= $far_leaf_group_um} {
+        lappend group $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    set far $rest
+
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [far_sinks_centre $iterm] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set group_x [expr {$sum_x / [llength $group]}]
+    set group_y [expr {$sum_y / [llength $group]}]
+
+    set near_buffer [odb::dbInst_create $block $far_buffer_master "clock_far_leaf_near_$far_leaf_index"]
+    set far_buffer [odb::dbInst_create $block $far_buffer_master "clock_far_leaf_$far_leaf_index"]
+    set trunk_net [odb::dbNet_create $block "clock_far_leaf_trunk_$far_leaf_index"]
+    set group_net [odb::dbNet_create $block "clock_far_leaf_net_$far_leaf_index"]
+    $trunk_net setSigType CLOCK
+    $group_net setSigType CLOCK
+    $near_buffer setLocation {*}$driver_centre
+    $near_buffer setPlacementStatus PLACED
+    $far_buffer setLocation $group_x $group_y
+    $far_buffer setPlacementStatus PLACED
+    [$near_buffer findITerm A] connect $net
+    [$near_buffer findITerm Y] connect $trunk_net
+    [$far_buffer findITerm A] connect $trunk_net
+    [$far_buffer findITerm Y] connect $group_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    puts [format "%d clock buffers of %s more than %.0f um from %s moved to %s at (%.1f, %.1f) behind %s" \
+      [llength $group] [$net getName] $far_leaf_um [[$driver getInst] getName] [$far_buffer getName] \
+      [ord::dbu_to_microns $group_x] [ord::dbu_to_microns $group_y] [$near_buffer getName]]
+    incr far_leaf_index
+  }
+}
+puts "clock buffer groups far from their driver: $far_leaf_index"
+global_connect

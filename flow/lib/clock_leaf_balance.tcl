@@ -54,7 +54,11 @@ proc leaf_groups {clock} {
 
 # leaf driver -> {slow mean, fast mean, register count}
 proc leaf_means {groups} {
-  estimate_parasitics -placement
+  if {[info exists ::clock_balance_parasitics]} {
+    estimate_parasitics -$::clock_balance_parasitics
+  } else {
+    estimate_parasitics -placement
+  }
   # arrivals are read from the timing graph, which this brings up to date
   report_worst_slack -max
   set means [dict create]
@@ -166,3 +170,18 @@ foreach clock {clk ring_clk} {
   leaf_report $clock [leaf_means $groups]
 }
 global_connect
+
+# A global route made for the balance (clock_far_retap.tcl) leaves guides
+# that no longer fit the cells moved since; the routing stage makes its
+# own, and detailed routing stopped on the old ones (DRT-0222, R23).
+if {[info exists ::clock_balance_parasitics] && $::clock_balance_parasitics eq "global_routing"} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[llength [$net getGuides]]} {
+      $net clearGuides
+      incr cleared
+    }
+  }
+  puts "guides of $cleared nets cleared"
+  unset ::clock_balance_parasitics
+}
