@@ -12,11 +12,11 @@
 # later than its clock's mean by more than far_retap_tolerance has its
 # near buffer moved up the tree, through buffers only, to the net whose
 # arrival best makes up the lateness. The leaf balance after this script
-# then reads the global route's parasitics too. In the R23 trial a
-# tolerance of 20 ps moved a group of 1,056 registers that was 20.5 ps late;
-# a group within 30 ps is left to the leaf balance.
+# then reads the global route's parasitics too. A tolerance of 30 ps left
+# the first branch's 1,056 registers 20.5 ps late, and setup at global
+# routing came out 7.7 ps worse than with them moved (R24, R23).
 set block [ord::get_db_block]
-set far_retap_tolerance 30e-12
+set far_retap_tolerance 15e-12
 
 source $::env(FASTROUTE_TCL)
 global_route -allow_congestion
