@@ -16,12 +16,18 @@ ENGINE     := gemm_engine
 TILE_SDC   ?= $(ROOT)/constraints/$(TILE)_flow.sdc
 ENGINE_SDC ?= $(ROOT)/constraints/$(ENGINE)_flow.sdc
 
-.PHONY: all model ci-flow FORCE
+.PHONY: all model formal ci-flow FORCE
 
 all: tile engine
 
 model:
 	$(MAKE) -C murphi
+
+# The row checker's surviving mutant, proved equivalent, and the proof's
+# self-test on a mutant that is not.
+formal:
+	python3 formal/base_exponent_mutant.py
+	python3 formal/base_exponent_mutant.py --self-test
 
 # -----------------------------------------------------------------------------
 # ORFS

@@ -31,7 +31,7 @@ step() {
   echo "--- $name: $*"
   if "$@" > "$LOGS/$name.log" 2>&1; then
     passed=$((passed + 1))
-    grep -E '^SIGNOFF |^check_floorplan:|^self-test:' "$LOGS/$name.log"
+    grep -E '^SIGNOFF |^check_floorplan:|^self-test:|^base_exponent_mutant' "$LOGS/$name.log"
     echo "PASS  $name ($((SECONDS - start)) s)"
   else
     failed=$((failed + 1))
@@ -76,6 +76,8 @@ step channels_self_test python3 scripts/channels.py --self-test
 step vt_share_self_test python3 scripts/vt_share.py --self-test
 step ir_budget_self_test python3 scripts/ir_budget.py --self-test
 step flat_timing_self_test python3 scripts/flat_timing.py --self-test
+step base_exponent_proof python3 formal/base_exponent_mutant.py
+step base_exponent_proof_self_test python3 formal/base_exponent_mutant.py --self-test
 step tile_scan_flush python3 scripts/scan_flush.py tile --odb build/gemm_tile/results/3_3_place_gp.odb
 step scan_flush_self_test python3 scripts/scan_flush.py tile --odb build/gemm_tile/results/3_3_place_gp.odb --self-test
 step tile_reset_xcheck python3 scripts/reset_xcheck.py tile --odb build/gemm_tile/results/3_3_place_gp.odb

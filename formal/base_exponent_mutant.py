@@ -1,0 +1,161 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# base_exponent_mutant.py : base exponent mutant equivalence proof
+# ==============================================================================
+
+import argparse
+import os
+import re
+import shutil
+import signal
+import subprocess
+import sys
+import time
+
+FORMAL = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(FORMAL)
+BUILD = os.path.join(ROOT, "build", "formal")
+SOURCE = os.path.join(ROOT, "rtl", "center", "row_checker.sv")
+HARNESS = os.path.join(FORMAL, "base_exponent_miter.sv")
+SBY_FILE = "base_exponent_mutant.sby"
+TOOLS = ("sby", "yosys", "yosys-smtbmc", "yices-smt2")
+TASK_LIMIT_S = 900
+
+ORIGINAL_LINE = "assign base_exponent = lane_first ? 9'd0 : running_exponent;"
+ORIGINAL_HEADER = "module row_checker\n"
+MUTANT_HEADER = "module row_checker_mutant\n"
+
+# The survivor sets bit 2 of the constant. The self-test constant lifts the
+# bound of a first row with a small exponent off the floor.
+PROOF_BASE = 4
+SELF_TEST_BASE = 200
+OUTPUT_ASSERTIONS = ("check_valid_equal", "check_results_equal", "check_outcome_equal")
+
+
+class CheckError(Exception):
+    pass
+
+
+# ------------------------------------------------------------------------------
+# Mutant source
+# ------------------------------------------------------------------------------
+
+def check_harness():
+    with open(HARNESS) as handle:
+        found = re.findall(r"MUTANT_BASE = 9'd(\d+);", handle.read())
+    if found != [str(PROOF_BASE)]:
+        raise CheckError(f"{HARNESS}: MUTANT_BASE is {found}, expected 9'd{PROOF_BASE}")
+
+
+def write_mutant(base, name):
+    """Write the mutant copy that the sby tasks read as row_checker_mutant_NAME.sv."""
+    with open(SOURCE) as handle:
+        text = handle.read()
+
+    for needle in (ORIGINAL_LINE, ORIGINAL_HEADER):
+        count = text.count(needle)
+        if count != 1:
+            raise CheckError(f"{SOURCE}: expected exactly one {needle.strip()!r}, found {count}")
+
+    mutant_line = ORIGINAL_LINE.replace("9'd0", f"9'd{base}")
+    text = text.replace(ORIGINAL_LINE, mutant_line).replace(ORIGINAL_HEADER, MUTANT_HEADER)
+
+    path = os.path.join(BUILD, f"row_checker_mutant_{name}.sv")
+    with open(path, "w") as handle:
+        handle.write(text)
+    print(f"mutant: {os.path.relpath(path, ROOT)} ({mutant_line})")
+
+
+# ------------------------------------------------------------------------------
+# SymbiYosys run
+# ------------------------------------------------------------------------------
+
+def run_task(task):
+    """Run one sby task and return its status word and log text."""
+    workdir = os.path.join(BUILD, task)
+    command = ["sby", "-f", "-j", "2", "-d", os.path.relpath(workdir, FORMAL), SBY_FILE, task]
+    environment = dict(os.environ, TMPDIR="/tmp")
+    print(f"run: (cd formal && {' '.join(command)})")
+
+    start = time.monotonic()
+    process = subprocess.Popen(command, cwd=FORMAL, env=environment, stdout=subprocess.PIPE,
+                               stderr=subprocess.STDOUT, text=True, start_new_session=True)
+    try:
+        output, _ = process.communicate(timeout=TASK_LIMIT_S)
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGTERM)
+        process.communicate()
+        raise CheckError(f"{task}: no result within {TASK_LIMIT_S} s")
+    elapsed = time.monotonic() - start
+
+    with open(os.path.join(BUILD, f"{task}.log"), "w") as handle:
+        handle.write(output)
+
+    done = re.findall(r"DONE \((\w+), rc=(\d+)\)", output)
+    if not done:
+        tail = "\n".join(output.splitlines()[-15:])
+        raise CheckError(f"{task}: sby gave no result (exit {process.returncode})\n{tail}")
+    status = done[-1][0]
+
+    for line in output.splitlines():
+        if "summary:" in line or "DONE" in line:
+            print("  " + line.split("] ", 1)[-1])
+    print(f"  {task}: {status} in {elapsed:.0f} s")
+    return status, output
+
+
+# ------------------------------------------------------------------------------
+# Proof and self-test
+# ------------------------------------------------------------------------------
+
+def prove():
+    write_mutant(PROOF_BASE, "prove")
+    status, output = run_task("prove")
+    if status != "PASS":
+        raise CheckError(f"prove: {status}, the mutant is not proved equivalent")
+    if "successful proof by k-induction" not in output:
+        raise CheckError("prove: PASS without a completed induction")
+
+
+def self_test():
+    write_mutant(SELF_TEST_BASE, "selftest")
+
+    status, output = run_task("selftest")
+    if status != "FAIL" or "counterexample trace" not in output:
+        raise CheckError(f"selftest: {status}, expected FAIL with a counterexample")
+
+    status, output = run_task("selftest_outputs")
+    failed = re.findall(r"failed assertion base_exponent_miter\.(\w+)", output)
+    if status != "FAIL" or not failed:
+        raise CheckError(f"selftest_outputs: {status}, expected FAIL with a counterexample")
+    if not set(failed) <= set(OUTPUT_ASSERTIONS):
+        raise CheckError(f"selftest_outputs: failed on {failed}, expected an output assertion")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Prove the row checker base exponent mutant equivalent.")
+    parser.add_argument("--self-test", action="store_true",
+                        help=f"prove the non-equivalent 9'd{SELF_TEST_BASE} mutant and expect it to fail")
+    arguments = parser.parse_args()
+
+    try:
+        missing = [tool for tool in TOOLS if shutil.which(tool) is None]
+        if missing:
+            raise CheckError(f"missing tools: {' '.join(missing)}")
+        check_harness()
+        os.makedirs(BUILD, exist_ok=True)
+
+        if arguments.self_test:
+            self_test()
+            print("base_exponent_mutant self-test: PASS (the non-equivalent mutant fails)")
+        else:
+            prove()
+            print("base_exponent_mutant: PASS (equivalent, unbounded proof)")
+        return 0
+    except CheckError as error:
+        print(f"base_exponent_mutant: FAIL: {error}", file=sys.stderr)
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
