@@ -35,6 +35,9 @@ R21    gemm_tile     sign-off         +12.6     0         +1.6      0         0 
 R22    gemm_tile     sign-off         +1.2      0         +3.3      0         0      6,734
 R22    gemm_engine   sign-off         -98.8     -2454     -24.7     0         0      9,693 (own cells)
 R23    gemm_engine   global route     -24.6     -75       -26.7     0         n/a    n/a
+R24    gemm_engine   global route     -32.3     -163      n/a       0         n/a    n/a
+R25    gemm_engine   sign-off         -73.3     -4041     -12.7     0         0      9,640 (own cells)
+R26    gemm_engine   global route     -50.8     -342      +5.0      0         n/a    n/a
 =====  ============  ===============  ========  ========  ========  ========  =====  ==========
 
 The records are R01 (first synthesis of the tile), R02 (first placement of
@@ -53,7 +56,10 @@ R19's routed database, routed, and its sign-off on R18's tile views),
 R21 (the tile without a driving cell on its clock port), R22 (R18's tile
 signed off with the engine's clock driver on its clock port, and the
 engine rebuilt from its clock tree with far clock buffers in pairs, taken
-back) and R23 (a trial of the engine's clock tree on a branch, judged at
-global routing). GR marks an overflow from a scratch
+back), R23 (a trial of the engine's clock tree on a branch, judged at
+global routing), R24 (R23's change on main with a wider tolerance,
+stopped at global routing), R25 (R23's change carried through routing
+to a sign-off run) and R26 (a trial with the clock gates moved to their registers,
+judged at global routing). GR marks an overflow from a scratch
 global route of the placement. The R12 figures include the scan-enable
 paths that the flow times and sign-off holds constant.

@@ -9,11 +9,11 @@ center reduction, the checker, the output queue and a register ring node. A
 cycles. A check column carried through the same datapath catches arithmetic
 faults, and a failed 64-row block is replayed from the buffer.
 
-![Engine with its eight tiles, final database of run R20](runs/pictures/engine_routed_r20.png)
+![Engine with its eight tiles, final database of run R25](runs/pictures/engine_routed_r25.png)
 
 The design is not signed off. This release is the first full pass: both
 levels are laid out to GDS and the sign-off command has been run on each.
-The tile passes sign-off (R22); the engine does not (R20).
+The tile passes sign-off (R22); the engine does not (R25).
 The RTL is frozen (specification, section 10).
 
 ## Targets
@@ -21,40 +21,41 @@ The RTL is frozen (specification, section 10).
 The table gives each target of the specification against the figure measured
 so far, with the run that measured it (records in `runs/`). Figures come
 from commit 1948432 (tile layout, R18) with the sign-off constraints of
-commit f7e71fe (tile sign-off, R22), commit 490e8d8 (engine, R20, built
+commit f7e71fe (tile sign-off, R22), commit b663890 (engine, R25, built
 and signed off on R18's tile) and the commits that runs R11 to R16 name.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Main clock, tile | 889 ps at SS, 5% OCV | +1.2 ps setup WNS at SS, +3.3 ps hold WNS at FF, with the clock port driven by BUFx8_ASAP7_75t_L (sign-off passed) | R22 |
-| Main clock, engine | 889 ps at SS, 5% OCV | -65.9 ps setup WNS at SS (143 endpoints) and -73.6 ps at the outputs, -30.7 ps hold WNS at FF (sign-off, missed); R16 had -37.8 and -1.8 ps; a rebuild with far clock buffers in pairs read -84.6, -98.8 and -24.7 ps and was taken back (R22) | R20, R22 |
+| Main clock, engine | 889 ps at SS, 5% OCV | -73.3 ps setup WNS at SS (237 endpoints), -12.7 ps hold WNS at SS and -8.0 ps at FF (sign-off, missed); R20 had -65.9 ps (-73.6 ps at the outputs) and -30.7 ps, R16 -37.8 and -1.8 ps | R25, R20 |
 | Placement timing, engine | -45 ps at most | -8.0 ps, scan-enable pins only (all functional paths met) | R12 |
 | Outline | 1.6:1, channels at most 12 um | 582.336 x 365.040 um (1.595:1), 10.4 um tile channels | R13 |
 | Throughput | 2.0 cycles per row at most | 2.000 | R13 |
 | Latency | 17 edges at most | 15, fresh and replayed rows | R14 |
 | Tile size | 27,000 cells planned | 48,051 at 2 columns | R11 |
-| Engine own size | 20,000 cells planned, 40,000 at most | 50,537 at synthesis (over the ceiling), 79,057 placed and routed | R13, R20 |
+| Engine own size | 20,000 cells planned, 40,000 at most | 50,659 at synthesis (over the ceiling), 78,781 placed and routed | R25 |
 | Tile utilization | 58% | 57.3% placed, 61.1% routed | R11 |
-| SLVT share | 25% of cells at most | tile 0.56%, engine 3.91% | R18, R20 |
+| SLVT share | 25% of cells at most | tile 0.56%, engine 4.15% | R18, R25 |
 | Static IR drop | 3% per rail (1.0% tile, 2.0% engine) | tile 0.284% VDD and 0.276% VSS, engine 0.908% and 1.187%, 1.19% and 1.46% in sum | R18, R20 |
 | Layers | tile M1 to M6, engine M1 to M7 | as specified | R11, R13 |
-| Power, workload at TT | none given | tile 21.5 mW, engine 265.8 mW | R18, R20 |
-| DRC | none | tile 0, engine 0 (routing check, LVS and the deck on 437 of 2,183 windows pass) | R18, R20 |
+| Power, workload at TT | none given | tile 21.5 mW, engine 266.4 mW | R18, R25 |
+| DRC | none | tile 0, engine 0 (routing check, LVS and the deck pass) | R18, R25 |
 
 ## Use
 
 The project needs the `signoff` command (the sign-off tool, installed on the
 machine), OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`),
-OpenROAD, Yosys, Verilator, Icarus Verilog and Python 3. `make model` also
-needs Debian's `rumur`.
+OpenROAD, Yosys, Verilator, Icarus Verilog, SymbiYosys with Yices and
+Python 3. `make model` also needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off checks of the RTL and bench with coverage and mutants, the flow through the tile's global placement and the engine's synthesis, early sign-off of both levels, the floorplan check, the own checks' self-tests and the placed tile's scan and reset checks |
+| `make ci` | the test command: sign-off checks of the RTL and bench with coverage and mutants, the flow through the tile's global placement and the engine's synthesis, early sign-off of both levels, the floorplan check, the mutant proof, the own checks' self-tests and the placed tile's scan and reset checks |
 | `make signoff` | both levels from RTL to GDS and views, `signoff run` on each, and the own checks; the list of next work goes to `build/signoff/next_work.txt` |
 | `make tile`, `make engine` | one level from RTL to GDS and its SS, TT and FF views |
 | `make tile-cts`, `tile-grt`, `tile-route`, `tile-gds` | one level up to a stage (likewise `engine-*`) |
 | `make model` | the two Murphi models of the replay protocol |
+| `make formal` | the proof that the row checker's surviving mutant is equivalent, and its self-test |
 | `python3 model/make_cases.py` | regenerates the case sets in `tests/cases/` |
 
 `build/` holds every result and is not committed. A stage is run again when
@@ -76,33 +77,28 @@ stands in `signoff/pending`.
 Every open sign-off item stands in `signoff/pending` with its figure and
 cause. The main ones:
 
-- The engine misses the main clock (R20): setup by 65.9 ps at SS and by
-  73.6 ps at the outputs, hold by 30.7 ps at FF, and its port registers
-  spread 171.6 ps from the mean. The output misses, the hold misses in
-  the center and the port skew trace to one buffer of the register tree,
-  `clkbuf_3_6_1_clk_regs`, which reaches four of its 16 leaves with
-  0.40 ns edges, so that their registers (the reset synchronizer among
-  them) arrive up to 214 ps after it. The repair on the routed database
-  also routes the clock nets again after it has timed its fixes. The other
-  setup misses are tile inputs from the input register, the replay
-  multiplexer and the weight register. R22 rebuilt the engine from its
-  clock tree stage with a buffer pair for every group of clock buffers
-  more than 100 um from its driver; the trunk between the pair still took
-  129 ps round tile 1, setup got worse (-84.6 ps) and 1,062 port registers
-  fell outside the skew limit, so the change was taken back. The R23
-  trial (branch `r23-far-retap`) feeds each late far group from higher
-  in the tree, timed on a global route: setup read -24.6 ps at global
-  routing against R22's -108.0 ps, but two of its moves rest on an
-  untraced lateness reading in the ring's status branch, hold stopped at
-  -26.7 ps there, and it was not routed. Keeping the clock wires through
-  the repair was not tried.
-- Seven pins miss the slew limit at the engine (four of them the leaves
-  above, two tile inputs at 0.110 and 0.102 ns against 0.100 ns).
+- The engine misses the main clock (R25): setup by 73.3 ps at SS, hold by
+  12.7 ps at SS and 8.0 ps at FF, and 294 of its 1,464 port registers
+  lie up to 55.0 ps from the mean against 44.5 ps. The setup misses are
+  tile inputs of tiles 3 and 7 fed from the weight register, the input
+  register and the replay multiplexer on the west side of the die, whose
+  data takes over 700 ps to cross it. R25 feeds each far clock group that
+  is late on a global route from higher in the tree, which took the
+  north-edge registers out of the worst paths and brought hold from
+  -30.7 ps (R20) to -12.7 ps. The repair on the routed database met
+  setup and hold on its own estimate and lost 83 ps of setup when it
+  routed every net again; keeping the wires of untouched nets was not
+  tried. A trial that moves the clock gates to their registers (R26,
+  branch `r26-clock-gate-place`) met hold at global routing but lost 26
+  ps of setup there, and was not routed.
+- Fourteen pins miss the slew limit at the engine, all tile inputs (worst
+  `u_tile_4/scan_in[0]` at 0.200 ns against 0.100 ns).
 - The limit that adds 3.0 mW to each SRAM's own Liberty power overstates
   the specification's 3 mW per SRAM. The engine's IR check passes with it
   (R20), so no pending row carries it.
-- The engine's mutant check passed with one survivor, a constant bit in
-  the row checker's `base_exponent` (R20). By reasoning it changes only
-  rows whose bound stays at its floor; no test was written for it.
+- The engine's mutant check passes with one survivor, a constant bit in
+  the row checker's `base_exponent` (R20). No test can kill it: it is
+  proved equivalent to the RTL by k-induction (`formal/`, `make formal`),
+  on the RTL with zero-delay clocks.
 - The tile is 1.8 times its planned size and the engine's own logic about
   2.5 times, with `COLUMNS` at 2, the value nearest the plan.
