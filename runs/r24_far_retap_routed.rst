@@ -122,8 +122,9 @@ read no power for the tiles (94.2 mW in all). Both were run again in the
 project's build, where the tile's R22 run stands, after R25's engine
 databases had been moved there (``make -n engine`` then had nothing to
 do): ``signoff run signoff/gemm_engine.toml -j 8 --only power,levels
---record --out build/signoff/gemm_engine_r25_power``. The figures below
-are those of the two calls.
+--record --out build/signoff/gemm_engine_r25_power``. The IR check was
+run again there as well (``--only ir``) and gave the same drop. The
+figures below are those of the first two calls.
 
 ==================================  ==========================  ==========================
 Figure (sign-off)                   R20                         R25

@@ -36,7 +36,7 @@ and signed off on R18's tile) and the commits that runs R11 to R16 name.
 | Engine own size | 20,000 cells planned, 40,000 at most | 50,659 at synthesis (over the ceiling), 78,781 placed and routed | R25 |
 | Tile utilization | 58% | 57.3% placed, 61.1% routed | R11 |
 | SLVT share | 25% of cells at most | tile 0.56%, engine 4.15% | R18, R25 |
-| Static IR drop | 3% per rail (1.0% tile, 2.0% engine) | tile 0.284% VDD and 0.276% VSS, engine 0.908% and 1.187%, 1.19% and 1.46% in sum | R18, R20 |
+| Static IR drop | 3% per rail (1.0% tile, 2.0% engine) | tile 0.284% VDD and 0.276% VSS, engine 0.883% and 0.879%, 1.167% and 1.155% in sum | R18, R25 |
 | Layers | tile M1 to M6, engine M1 to M7 | as specified | R11, R13 |
 | Power, workload at TT | none given | tile 21.5 mW, engine 266.4 mW | R18, R25 |
 | DRC | none | tile 0, engine 0 (routing check, LVS and the deck pass) | R18, R25 |
