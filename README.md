@@ -95,9 +95,9 @@ cause. The main ones:
   `u_tile_4/scan_in[0]` at 0.200 ns against 0.100 ns).
 - The limit that adds 3.0 mW to each SRAM's own Liberty power overstates
   the specification's 3 mW per SRAM. The engine's IR check passes with it
-  (R20), so no pending row carries it.
+  (R20, R25), so no pending row carries it.
 - The engine's mutant check passes with one survivor, a constant bit in
-  the row checker's `base_exponent` (R20). No test can kill it: it is
+  the row checker's `base_exponent` (R20, R25). No test can kill it: it is
   proved equivalent to the RTL by k-induction (`formal/`, `make formal`),
   on the RTL with zero-delay clocks.
 - The tile is 1.8 times its planned size and the engine's own logic about
