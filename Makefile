@@ -75,7 +75,8 @@ endef
 # scripts, placement scripts, views of the blocks inside, clock tree
 # scripts, timing views of the blocks inside, constraints from the clock tree
 # on (the first constraints if empty), repair script on the routed database
-# (none if empty)
+# (none if empty; the first file named is run, and every file named counts
+# as its input)
 define level
 $(2)_DIR     := $(BUILD)/$(1)
 $(2)_OUT     := $(BUILD)/$(1)/results
@@ -167,8 +168,16 @@ $$($(2)_OUT)/5_3_routed.odb: $$($(2)_OUT)/5_1_grt.odb
 	$$(call orfs,$(1),$(3),$$(DONT_USE)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $$($(2)_OUT)/5_route.odb $$@
 
+# A level whose config sets ECO_ROUNDS repairs again from each round's
+# result, up to four rounds.
+$(2)_ECO_ROUNDS := $$(or $$(shell awk '$$$$1 == "export" && $$$$2 == "ECO_ROUNDS" {print $$$$4}' $$($(2)_CONFIG)),1)
+
 $$($(2)_OUT)/5_route.odb: $$($(2)_OUT)/5_3_routed.odb $$($(2)_DIR)/stamps/eco
-	$$(call orfs_run,$(1),$(3),$(notdir $(strip $(12))),5_4_eco,ECO_ODB=5_3_routed.odb) || { rm -f $$@; exit 1; }
+	$$(call orfs_run,$(1),$(3),$(notdir $(firstword $(12))),5_4_eco,ECO_ODB=5_3_routed.odb) || { rm -f $$@; exit 1; }
+	$$(foreach round,$$(wordlist 2,$$($(2)_ECO_ROUNDS),1 2 3 4),\
+	  cp $$@ $$($(2)_OUT)/5_4_eco_$$(round)_input.odb && \
+	  $$(call orfs_run,$(1),$(3),$(notdir $(firstword $(12))),5_4_eco_$$(round),\
+	    ECO_ODB=5_4_eco_$$(round)_input.odb ECO_NAME=5_4_eco_$$(round)) &&) true || { rm -f $$@; exit 1; }
 endif
 
 $$($(2)_OUT)/6_final.odb: $$($(2)_OUT)/5_route.odb
@@ -198,7 +207,7 @@ $(eval $(call level,$(TILE),tile,$(TILE_SDC),\
   $(ROOT)/flow/$(TILE)/pdn.tcl,\
   $(ROOT)/flow/$(TILE)/pins.tcl,,\
   $(ROOT)/flow/lib/clock_balance.tcl,,,\
-  $(ROOT)/flow/lib/eco.tcl))
+  $(addprefix $(ROOT)/flow/lib/,eco.tcl eco_extract.tcl)))
 
 # The tile's views stand in for the tile from the netlist step on. Its
 # abstract enters the stages up to placement, and its timing views enter the
@@ -212,7 +221,7 @@ $(eval $(call level,$(ENGINE),engine,$(ENGINE_SDC),\
   $(addprefix $(ROOT)/flow/lib/,clock_balance.tcl clock_far_sinks.tcl clock_far_retap.tcl clock_leaf_balance.tcl),\
   $(addprefix $(BUILD)/$(TILE)/views/$(TILE)_,slow.lib typical.lib fast.lib),\
   $(ROOT)/constraints/$(ENGINE)_tree.sdc,\
-  $(ROOT)/flow/lib/eco.tcl))
+  $(addprefix $(ROOT)/flow/lib/,eco.tcl eco_extract.tcl)))
 
 # -----------------------------------------------------------------------------
 # CI

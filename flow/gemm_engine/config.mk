@@ -162,6 +162,19 @@ export ECO_PRICE_NEW_NETS           = 1
 # west pins. 3 ps is the expected gain a swap at FF.
 export ECO_HOLD_SWAP                = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R 3
 
+# R25's repair met setup on its own estimate (+10.1 ps) and read -73.3 ps
+# once every net was routed again: the length rule had put 2,384 buffers on
+# routed long wires, and the nets it left alone took new routes. The repair
+# breaks no wire by length here, and only the nets whose pins it changed or
+# moved are routed again.
+export ECO_MAX_WIRE_LENGTH          = 0
+export ECO_KEEP_WIRES               = 1
+
+# A second round (ECO_ROUNDS = 2) on R27's first round repaired 108 cells,
+# and its detailed route stopped on a pin without an access point
+# (DRT-1231, u_center/u_check_sum/u_level2/_101_/A, a cell that the round
+# left alone), so the engine repairs in one round.
+
 # -----------------------------------------------------------------------------
 # Views
 # -----------------------------------------------------------------------------

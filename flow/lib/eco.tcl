@@ -6,10 +6,11 @@
 # parasitics (slew and load first, then setup, then hold), and routed again.
 # New and resized cells are placed around the locked rest. In R11 an
 # incremental detailed route of a routed tile crashed in its first
-# iteration on nets that the repair had not touched, so every signal wire
-# is taken up here and the whole design is routed again from fresh guides,
-# as the stock routing step does; the placement outside the repaired cells
-# stays as it was.
+# iteration on nets that the repair had not touched, so by default every
+# signal wire is taken up here and the whole design is routed again from
+# fresh guides, as the stock routing step does; the placement outside the
+# repaired cells stays as it was. With ECO_KEEP_WIRES, only the nets whose
+# pins the repair changed or moved are routed again (see Routing below).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_ODB) 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -17,25 +18,57 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-# The technology LEF gives the cut layers no resistance, so extraction would
-# leave every via out. They take the platform's values (kilohms) from its RC
-# script, as sign-off's extraction does.
-set rc_script [open $::env(SET_RC_TCL)]
-foreach line [split [read $rc_script] "\n"] {
-  if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kohms]} {
-    [[ord::get_db_tech] findLayer $cut] setResistance [expr {$kohms * 1000.0}]
-    puts "ECO: $cut at [expr {$kohms * 1000.0}] ohms"
-  }
+# A level may repair in more than one round, each from the last round's
+# database (ECO_ROUNDS in the Makefile); each round names its files by
+# ECO_NAME.
+set eco_name 5_4_eco
+if {[env_var_exists_and_non_empty ECO_NAME]} {
+  set eco_name $::env(ECO_NAME)
 }
-close $rc_script
+set eco_dir [file dirname [file normalize [info script]]]
 
-# The one set of extraction rules serves both corners: extraction annotates
-# one corner, and the SPEF read back annotates every corner.
-proc eco_extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  read_spef $::env(RESULTS_DIR)/$name.spef
+# This script leaves its fillers joined to the supplies. In R27's second
+# round, on the first round's database, removing them after the placement
+# estimate and the SPEF stopped repair_design with EST-0104 (inconsistent
+# parasitics state); removed first, it ran. With ECO_KEEP_WIRES they go
+# before anything is estimated.
+set keep_wires [env_var_equals ECO_KEEP_WIRES 1]
+if {$keep_wires} {
+  remove_fillers
+}
+source [file join $eco_dir eco_extract.tcl]
+eco_cut_resistance
+
+# A net's pins as instance and pin names, in order.
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# A master's outline and pin shapes. A cell whose new master has the same
+# footprint (a threshold-voltage twin) keeps the wires on its pins.
+proc eco_footprint {master} {
+  global eco_footprints
+  set name [$master getName]
+  if {![info exists eco_footprints($name)]} {
+    set shapes [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+      lappend shapes [$mterm getName]
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend shapes [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+      }
+    }
+    set eco_footprints($name) $shapes
+  }
+  return $eco_footprints($name)
 }
 
 proc eco_report {when} {
@@ -60,7 +93,18 @@ proc eco_report {when} {
 if {[env_var_equals ECO_PRICE_NEW_NETS 1]} {
   estimate_parasitics -placement
 }
-eco_extract 5_4_eco_before
+if {$keep_wires} {
+  # Extraction rewrites the routed wires that it reads. On R25's routed
+  # database, a detailed route of ten nets after extraction in the same
+  # session saw 431,846 violations at a tenth of its first iteration, and
+  # none without it (R27). Wires that are kept are therefore extracted in
+  # a session of its own.
+  exec env ECO_EXTRACT_NAME=${eco_name}_before {*}$::env(OPENROAD_CMD) -no_splash \
+    [file join $eco_dir eco_extract.tcl] >@ stdout 2>@ stderr
+  read_spef $::env(RESULTS_DIR)/${eco_name}_before.spef
+} else {
+  eco_extract ${eco_name}_before
+}
 eco_report "before repair, extracted"
 
 set block [ord::get_db_block]
@@ -69,17 +113,49 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# With ECO_KEEP_WIRES, each routed signal net's pins are noted before the
+# repair.
+if {$keep_wires} {
+  set net_pins [dict create]
+  set guided 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    dict set net_pins [$net getName] [eco_net_pins $net]
+    if {[llength [$net getGuides]] > 0} {
+      incr guided
+    }
+  }
+  puts "ECO: [dict size $net_pins] routed nets noted, $guided of them with guides"
+}
+
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
-remove_fillers
+if {!$keep_wires} {
+  remove_fillers
+}
 
 # Without ECO_PRICE_NEW_NETS, repair here runs without estimated parasitics
 # (EST-0027), so the wires of the nets it builds are not priced, and in R14
 # the full route afterwards left 25 signal nets of 130 to 240 um over the
 # slew limit. Long wires are therefore also broken by length.
+#
+# A level may set its own length (ECO_MAX_WIRE_LENGTH, in um, 0 for none).
+# In R25 the length rule of 100 um put 2,384 buffers on the engine's routed
+# long wires, two of them on the worst path (u_weight_register to
+# u_tile_7/wgt_data[30]), which took 83 ps more after the route than before
+# the repair.
 set eco_max_wire_um 100
-repair_design -verbose -max_wire_length $eco_max_wire_um \
+if {[env_var_exists_and_non_empty ECO_MAX_WIRE_LENGTH]} {
+  set eco_max_wire_um $::env(ECO_MAX_WIRE_LENGTH)
+}
+set wire_args {}
+if {$eco_max_wire_um > 0} {
+  set wire_args [list -max_wire_length $eco_max_wire_um]
+}
+repair_design -verbose {*}$wire_args \
   -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 # repair_design judges a net by its own wire estimate and leaves the far
@@ -259,33 +335,55 @@ puts "ECO: $changed new or resized cells, $moved unchanged cells moved"
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
-set taken 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr taken
-  }
-}
-puts "ECO: wires of $taken nets taken up"
 
-# In R19 the engine's repair added 3,074 buffers, and global routing stopped
-# on overflow in one corner alone (1,632 over 821 edges, all at x < 25 um and
-# y from 50 to 100 um, where 407 pins and the input register already hold
-# 3,159 buffers). With ECO_ALLOW_CONGESTION a level leaves such overflow to
-# detailed routing, and the routing check judges the result.
-source $::env(FASTROUTE_TCL)
-set grt_args $::env(GLOBAL_ROUTE_ARGS)
-if {[env_var_equals ECO_ALLOW_CONGESTION 1]} {
-  lappend grt_args -allow_congestion
+# Takes up the wires of every signal net for which the test returns true.
+proc eco_take_up {block test} {
+  set taken 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [{*}$test $net]} {
+      odb::dbWire_destroy $wire
+      incr taken
+    }
+  }
+  return $taken
 }
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$grt_args
-if {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_GRT]} {
-  repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
-  check_placement -verbose
+
+proc eco_any_net {net} {
+  return 1
+}
+
+# A routed net keeps its wires if it has the same pins as before the repair
+# and each of its cells stands where it stood, on a master of the same
+# footprint.
+proc eco_net_changed {net} {
+  global net_pins before
+  set name [$net getName]
+  if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [eco_net_pins $net]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set inst_name [$inst getName]
+    if {![dict exists $before $inst_name]} {
+      return 1
+    }
+    lassign [dict get $before $inst_name] master_name location
+    if {$location ne [$inst getLocation]} {
+      return 1
+    }
+    set master [$inst getMaster]
+    if {$master_name ne [$master getName]} {
+      set old_master [[ord::get_db] findMaster $master_name]
+      if {[eco_footprint $old_master] ne [eco_footprint $master]} {
+        return 1
+      }
+    }
+  }
+  return 0
 }
 
 set route_args {}
@@ -297,7 +395,79 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 {*}$route_args
+
+# In R19 the engine's repair added 3,074 buffers, and global routing stopped
+# on overflow in one corner alone (1,632 over 821 edges, all at x < 25 um and
+# y from 50 to 100 um, where 407 pins and the input register already hold
+# 3,159 buffers). With ECO_ALLOW_CONGESTION a level leaves such overflow to
+# detailed routing, and the routing check judges the result.
+source $::env(FASTROUTE_TCL)
+set grt_args $::env(GLOBAL_ROUTE_ARGS)
+if {[env_var_equals ECO_ALLOW_CONGESTION 1]} {
+  lappend grt_args -allow_congestion
+}
+
+if {$keep_wires} {
+  # The changed nets are routed again; every other net keeps its wires and
+  # its guides. The global router's incremental step, started before the
+  # repair on R25's routed database, stopped in the setup repair (GRT-0703,
+  # no segment at a pin position), so the global route is made again for
+  # every net, and the nets that keep their wires then get their own guides
+  # back. The detailed router takes a net's wires as its route where they
+  # lie in its guides; nets without guides it cannot take up, and in R27,
+  # with the guides of the kept nets cleared, 116 violations stayed after
+  # 16 iterations.
+  set taken [eco_take_up $block eco_net_changed]
+  puts "ECO: wires of $taken changed nets taken up, the rest kept"
+  set kept_guides [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+                        [$box xMax] [$box yMax] [$guide isCongested]]
+    }
+    dict set kept_guides [$net getName] $guides
+  }
+  global_route -congestion_report_file $::env(REPORTS_DIR)/${eco_name}_congestion.rpt {*}$grt_args
+  dict for {name guides} $kept_guides {
+    set net [$block findNet $name]
+    $net clearGuides
+    foreach guide $guides {
+      lassign $guide layer via_layer x1 y1 x2 y2 congested
+      set box [odb::Rect]
+      $box init $x1 $y1 $x2 $y2
+      odb::dbGuide_create $net $layer $via_layer $box $congested
+    }
+  }
+  puts "ECO: guides of [dict size $kept_guides] routed nets put back"
+
+  # An incremental detailed route can stop on a pin without an access point
+  # on a net that the repair did not touch (DRT-1231). The route is then
+  # made again from a new global route, with every signal wire taken up.
+  if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/${eco_name}_drc.rpt -verbose 1 {*}$route_args} message]} {
+    puts "ECO: incremental detailed route stopped: $message"
+    set taken [eco_take_up $block eco_any_net]
+    puts "ECO: wires of $taken nets taken up"
+    global_route -congestion_report_file $::env(REPORTS_DIR)/${eco_name}_congestion.rpt {*}$grt_args
+    detailed_route -output_drc $::env(REPORTS_DIR)/${eco_name}_drc.rpt -verbose 1 {*}$route_args
+  }
+  # The kit has no antenna diode (GRT-0246 in the routing stage), so the
+  # antennas are checked and reported only.
+  check_antennas -report_file $::env(REPORTS_DIR)/${eco_name}_antennas.log
+} else {
+  set taken [eco_take_up $block eco_any_net]
+  puts "ECO: wires of $taken nets taken up"
+  global_route -congestion_report_file $::env(REPORTS_DIR)/${eco_name}_congestion.rpt {*}$grt_args
+  if {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_GRT]} {
+    repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+    check_placement -verbose
+  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/${eco_name}_drc.rpt -verbose 1 {*}$route_args
+}
 if {![design_is_routed]} {
   error "ECO: the design has unrouted nets"
 }
@@ -308,5 +478,5 @@ check_placement
 
 # Extraction drops the router's patches, so the database is written first.
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-eco_extract 5_4_eco_after
+eco_extract ${eco_name}_after
 eco_report "after repair and routing, extracted"
