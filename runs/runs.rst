@@ -38,6 +38,9 @@ R23    gemm_engine   global route     -24.6     -75       -26.7     0         n/
 R24    gemm_engine   global route     -32.3     -163      n/a       0         n/a    n/a
 R25    gemm_engine   sign-off         -73.3     -4041     -12.7     0         0      9,640 (own cells)
 R26    gemm_engine   global route     -50.8     -342      +5.0      0         n/a    n/a
+R27    gemm_engine   repair (flow)    -19.5     -83       -0.6      n/a       0      n/a
+R28    gemm_tile     sign-off         +1.2      0         +3.3      0         0      6,734
+R28    gemm_engine   sign-off         -19.5     -85       -4.4      0         0      9,307 (own cells)
 =====  ============  ===============  ========  ========  ========  ========  =====  ==========
 
 The records are R01 (first synthesis of the tile), R02 (first placement of
@@ -59,7 +62,11 @@ engine rebuilt from its clock tree with far clock buffers in pairs, taken
 back), R23 (a trial of the engine's clock tree on a branch, judged at
 global routing), R24 (R23's change on main with a wider tolerance,
 stopped at global routing), R25 (R23's change carried through routing
-to a sign-off run) and R26 (a trial with the clock gates moved to their registers,
-judged at global routing). GR marks an overflow from a scratch
+to a sign-off run), R26 (a trial with the clock gates moved to their registers,
+judged at global routing), R27 (trials of the engine's repair on R25's
+routed database that route again only the nets it changes; flow
+figures after the route) and R28 (the tile's repair stage run again
+under the new script and signed off again, and the engine repaired in
+the build and signed off). GR marks an overflow from a scratch
 global route of the placement. The R12 figures include the scan-enable
 paths that the flow times and sign-off holds constant.

@@ -9,11 +9,12 @@ center reduction, the checker, the output queue and a register ring node. A
 cycles. A check column carried through the same datapath catches arithmetic
 faults, and a failed 64-row block is replayed from the buffer.
 
-![Engine with its eight tiles, final database of run R25](runs/pictures/engine_routed_r25.png)
+![Engine with its eight tiles, final database of run R28](runs/pictures/engine_routed_r28.png)
 
 The design is not signed off. This release is the first full pass: both
 levels are laid out to GDS and the sign-off command has been run on each.
-The tile passes sign-off (R22); the engine does not (R25).
+The tile passes sign-off (R22, and again as R28 after its repair stage
+was rerun with the same result); the engine does not (R28).
 The RTL is frozen (specification, section 10).
 
 ## Targets
@@ -21,25 +22,26 @@ The RTL is frozen (specification, section 10).
 The table gives each target of the specification against the figure measured
 so far, with the run that measured it (records in `runs/`). Figures come
 from commit 1948432 (tile layout, R18) with the sign-off constraints of
-commit f7e71fe (tile sign-off, R22), commit b663890 (engine, R25, built
-and signed off on R18's tile) and the commits that runs R11 to R16 name.
+commit f7e71fe (tile sign-off, R22), commit 0cf978a (engine, R28, its
+clock tree and routing from commit b663890 as in R25, built and signed
+off on R18's tile) and the commits that runs R11 to R16 name.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Main clock, tile | 889 ps at SS, 5% OCV | +1.2 ps setup WNS at SS, +3.3 ps hold WNS at FF, with the clock port driven by BUFx8_ASAP7_75t_L (sign-off passed) | R22 |
-| Main clock, engine | 889 ps at SS, 5% OCV | -73.3 ps setup WNS at SS (237 endpoints), -12.7 ps hold WNS at SS and -8.0 ps at FF (sign-off, missed); R20 had -65.9 ps (-73.6 ps at the outputs) and -30.7 ps, R16 -37.8 and -1.8 ps | R25, R20 |
+| Main clock, engine | 889 ps at SS, 5% OCV | -19.5 ps setup WNS at SS (12 endpoints), hold met at SS and TT and -4.4 ps at FF (2 endpoints) (sign-off, missed); R25 had -73.3 ps and -12.7 ps, R20 -65.9 ps and -30.7 ps | R28, R25 |
 | Placement timing, engine | -45 ps at most | -8.0 ps, scan-enable pins only (all functional paths met) | R12 |
 | Outline | 1.6:1, channels at most 12 um | 582.336 x 365.040 um (1.595:1), 10.4 um tile channels | R13 |
 | Throughput | 2.0 cycles per row at most | 2.000 | R13 |
 | Latency | 17 edges at most | 15, fresh and replayed rows | R14 |
 | Tile size | 27,000 cells planned | 48,051 at 2 columns | R11 |
-| Engine own size | 20,000 cells planned, 40,000 at most | 50,659 at synthesis (over the ceiling), 78,781 placed and routed | R25 |
+| Engine own size | 20,000 cells planned, 40,000 at most | 50,659 at synthesis (over the ceiling), 76,693 placed and routed | R28 |
 | Tile utilization | 58% | 57.3% placed, 61.1% routed | R11 |
-| SLVT share | 25% of cells at most | tile 0.56%, engine 4.15% | R18, R25 |
-| Static IR drop | 3% per rail (1.0% tile, 2.0% engine) | tile 0.284% VDD and 0.276% VSS, engine 0.883% and 0.879%, 1.167% and 1.155% in sum | R18, R25 |
+| SLVT share | 25% of cells at most | tile 0.56%, engine 4.20% | R18, R28 |
+| Static IR drop | 3% per rail (1.0% tile, 2.0% engine) | tile 0.284% VDD and 0.276% VSS, engine 0.891% and 0.881%, 1.175% and 1.157% in sum | R18, R28 |
 | Layers | tile M1 to M6, engine M1 to M7 | as specified | R11, R13 |
-| Power, workload at TT | none given | tile 21.5 mW, engine 266.4 mW | R18, R25 |
-| DRC | none | tile 0, engine 0 (routing check, LVS and the deck pass) | R18, R25 |
+| Power, workload at TT | none given | tile 21.5 mW, engine 265.1 mW | R18, R28 |
+| DRC | none | tile 0, engine 0 (routing check, LVS and the deck pass) | R18, R28 |
 
 ## Use
 
@@ -77,27 +79,28 @@ stands in `signoff/pending`.
 Every open sign-off item stands in `signoff/pending` with its figure and
 cause. The main ones:
 
-- The engine misses the main clock (R25): setup by 73.3 ps at SS, hold by
-  12.7 ps at SS and 8.0 ps at FF, and 294 of its 1,464 port registers
-  lie up to 55.0 ps from the mean against 44.5 ps. The setup misses are
-  tile inputs of tiles 3 and 7 fed from the weight register, the input
-  register and the replay multiplexer on the west side of the die, whose
-  data takes over 700 ps to cross it. R25 feeds each far clock group that
-  is late on a global route from higher in the tree, which took the
-  north-edge registers out of the worst paths and brought hold from
-  -30.7 ps (R20) to -12.7 ps. The repair on the routed database met
-  setup and hold on its own estimate and lost 83 ps of setup when it
-  routed every net again; keeping the wires of untouched nets was not
-  tried. A trial that moves the clock gates to their registers (R26,
-  branch `r26-clock-gate-place`) met hold at global routing but lost 26
-  ps of setup there, and was not routed.
-- Fourteen pins miss the slew limit at the engine, all tile inputs (worst
-  `u_tile_4/scan_in[0]` at 0.200 ns against 0.100 ns).
+- The engine misses the main clock (R28): setup by 19.5 ps at SS on 12
+  endpoints, nearly all tile inputs of tiles 3, 6 and 7 fed across the
+  die from the west side's registers (`u_replay_mux`,
+  `u_weight_register`, `u_input`), and hold by 4.4 ps on two endpoints
+  at FF; 330 of its 1,464 port registers lie up to 55.2 ps from the mean
+  at SS against 44.5 ps. The
+  repair on the routed database now routes again only the nets whose pins
+  it changes or moves and breaks no wire by length (R27), which took setup
+  from -73.3 ps (R25) to -19.5 ps and hold at SS from -12.7 ps to met. A
+  second round of it stopped in detailed routing on a pin without an
+  access point (DRT-1231) and is not run. R26's trial that moves the clock
+  gates to their registers (branch `r26-clock-gate-place`) was not
+  routed.
+- Thirteen pins miss the slew limit at the engine at SS: one at the end
+  of a long routed wire on the worst setup path (`place27792/A`, 0.437 ns
+  against 0.32 ns), the rest tile inputs (worst `u_tile_2/act_data[18]`
+  at 0.214 ns against 0.100 ns).
 - The limit that adds 3.0 mW to each SRAM's own Liberty power overstates
   the specification's 3 mW per SRAM. The engine's IR check passes with it
-  (R20, R25), so no pending row carries it.
+  (R20, R25, R28), so no pending row carries it.
 - The engine's mutant check passes with one survivor, a constant bit in
-  the row checker's `base_exponent` (R20, R25). No test can kill it: it is
+  the row checker's `base_exponent` (R20, R25, R28). No test can kill it: it is
   proved equivalent to the RTL by k-induction (`formal/`, `make formal`),
   on the RTL with zero-delay clocks.
 - The tile is 1.8 times its planned size and the engine's own logic about
