@@ -245,8 +245,11 @@ The picture is R28's final engine database (``flow/lib/picture.tcl`` on
   with buffering, cloning and pin swaps off, on R28's ``5_route.odb`` and
   its extraction) crashed OpenROAD at its first swap (signal 11 in
   ``grt::GlobalRouter::addDirtyNet``, called from ``dbInst::swapMaster``).
-  Both this and the EST-0104 stop of section 4 came on a database that the
-  repair itself wrote, after its global route in the same session.
+  Two more probes swapped three BUFx2 cells for their RVT twin by
+  ``replace_cell`` on the same database, with and without its SPEF read,
+  and did not crash, so the crash needs ``repair_timing``. Both this and
+  the EST-0104 stop of section 4 came on a database that the repair itself
+  wrote, after its global route in the same session.
 - Hold misses by 4.4 ps on two endpoints at FF, the worst a scan input.
 - Port skew at SS (55.2 ps against 44.5 ps) is unchanged since R25.
 - The west side's registers feed distant tiles through over 700 ps of
