@@ -250,6 +250,16 @@ The picture is R28's final engine database (``flow/lib/picture.tcl`` on
   and did not crash, so the crash needs ``repair_timing``. Both this and
   the EST-0104 stop of section 4 came on a database that the repair itself
   wrote, after its global route in the same session.
+- A last probe did the threshold swaps by ``replace_cell`` alone, on the
+  same database and its extraction: each LVT cell on the 12 failing setup
+  paths became its SLVT twin, and a swap that left less than 2 ps of hold
+  slack at the cell's output would have gone back (none did). 89 swaps
+  left every path of the clk group meeting setup in ``report_checks``
+  (worst +0.5 ps, ``u_tile_6/act_data[15]``), and ``report_check_types
+  -max_delay -violators`` listed none, but ``report_worst_slack -max``
+  then read -1,332.7 ps, which was not explained. The hold swap of BUFx2
+  found no such cell on the five paths under 2 ps. No wire changes, so
+  such a round needs no route; sign-off has not judged it.
 - Hold misses by 4.4 ps on two endpoints at FF, the worst a scan input.
 - Port skew at SS (55.2 ps against 44.5 ps) is unchanged since R25.
 - The west side's registers feed distant tiles through over 700 ps of
