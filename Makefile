@@ -172,12 +172,25 @@ $$($(2)_OUT)/5_3_routed.odb: $$($(2)_OUT)/5_1_grt.odb
 # result, up to four rounds.
 $(2)_ECO_ROUNDS := $$(or $$(shell awk '$$$$1 == "export" && $$$$2 == "ECO_ROUNDS" {print $$$$4}' $$($(2)_CONFIG)),1)
 
+# A level whose config sets ECO_SKIP_BUFFER_REMOVAL = 1 repairs without
+# removing buffers. The flow's own variable would reach every stage of the
+# level, so it is set for the repair rounds alone.
+$(2)_ECO_VARS := $$(if $$(shell awk '$$$$1 == "export" && $$$$2 == "ECO_SKIP_BUFFER_REMOVAL" && $$$$4 == "1"' $$($(2)_CONFIG)),SKIP_BUFFER_REMOVAL=1)
+
+# A level whose config sets ECO_SWAP_SETUP_TARGET then makes threshold swaps
+# on the last round's result (flow/lib/eco_swap.tcl), which moves no cell
+# and no wire; the level names eco_swap.tcl among its repair files.
+$(2)_ECO_SWAP := $$(shell awk '$$$$1 == "export" && $$$$2 == "ECO_SWAP_SETUP_TARGET" {print $$$$4}' $$($(2)_CONFIG))
+
 $$($(2)_OUT)/5_route.odb: $$($(2)_OUT)/5_3_routed.odb $$($(2)_DIR)/stamps/eco
-	$$(call orfs_run,$(1),$(3),$(notdir $(firstword $(12))),5_4_eco,ECO_ODB=5_3_routed.odb) || { rm -f $$@; exit 1; }
+	$$(call orfs_run,$(1),$(3),$(notdir $(firstword $(12))),5_4_eco,ECO_ODB=5_3_routed.odb $$($(2)_ECO_VARS)) || { rm -f $$@; exit 1; }
 	$$(foreach round,$$(wordlist 2,$$($(2)_ECO_ROUNDS),1 2 3 4),\
 	  cp $$@ $$($(2)_OUT)/5_4_eco_$$(round)_input.odb && \
 	  $$(call orfs_run,$(1),$(3),$(notdir $(firstword $(12))),5_4_eco_$$(round),\
-	    ECO_ODB=5_4_eco_$$(round)_input.odb ECO_NAME=5_4_eco_$$(round)) &&) true || { rm -f $$@; exit 1; }
+	    ECO_ODB=5_4_eco_$$(round)_input.odb ECO_NAME=5_4_eco_$$(round) $$($(2)_ECO_VARS)) &&) true || { rm -f $$@; exit 1; }
+	$$(if $$($(2)_ECO_SWAP),$$(call orfs_run,$(1),$(3),eco_swap.tcl,5_5_swap,ECO_ODB=5_route.odb \
+	  ECO_SWAP_SPEF=$$(if $$(filter 1,$$($(2)_ECO_ROUNDS)),5_4_eco,5_4_eco_$$($(2)_ECO_ROUNDS))_after.spef) \
+	  || { rm -f $$@; exit 1; })
 endif
 
 $$($(2)_OUT)/6_final.odb: $$($(2)_OUT)/5_route.odb
@@ -221,7 +234,7 @@ $(eval $(call level,$(ENGINE),engine,$(ENGINE_SDC),\
   $(addprefix $(ROOT)/flow/lib/,clock_balance.tcl clock_far_sinks.tcl clock_far_retap.tcl clock_leaf_balance.tcl),\
   $(addprefix $(BUILD)/$(TILE)/views/$(TILE)_,slow.lib typical.lib fast.lib),\
   $(ROOT)/constraints/$(ENGINE)_tree.sdc,\
-  $(addprefix $(ROOT)/flow/lib/,eco.tcl eco_extract.tcl)))
+  $(addprefix $(ROOT)/flow/lib/,eco.tcl eco_extract.tcl eco_swap.tcl)))
 
 # -----------------------------------------------------------------------------
 # CI

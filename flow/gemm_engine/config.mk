@@ -170,10 +170,34 @@ export ECO_HOLD_SWAP                = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R 3
 export ECO_MAX_WIRE_LENGTH          = 0
 export ECO_KEEP_WIRES               = 1
 
+# In R28, 10 of the 13 slew pins after the round were on nets that the setup
+# repair had made by removing a buffer: place27793 and place30319 went, and
+# their drivers then reached the next cell across the old span (place27792/A,
+# 0.437 ns against 0.32 ns), and likewise at the tile inputs (place28870 and
+# place32464, 0.214 and 0.189 ns against 0.100 ns). The new nets are priced
+# by the placement estimate and routed after it. The round therefore keeps
+# every buffer (repair_timing -skip_buffer_removal, set by the Makefile for
+# the round alone).
+export ECO_SKIP_BUFFER_REMOVAL      = 1
+
 # A second round (ECO_ROUNDS = 2) on R27's first round repaired 108 cells,
 # and its detailed route stopped on a pin without an access point
 # (DRT-1231, u_center/u_check_sum/u_level2/_101_/A, a cell that the round
 # left alone), so the engine repairs in one round.
+
+# After the round, threshold swaps on the routed database (flow/lib/
+# eco_swap.tcl): no cell moves and no wire changes. On R28's database, with
+# the SPEF read for each corner, the flow read setup -19.5 ps and fast-corner
+# hold -4.4 ps, as sign-off did; 135 swaps to SLVT and 165 to slower twins
+# then left +3.1 ps and +2.3 ps (R29 probe). Targets and guards in ps.
+export ECO_SWAP_SETUP_TARGET        = 5
+export ECO_SWAP_HOLD_TARGET         = 6
+export ECO_SWAP_SETUP_GUARD         = 5
+export ECO_SWAP_HOLD_GUARD          = 3
+# The RVT exclusive-OR and half-adder cells have timing arcs at FF that their
+# SS views lack (STA-1111 as the libraries load), so a session with both
+# corners would time them wrongly at one of them.
+export ECO_SWAP_BARRED              = X*OR2*_ASAP7_75t_R HA*_ASAP7_75t_R
 
 # -----------------------------------------------------------------------------
 # Views
