@@ -86,6 +86,12 @@ $(2)_CONFIG  := $(ROOT)/flow/$(1)/config.mk
 # that the flow constraints source go there too.
 $(2)_SDC_ALL := $(3) $(wildcard $(dir $(3))$(1)_common.sdc)
 
+# A level whose config has a section "Threshold swaps" makes threshold swaps
+# after its last repair round, as a stage of its own (see Repair below); the
+# repair rounds then hash the config up to that section.
+$(2)_ECO_SWAP := $$(shell grep -x '\# Threshold swaps' $$($(2)_CONFIG))
+$(2)_ECO_END  := $$(if $$($(2)_ECO_SWAP),Threshold swaps,End)
+
 $$(eval $$(call stamp,$$($(2)_DIR)/stamps/synth,$$(call inputs_hash,$$($(2)_CONFIG),Floorplan,$(4) $(5))))
 $$(eval $$(call stamp,$$($(2)_DIR)/stamps/netlist,$$(call inputs_hash,$$($(2)_CONFIG),Floorplan,\
   $$($(2)_SDC_ALL) $(ROOT)/flow/lib/netlist.tcl $(ROOT)/flow/lib/scan_swap.tcl $$(wildcard $(8)))))
@@ -96,7 +102,7 @@ $$(eval $$(call stamp,$$($(2)_DIR)/stamps/place,$$(call inputs_hash,$$($(2)_CONF
 $$(eval $$(call stamp,$$($(2)_DIR)/stamps/cts,$$(call inputs_hash,$$($(2)_CONFIG),Routing,\
   $(ROOT)/flow/lib/cts.tcl $(9) $(11) $$(wildcard $(10)))))
 $$(eval $$(call stamp,$$($(2)_DIR)/stamps/route,$$(call inputs_hash,$$($(2)_CONFIG),Repair on the routed database,/dev/null)))
-$$(eval $$(call stamp,$$($(2)_DIR)/stamps/eco,$$(call inputs_hash,$$($(2)_CONFIG),End,$(12))))
+$$(eval $$(call stamp,$$($(2)_DIR)/stamps/eco,$$(call inputs_hash,$$($(2)_CONFIG),$$($(2)_ECO_END),$(12))))
 $$(eval $$(call stamp,$$($(2)_DIR)/stamps/views,$$($(2)_VIEWS_SOURCE)))
 
 .PHONY: $(2) $(2)-synth $(2)-netlist $(2)-floorplan $(2)-place $(2)-checks $(2)-repair $(2)-abstract clean-$(2)
@@ -177,20 +183,33 @@ $(2)_ECO_ROUNDS := $$(or $$(shell awk '$$$$1 == "export" && $$$$2 == "ECO_ROUNDS
 # level, so it is set for the repair rounds alone.
 $(2)_ECO_VARS := $$(if $$(shell awk '$$$$1 == "export" && $$$$2 == "ECO_SKIP_BUFFER_REMOVAL" && $$$$4 == "1"' $$($(2)_CONFIG)),SKIP_BUFFER_REMOVAL=1)
 
-# A level whose config sets ECO_SWAP_SETUP_TARGET then makes threshold swaps
-# on the last round's result (flow/lib/eco_swap.tcl), which moves no cell
-# and no wire; the level names eco_swap.tcl among its repair files.
-$(2)_ECO_SWAP := $$(shell awk '$$$$1 == "export" && $$$$2 == "ECO_SWAP_SETUP_TARGET" {print $$$$4}' $$($(2)_CONFIG))
+# With threshold swaps, the rounds' result is kept as 5_4_eco.odb and the
+# swaps (flow/lib/eco_swap.tcl), which move no cell and no wire, write
+# 5_route.odb, so that a change to the swaps alone starts from the rounds'
+# result. The swaps read the constraints from the clock tree on afresh.
+ifeq ($$($(2)_ECO_SWAP),)
+$(2)_ECO_OUT := 5_route.odb
+else
+$(2)_ECO_OUT := 5_4_eco.odb
+endif
 
-$$($(2)_OUT)/5_route.odb: $$($(2)_OUT)/5_3_routed.odb $$($(2)_DIR)/stamps/eco
+$$($(2)_OUT)/$$($(2)_ECO_OUT): $$($(2)_OUT)/5_3_routed.odb $$($(2)_DIR)/stamps/eco
 	$$(call orfs_run,$(1),$(3),$(notdir $(firstword $(12))),5_4_eco,ECO_ODB=5_3_routed.odb $$($(2)_ECO_VARS)) || { rm -f $$@; exit 1; }
 	$$(foreach round,$$(wordlist 2,$$($(2)_ECO_ROUNDS),1 2 3 4),\
-	  cp $$@ $$($(2)_OUT)/5_4_eco_$$(round)_input.odb && \
+	  cp $$($(2)_OUT)/5_route.odb $$($(2)_OUT)/5_4_eco_$$(round)_input.odb && \
 	  $$(call orfs_run,$(1),$(3),$(notdir $(firstword $(12))),5_4_eco_$$(round),\
 	    ECO_ODB=5_4_eco_$$(round)_input.odb ECO_NAME=5_4_eco_$$(round) $$($(2)_ECO_VARS)) &&) true || { rm -f $$@; exit 1; }
-	$$(if $$($(2)_ECO_SWAP),$$(call orfs_run,$(1),$(3),eco_swap.tcl,5_5_swap,ECO_ODB=5_route.odb \
+	$$(if $$($(2)_ECO_SWAP),mv $$($(2)_OUT)/5_route.odb $$@)
+
+ifneq ($$($(2)_ECO_SWAP),)
+$$(eval $$(call stamp,$$($(2)_DIR)/stamps/swap,$$(call inputs_hash,$$($(2)_CONFIG),End,\
+  $(ROOT)/flow/lib/eco_swap.tcl $$($(2)_SDC_ALL) $(11))))
+
+$$($(2)_OUT)/5_route.odb: $$($(2)_OUT)/5_4_eco.odb $$($(2)_DIR)/stamps/swap
+	$$(call orfs_run,$(1),$(3),eco_swap.tcl,5_5_swap,ECO_ODB=5_4_eco.odb FLOW_SDC=$(strip $(or $(11),$(3))) \
 	  ECO_SWAP_SPEF=$$(if $$(filter 1,$$($(2)_ECO_ROUNDS)),5_4_eco,5_4_eco_$$($(2)_ECO_ROUNDS))_after.spef) \
-	  || { rm -f $$@; exit 1; })
+	  || { rm -f $$@; exit 1; }
+endif
 endif
 
 $$($(2)_OUT)/6_final.odb: $$($(2)_OUT)/5_route.odb
@@ -234,7 +253,7 @@ $(eval $(call level,$(ENGINE),engine,$(ENGINE_SDC),\
   $(addprefix $(ROOT)/flow/lib/,clock_balance.tcl clock_far_sinks.tcl clock_far_retap.tcl clock_leaf_balance.tcl),\
   $(addprefix $(BUILD)/$(TILE)/views/$(TILE)_,slow.lib typical.lib fast.lib),\
   $(ROOT)/constraints/$(ENGINE)_tree.sdc,\
-  $(addprefix $(ROOT)/flow/lib/,eco.tcl eco_extract.tcl eco_swap.tcl)))
+  $(addprefix $(ROOT)/flow/lib/,eco.tcl eco_extract.tcl)))
 
 # -----------------------------------------------------------------------------
 # CI

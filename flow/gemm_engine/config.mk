@@ -185,7 +185,17 @@ export ECO_SKIP_BUFFER_REMOVAL      = 1
 # (DRT-1231, u_center/u_check_sum/u_level2/_101_/A, a cell that the round
 # left alone), so the engine repairs in one round.
 
-# After the round, threshold swaps on the routed database (flow/lib/
+# -----------------------------------------------------------------------------
+# Views
+# -----------------------------------------------------------------------------
+
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(wildcard $(TILE_VIEWS)/gemm_tile_typical.lib)
+
+# -----------------------------------------------------------------------------
+# Threshold swaps
+# -----------------------------------------------------------------------------
+
+# After the repair round, threshold swaps on the routed database (flow/lib/
 # eco_swap.tcl): no cell moves and no wire changes. On R28's database, with
 # the SPEF read for each corner, the flow read setup -19.5 ps and fast-corner
 # hold -4.4 ps, as sign-off did; 135 swaps to SLVT and 165 to slower twins
@@ -198,12 +208,6 @@ export ECO_SWAP_HOLD_GUARD          = 3
 # SS views lack (STA-1111 as the libraries load), so a session with both
 # corners would time them wrongly at one of them.
 export ECO_SWAP_BARRED              = X*OR2*_ASAP7_75t_R HA*_ASAP7_75t_R
-
-# -----------------------------------------------------------------------------
-# Views
-# -----------------------------------------------------------------------------
-
-export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(wildcard $(TILE_VIEWS)/gemm_tile_typical.lib)
 
 # -----------------------------------------------------------------------------
 # End

@@ -7,7 +7,7 @@
 # to a twin of another threshold voltage with the same footprint and pins,
 # so that no cell moves and no wire changes, and the database needs no
 # route. Setup first: LVT cells on a path under ECO_SWAP_SETUP_TARGET (ps)
-# become SLVT. Then hold: on a path under ECO_SWAP_HOLD_TARGET (ps), SLVT
+# become SLVT, and RVT cells (the repair's hold buffers among them) LVT. Then hold: on a path under ECO_SWAP_HOLD_TARGET (ps), SLVT
 # cells become LVT and LVT cells RVT, nearest the endpoint first. A swap
 # that leaves less hold slack than ECO_SWAP_HOLD_GUARD, or less setup slack
 # than ECO_SWAP_SETUP_GUARD, at the cell's output goes back.
@@ -18,14 +18,33 @@
 # not crash, and in a probe on R28's database 89 such swaps made every clk
 # path meet setup in report_checks.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_ODB) 5_route.sdc
-set_propagated_clock [all_clocks]
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(ECO_ODB)
+
 # The SPEF is read for each corner by name: read once for all of them, the
 # fast corner's hold read some 6 ps off sign-off's on another design, as
 # the sign-off command's notes on closing say.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SWAP_SPEF)
 }
+
+# The constraints from the clock tree on (FLOW_SDC) are read here, on the
+# routed clock and its extraction, as sign-off reads them, and not from the
+# routing stage's written SDC: its port delays count from the register that
+# stood nearest the mean clock arrival after the tree
+# (u_input/captured_data[420], some 50 ps before the routed mean at SS), so
+# that R30's flow saw the input paths 50 ps better than sign-off did and
+# missed res_ready to u_output_queue/u_output_gate/u_icg/ENA (-7.4 ps at
+# sign-off). Read afresh, that path read -8.6 ps (R31 probe).
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+set_propagated_clock [all_clocks]
 
 foreach name {SETUP_TARGET HOLD_TARGET SETUP_GUARD HOLD_GUARD} {
   set swap_[string tolower $name] $::env(ECO_SWAP_$name)
@@ -173,7 +192,7 @@ proc swap_rounds {kind corner target map gain guard_kind guard} {
 
 set swap_count [dict create]
 swap_report "before"
-swap_rounds max slow $swap_setup_target {L SL} 0 min $swap_hold_guard
+swap_rounds max slow $swap_setup_target {L SL R L} 0 min $swap_hold_guard
 swap_rounds min fast $swap_hold_target {SL L L R} 3 max $swap_setup_guard
 # After replace_cell, report_worst_slack and report_tns in the same session
 # have read a stale worst slack (-1,332.7 ps on R28's database in a probe,
