@@ -41,6 +41,9 @@ R26    gemm_engine   global route     -50.8     -342      +5.0      0         n/
 R27    gemm_engine   repair (flow)    -19.5     -83       -0.6      n/a       0      n/a
 R28    gemm_tile     sign-off         +1.2      0         +3.3      0         0      6,734
 R28    gemm_engine   sign-off         -19.5     -85       -4.4      0         0      9,307 (own cells)
+R29    gemm_engine   repair (flow)    met       0         +2.3      n/a       0      n/a
+R30    gemm_engine   sign-off         -7.4      -8        +6.0      0         0      9,311 (own cells)
+R31    gemm_engine   sign-off         -0.5      -0.5      +6.0      0         0      9,311 (own cells)
 =====  ============  ===============  ========  ========  ========  ========  =====  ==========
 
 The records are R01 (first synthesis of the tile), R02 (first placement of
@@ -65,8 +68,12 @@ stopped at global routing), R25 (R23's change carried through routing
 to a sign-off run), R26 (a trial with the clock gates moved to their registers,
 judged at global routing), R27 (trials of the engine's repair on R25's
 routed database that route again only the nets it changes; flow
-figures after the route) and R28 (the tile's repair stage run again
+figures after the route), R28 (the tile's repair stage run again
 under the new script and signed off again, and the engine repaired in
-the build and signed off). GR marks an overflow from a scratch
-global route of the placement. The R12 figures include the scan-enable
+the build and signed off), R29 (threshold swaps after the engine's
+repair round, in the build; flow figures after the swaps, where no
+endpoint was under zero), R30 (the round without buffer removal and the
+swaps, signed off) and R31 (the swaps as a stage of their own, on the
+constraints read afresh, signed off); R29 to R31 are in one record.
+GR marks an overflow from a scratch global route of the placement. The R12 figures include the scan-enable
 paths that the flow times and sign-off holds constant.

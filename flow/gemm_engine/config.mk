@@ -170,11 +170,11 @@ export ECO_HOLD_SWAP                = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R 3
 export ECO_MAX_WIRE_LENGTH          = 0
 export ECO_KEEP_WIRES               = 1
 
-# In R28, 10 of the 13 slew pins after the round were on nets that the setup
+# In R28, 11 of the 13 slew pins after the round were on nets that the setup
 # repair had made by removing a buffer: place27793 and place30319 went, and
 # their drivers then reached the next cell across the old span (place27792/A,
-# 0.437 ns against 0.32 ns), and likewise at the tile inputs (place28870 and
-# place32464, 0.214 and 0.189 ns against 0.100 ns). The new nets are priced
+# 0.437 ns against 0.32 ns), and likewise at nine tile inputs (place28870 and
+# place32464 among the buffers, 0.214 and 0.189 ns against 0.100 ns). The new nets are priced
 # by the placement estimate and routed after it. The round therefore keeps
 # every buffer (repair_timing -skip_buffer_removal, set by the Makefile for
 # the round alone).
@@ -205,8 +205,8 @@ export ECO_SWAP_HOLD_TARGET         = 6
 export ECO_SWAP_SETUP_GUARD         = 5
 export ECO_SWAP_HOLD_GUARD          = 3
 # The RVT exclusive-OR and half-adder cells have timing arcs at FF that their
-# SS views lack (STA-1111 as the libraries load), so a session with both
-# corners would time them wrongly at one of them.
+# SS views lack (STA-1111 as the libraries load): a session with both
+# corners cannot pair those arcs, so the swaps leave these twins out.
 export ECO_SWAP_BARRED              = X*OR2*_ASAP7_75t_R HA*_ASAP7_75t_R
 
 # -----------------------------------------------------------------------------

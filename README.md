@@ -9,12 +9,12 @@ center reduction, the checker, the output queue and a register ring node. A
 cycles. A check column carried through the same datapath catches arithmetic
 faults, and a failed 64-row block is replayed from the buffer.
 
-![Engine with its eight tiles, final database of run R28](runs/pictures/engine_routed_r28.png)
+![Engine with its eight tiles, final database of run R31](runs/pictures/engine_routed_r31.png)
 
 The design is not signed off. This release is the first full pass: both
 levels are laid out to GDS and the sign-off command has been run on each.
 The tile passes sign-off (R22, and again as R28 after its repair stage
-was rerun with the same result); the engine does not (R28).
+was rerun with the same result); the engine does not (R31).
 The RTL is frozen (specification, section 10).
 
 ## Targets
@@ -22,26 +22,26 @@ The RTL is frozen (specification, section 10).
 The table gives each target of the specification against the figure measured
 so far, with the run that measured it (records in `runs/`). Figures come
 from commit 1948432 (tile layout, R18) with the sign-off constraints of
-commit f7e71fe (tile sign-off, R22), commit 0cf978a (engine, R28, its
+commit f7e71fe (tile sign-off, R22), commit d427f3c (engine, R31, its
 clock tree and routing from commit b663890 as in R25, built and signed
 off on R18's tile) and the commits that runs R11 to R16 name.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Main clock, tile | 889 ps at SS, 5% OCV | +1.2 ps setup WNS at SS, +3.3 ps hold WNS at FF, with the clock port driven by BUFx8_ASAP7_75t_L (sign-off passed) | R22 |
-| Main clock, engine | 889 ps at SS, 5% OCV | -19.5 ps setup WNS at SS (12 endpoints), hold met at SS and TT and -4.4 ps at FF (2 endpoints) (sign-off, missed); R25 had -73.3 ps and -12.7 ps, R20 -65.9 ps and -30.7 ps | R28, R25 |
+| Main clock, engine | 889 ps at SS, 5% OCV | -0.5 ps setup WNS at SS (1 endpoint, a scan input port path), hold met at every corner, worst +6.0 ps at FF (sign-off, missed); R30 had -7.4 ps, R28 -19.5 ps and -4.4 ps, R25 -73.3 ps and -12.7 ps | R31, R30, R28 |
 | Placement timing, engine | -45 ps at most | -8.0 ps, scan-enable pins only (all functional paths met) | R12 |
 | Outline | 1.6:1, channels at most 12 um | 582.336 x 365.040 um (1.595:1), 10.4 um tile channels | R13 |
 | Throughput | 2.0 cycles per row at most | 2.000 | R13 |
 | Latency | 17 edges at most | 15, fresh and replayed rows | R14 |
 | Tile size | 27,000 cells planned | 48,051 at 2 columns | R11 |
-| Engine own size | 20,000 cells planned, 40,000 at most | 50,659 at synthesis (over the ceiling), 76,693 placed and routed | R28 |
+| Engine own size | 20,000 cells planned, 40,000 at most | 50,659 at synthesis (over the ceiling), 76,722 placed and routed | R31 |
 | Tile utilization | 58% | 57.3% placed, 61.1% routed | R11 |
-| SLVT share | 25% of cells at most | tile 0.56%, engine 4.20% | R18, R28 |
-| Static IR drop | 3% per rail (1.0% tile, 2.0% engine) | tile 0.284% VDD and 0.276% VSS, engine 0.891% and 0.881%, 1.175% and 1.157% in sum | R18, R28 |
+| SLVT share | 25% of cells at most | tile 0.56%, engine 4.60% | R18, R31 |
+| Static IR drop | 3% per rail (1.0% tile, 2.0% engine) | tile 0.284% VDD and 0.276% VSS, engine 0.892% and 0.881%, 1.176% and 1.157% in sum | R18, R31 |
 | Layers | tile M1 to M6, engine M1 to M7 | as specified | R11, R13 |
-| Power, workload at TT | none given | tile 21.5 mW, engine 265.1 mW | R18, R28 |
-| DRC | none | tile 0, engine 0 (routing check, LVS and the deck pass) | R18, R28 |
+| Power, workload at TT | none given | tile 21.5 mW, engine 265.2 mW | R18, R31 |
+| DRC | none | tile 0, engine 0 (routing check, LVS and the deck pass) | R18, R31 |
 
 ## Use
 
@@ -79,29 +79,41 @@ stands in `signoff/pending`.
 Every open sign-off item stands in `signoff/pending` with its figure and
 cause. The main ones:
 
-- The engine misses the main clock (R28): setup by 19.5 ps at SS on 12
-  endpoints, nearly all tile inputs of tiles 3, 6 and 7 fed across the
-  die from the west side's registers (`u_replay_mux`,
-  `u_weight_register`, `u_input`), and hold by 4.4 ps on two endpoints
-  at FF; 330 of its 1,464 port registers lie up to 55.2 ps from the mean
-  at SS against 44.5 ps. The
-  repair on the routed database now routes again only the nets whose pins
-  it changes or moves and breaks no wire by length (R27), which took setup
-  from -73.3 ps (R25) to -19.5 ps and hold at SS from -12.7 ps to met. A
-  second round of it stopped in detailed routing on a pin without an
-  access point (DRT-1231) and is not run. R26's trial that moves the clock
-  gates to their registers (branch `r26-clock-gate-place`) was not
-  routed.
-- Thirteen pins miss the slew limit at the engine at SS: one at the end
-  of a long routed wire on the worst setup path (`place27792/A`, 0.437 ns
-  against 0.32 ns), the rest tile inputs (worst `u_tile_2/act_data[18]`
-  at 0.214 ns against 0.100 ns).
+- The engine misses the main clock by 0.5 ps at SS on one endpoint
+  (R31): `scan_in[10]` to `u_tile_5/scan_in[4]`, a port path whose three
+  buffers are all SLVT. Hold is met at every corner. The repair on the
+  routed database now keeps every buffer, and threshold swaps after it
+  (`flow/lib/eco_swap.tcl`, a stage of its own) take setup from -26.3 ps
+  to this on the flow's extraction and fix hold at FF; they move no cell
+  and no wire. The swaps read the constraints afresh; the repair round
+  before them still reads the routing stage's written constraints, whose
+  port delays count from a register some 50 ps before the routed mean
+  clock arrival at SS, so it sees input paths about 50 ps better than
+  sign-off does (R31 record). A second round of the repair itself stopped
+  in detailed routing on a pin without an access point (DRT-1231) and is
+  not run. R26's trial that moves the clock gates to their registers
+  (branch `r26-clock-gate-place`) was not routed.
+- 330 of the engine's 1,464 port registers lie up to 55.2 ps from the
+  mean clock arrival at SS against 44.5 ps (R31). They all sit on 24
+  leaves of the two gated input trees (`u_weight_register/weight_clk` and
+  the clone of `u_input/input_clk`), which run early at SS and late at FF
+  against the mean of all registers. The fix belongs in the clock tree stage: delaying those
+  trees after routing would also delay the tile-input paths that set the
+  setup figure.
+- One pin misses the slew limit at SS by 2.8 ps (`place27792/A`, 0.3228
+  ns against 0.32 ns, at the end of a long routed wire; R31). R28 had 13;
+  11 of them sat on nets that the repair had made by removing a buffer.
 - The limit that adds 3.0 mW to each SRAM's own Liberty power overstates
   the specification's 3 mW per SRAM. The engine's IR check passes with it
   (R20, R25, R28), so no pending row carries it.
-- The engine's mutant check passes with one survivor, a constant bit in
-  the row checker's `base_exponent` (R20, R25, R28). No test can kill it: it is
-  proved equivalent to the RTL by k-induction (`formal/`, `make formal`),
-  on the RTL with zero-delay clocks.
+- The engine's mutant check passes with two survivors (R20, R25, R28,
+  R30, R31). One is a constant bit in the row checker's `base_exponent`:
+  no test can kill it, and it is proved equivalent to the RTL by
+  k-induction (`formal/`, `make formal`), on the RTL with zero-delay
+  clocks. The other, in the control set, is `u_tile_4.product_valid`
+  stuck at 1 (`rtl/tile/gemm_tile.sv`, line 135): no test kills it and
+  no proof covers it; it was first listed here in R31's record, though
+  sign-off reported it in R28 and R30 too. A test that idles the
+  activation stream between rows is the next step.
 - The tile is 1.8 times its planned size and the engine's own logic about
   2.5 times, with `COLUMNS` at 2, the value nearest the plan.
