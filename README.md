@@ -113,7 +113,9 @@ cause. The main ones:
   clocks. The other, in the control set, is `u_tile_4.product_valid`
   stuck at 1 (`rtl/tile/gemm_tile.sv`, line 135): no test kills it and
   no proof covers it; it was first listed here in R31's record, though
-  sign-off reported it in R28 and R30 too. A test that idles the
-  activation stream between rows is the next step.
+  sign-off reported it in R28 and R30 too. The bench's stall runs
+  already idle the activation stream, so either the tree's enable is
+  masked further on and the mutant is equivalent, or a test is missing;
+  neither has been shown.
 - The tile is 1.8 times its planned size and the engine's own logic about
   2.5 times, with `COLUMNS` at 2, the value nearest the plan.
