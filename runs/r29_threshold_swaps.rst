@@ -1,14 +1,15 @@
 =====================================================================
-R29 and R30: threshold swaps after the engine's repair round
+R29 to R31: threshold swaps after the engine's repair round
 =====================================================================
 
 R28 left the engine 19.5 ps short of setup at SS, 4.4 ps short of hold at
 FF and 13 pins over the slew limit, and a second repair round on the
 routed database had no working form (R27 record, section 4). R29 adds a
 stage of threshold swaps after the round, which moves no cell and no
-wire; R30 also keeps every buffer in the round's setup repair. Both were
-built in the project's build with ``make engine NUM_CORES=4``; R30 was
-run through sign-off.
+wire; R30 also keeps every buffer in the round's setup repair, and R31
+makes the swaps a stage of their own that reads the constraints afresh.
+All three were built in the project's build with ``make engine
+NUM_CORES=4``; R30 and R31 were run through sign-off.
 
 1 Probes on R28's database
 ==========================
@@ -24,11 +25,13 @@ Probes (``flow/lib/eco_swap.tcl`` and small scripts outside the flow,
   figure and endpoint. ``signoff help closing`` names the same 6 ps
   difference on another design. The swap stage reads the SPEF for each
   corner; the repair script still reads it once.
-- The -1,332.7 ps that ``report_worst_slack`` read after the swaps of
-  the R27 probe is a stale reading of that session: a new session on the
-  written database read +3.05 ps setup and +3.15 ps hold, TNS 0, and
-  ``find_timing_paths`` in the swapping session found no endpoint under
-  zero. The stage now computes the delays again
+- The R27 probe's unexplained -1,332.7 ps came back in the first probe
+  of the stage (SPEF read once): after 135 setup and 284 hold swaps,
+  ``report_worst_slack`` read -1,315.4 ps and ``report_tns`` -14.2 ns,
+  while ``find_timing_paths`` in the same session found no endpoint under
+  zero, and a new session on the written database read +3.05 ps setup
+  and +3.15 ps hold, TNS 0. It is a stale reading of the swapping
+  session; the stage now computes the delays again
   (``sta::delays_invalid``) before it reports.
 - With the per-corner SPEF, 135 LVT cells to SLVT (setup target +3 ps)
   and 165 hold swaps (SLVT to LVT, LVT to RVT, hold target +6 ps) left
@@ -203,7 +206,7 @@ detailed routing of its 902 changed nets went 10,663, 372, 285, 7 and 0
 violations in five passes.
 
 ``signoff run signoff/gemm_engine.toml -j 10 --record --out
-build/signoff/gemm_engine_r31`` ran every check in 45 minutes: SIGNOFF
+build/signoff/gemm_engine_r31`` ran every check in 50 minutes: SIGNOFF
 OPEN, 26 passed, open slack, clocks and electrical.
 
 ==================================  ==========================  ==========================
@@ -269,8 +272,8 @@ registers over 44.5 ps, as sign-off does, with the same worst register,
 all early and all on 24 leaves of the two gated input trees
 (``u_weight_register/weight_clk`` and the clone of ``u_input/input_clk``).
 Against the all-register mean those trees' port registers run from -53
-to -15 ps at SS (the flow's arrivals divided by their mean ratio to
-sign-off's, 1.064). Sign-off's worst port registers at the other corners
+to -15 ps at SS (the R30 trial's flow arrivals divided by their mean
+ratio to R28's sign-off arrivals, 1.064). Sign-off's worst port registers at the other corners
 are in the same trees: ``u_input/captured_data[1024]`` 39.4 ps early at
 TT and ``u_weight_register/dist_wgt_data[71]`` 31.5 ps late at FF.
 
