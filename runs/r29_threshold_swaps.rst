@@ -254,6 +254,12 @@ FF on 3 endpoints inside tiles 6, 7 and 3
 register clock skew of 180.1 ps at SS and 146.5 ps at FF against 40 ps
 (R28: 181.0 and 147.0 ps); flat setup is met (+5.1 ps at SS).
 
+After two comments of the engine's config were corrected (commit
+0d64c26), ``make engine NUM_CORES=4`` ran the round, the swaps and the
+final stage again, as their stamps had changed: ``5_4_eco.odb``,
+``5_route.odb``, ``6_final.odb`` and ``6_final.v`` came out with R31's
+MD5 sums.
+
 .. image:: pictures/engine_routed_r31.png
    :width: 480
 
