@@ -208,6 +208,12 @@ export ECO_SWAP_HOLD_GUARD          = 3
 # SS views lack (STA-1111 as the libraries load): a session with both
 # corners cannot pair those arcs, so the swaps leave these twins out.
 export ECO_SWAP_BARRED              = X*OR2*_ASAP7_75t_R HA*_ASAP7_75t_R
+# Leaves of clk more than 38 ps before the mean at SS take slower twins
+# first, 6.5 ps inside sign-off's 44.5 ps for the port registers, since the
+# swap stage's offsets from the mean read up to 3.3 ps off sign-off's
+# (R32 probe on R31's database).
+export ECO_SWAP_CLOCK               = clk
+export ECO_SWAP_CLOCK_TARGET        = 38
 
 # -----------------------------------------------------------------------------
 # End

@@ -190,9 +190,214 @@ proc swap_rounds {kind corner target map gain guard_kind guard} {
   return $kept
 }
 
+# -----------------------------------------------------------------------------
+# Clock leaf swaps
+# -----------------------------------------------------------------------------
+
+# With ECO_SWAP_CLOCK_TARGET (ps), a leaf of clock ECO_SWAP_CLOCK whose
+# registers arrive at the slow corner earlier than the mean of all its
+# registers by more than the target takes the slower twin, on its driver or
+# on a buffer that feeds that driver alone, one cell a round. In R31 the
+# leaves of the gated input and weight trees sat 45 to 55 ps before the mean
+# at SS and only 12 to 33 ps before it at FF, since the tree stage balances
+# on the mean of both corners. A slower twin adds more delay at SS than at
+# FF (BUFx12 from LVT to RVT: 6.3 ps at SS, 2 ps at FF, R32 probe on R31's
+# database). Blocks keep their clock pins' arrivals.
+proc clock_leaves {clock} {
+  set leaves [dict create]
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {[[[$db_pin getInst] getMaster] isBlock]} {
+      continue
+    }
+    set driver [[$db_pin getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict lappend leaves [[$driver getInst] getName] $pin
+    }
+  }
+  return $leaves
+}
+
+# the latest rising arrival at a pin, at one corner
+proc clock_arrival {pin corner} {
+  set latest 0
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[string match "* $corner *" " [$path tag] "] && [$path arrival] > $latest} {
+      set latest [$path arrival]
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+# leaf driver -> earliest and latest register at each corner, in ps from
+# that corner's mean
+proc clock_spread {leaves} {
+  sta::delays_invalid
+  report_worst_slack -max
+  set arrivals [dict create]
+  foreach corner {slow fast} {
+    set total 0.0
+    set count 0
+    dict for {driver pins} $leaves {
+      foreach pin $pins {
+        set arrival [clock_arrival $pin $corner]
+        dict lappend arrivals $driver,$corner $arrival
+        set total [expr {$total + $arrival}]
+        incr count
+      }
+    }
+    set mean($corner) [expr {$total / $count}]
+  }
+  set spread [dict create]
+  dict for {driver pins} $leaves {
+    set entry {}
+    foreach corner {slow fast} {
+      set list [dict get $arrivals $driver,$corner]
+      lappend entry [expr {([tcl::mathfunc::min {*}$list] - $mean($corner)) * 1e12}] \
+        [expr {([tcl::mathfunc::max {*}$list] - $mean($corner)) * 1e12}]
+    }
+    dict set spread $driver $entry
+  }
+  puts [format "clock: mean at slow %.1f ps, at fast %.1f ps" [expr {$mean(slow) * 1e12}] [expr {$mean(fast) * 1e12}]]
+  return $spread
+}
+
+# The leaf driver and the buffers that feed it alone, nearest the leaf first.
+proc clock_leaf_chain {driver_name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $driver_name]
+  set chain [list $inst]
+  while {1} {
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input $iterm
+      }
+    }
+    if {$input eq "" || [llength [[$input getNet] getITerms]] != 2} {
+      break
+    }
+    set feed [[$input getNet] getFirstOutput]
+    if {$feed eq "NULL" || ![string match BUF* [[[$feed getInst] getMaster] getName]]} {
+      break
+    }
+    set inst [$feed getInst]
+    lappend chain $inst
+  }
+  return $chain
+}
+
+proc clock_leaf_swaps {clock target} {
+  global swap_count
+  set leaves [clock_leaves $clock]
+  set kept 0
+  for {set round 1} {$round <= 6} {incr round} {
+    set spread [clock_spread $leaves]
+    set changed 0
+    dict for {driver entry} $spread {
+      lassign $entry slow_min slow_max fast_min fast_max
+      if {$slow_min >= -$target} {
+        continue
+      }
+      foreach inst [clock_leaf_chain $driver] {
+        set ref [[$inst getMaster] getName]
+        if {[regexp {_(L|SL)$} $ref -> vt]} {
+          set twin [swap_twin $ref [dict get {SL L L R} $vt]]
+          if {$twin ne ""} {
+            replace_cell [get_cells [$inst getName]] $twin
+            dict incr swap_count "$ref $twin"
+            incr changed
+            break
+          }
+        }
+      }
+    }
+    incr kept $changed
+    puts "clock: round $round, $changed leaves given a slower cell"
+    if {$changed == 0} {
+      break
+    }
+  }
+  set worst [lindex [lsort -real -index 1 [lmap {driver entry} [clock_spread $leaves] {list $driver {*}$entry}]] 0]
+  puts [format "clock: %d cells swapped, earliest leaf %s at %.1f ps from the mean at slow" $kept [lindex $worst 0] [lindex $worst 1]]
+}
+
 set swap_count [dict create]
+if {[env_var_exists_and_non_empty ECO_SWAP_CLOCK_TARGET]} {
+  clock_leaf_swaps $::env(ECO_SWAP_CLOCK) $::env(ECO_SWAP_CLOCK_TARGET)
+  sta::delays_invalid
+}
 swap_report "before"
 swap_rounds max slow $swap_setup_target {L SL R L} 0 min $swap_hold_guard
+
+# An endpoint still under the setup target with every data cell at SLVT
+# takes the slower twin on the buffer that drives its capture clock pin. The
+# swap stays only if fewer endpoints are then under the setup target at the
+# slow corner and no more are under the hold guard at the fast corner. In
+# R31 scan_in[10] to u_tile_5/scan_in[4] read -1.7 ps here through three
+# SLVT buffers; tile_clock_column_1 (tiles 1 and 5) at RVT left no endpoint
+# under 5 ps at either corner (R32 probe).
+proc swap_count_under {kind corner limit} {
+  return [llength [find_timing_paths -path_delay $kind -corner $corner -slack_max $limit \
+                     -group_path_count 100000 -endpoint_path_count 1]]
+}
+
+proc capture_swaps {target hold_guard} {
+  global swap_count
+  set tried [dict create]
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $target \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set clock_pin [get_property $path endpoint_clock_pin]
+    if {$clock_pin eq ""} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set inst [get_cells -of_objects $driver]
+    set name [get_full_name $inst]
+    set ref [get_property $inst ref_name]
+    if {[dict exists $tried $name] || ![regexp {_(L|SL)$} $ref -> vt]} {
+      continue
+    }
+    dict set tried $name 1
+    set twin [swap_twin $ref [dict get {SL L L R} $vt]]
+    if {$twin eq ""} {
+      continue
+    }
+    lappend candidates [list $name $ref $twin [get_full_name [get_property $path endpoint]]]
+  }
+  if {![info exists candidates]} {
+    puts "capture: no clock buffer to swap"
+    return
+  }
+  set setup_before [swap_count_under max slow $target]
+  set hold_before [swap_count_under min fast $hold_guard]
+  foreach candidate $candidates {
+    lassign $candidate name ref twin endpoint
+    replace_cell [get_cells $name] $twin
+    set setup_after [swap_count_under max slow $target]
+    set hold_after [swap_count_under min fast $hold_guard]
+    if {$setup_after < $setup_before && $hold_after <= $hold_before} {
+      dict incr swap_count "$ref $twin"
+      set verdict kept
+    } else {
+      replace_cell [get_cells $name] $ref
+      set verdict back
+    }
+    puts "capture: $name to $twin for $endpoint, setup endpoints under $target ps $setup_before to $setup_after, hold under $hold_guard ps $hold_before to $hold_after, $verdict"
+    if {$verdict eq "kept"} {
+      set setup_before $setup_after
+      set hold_before $hold_after
+    }
+  }
+}
+
+capture_swaps $swap_setup_target $swap_hold_guard
 swap_rounds min fast $swap_hold_target {SL L L R} 3 max $swap_setup_guard
 # After replace_cell, report_worst_slack and report_tns in the same session
 # have read a stale worst slack (-1,332.7 ps on R28's database in a probe,
