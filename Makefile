@@ -23,11 +23,13 @@ all: tile engine
 model:
 	$(MAKE) -C murphi
 
-# The row checker's surviving mutant, proved equivalent, and the proof's
-# self-test on a mutant that is not.
+# The surviving mutants of the row checker and of tile 4's product_valid,
+# proved equivalent, and each proof's self-test on mutants that are not.
 formal:
 	python3 formal/base_exponent_mutant.py
 	python3 formal/base_exponent_mutant.py --self-test
+	python3 formal/product_valid_mutant.py
+	python3 formal/product_valid_mutant.py --self-test
 
 # -----------------------------------------------------------------------------
 # ORFS

@@ -78,6 +78,8 @@ step ir_budget_self_test python3 scripts/ir_budget.py --self-test
 step flat_timing_self_test python3 scripts/flat_timing.py --self-test
 step base_exponent_proof python3 formal/base_exponent_mutant.py
 step base_exponent_proof_self_test python3 formal/base_exponent_mutant.py --self-test
+step product_valid_proof python3 formal/product_valid_mutant.py
+step product_valid_proof_self_test python3 formal/product_valid_mutant.py --self-test
 step tile_scan_flush python3 scripts/scan_flush.py tile --odb build/gemm_tile/results/3_3_place_gp.odb
 step scan_flush_self_test python3 scripts/scan_flush.py tile --odb build/gemm_tile/results/3_3_place_gp.odb --self-test
 step tile_reset_xcheck python3 scripts/reset_xcheck.py tile --odb build/gemm_tile/results/3_3_place_gp.odb

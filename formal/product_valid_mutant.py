@@ -1,0 +1,309 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# product_valid_mutant.py : tile product_valid mutant equivalence proof
+# ==============================================================================
+
+import argparse
+import json
+import os
+import re
+import shutil
+import signal
+import subprocess
+import sys
+import time
+
+FORMAL = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(FORMAL)
+BUILD = os.path.join(ROOT, "build", "formal")
+RTL = os.path.join(ROOT, "rtl")
+SOURCE = os.path.join(RTL, "tile", "gemm_tile.sv")
+PACKAGE = os.path.join(RTL, "gemm_pkg.sv")
+ENGINE = os.path.join(RTL, "engine", "gemm_engine.sv")
+CENTER = os.path.join(RTL, "center", "center_reduction.sv")
+SBY_FILE = "product_valid_mutant.sby"
+ENVIRONMENT_SBY_FILE = "product_valid_environment.sby"
+SHARED_FILE = os.path.join(BUILD, "product_valid_shared.ys")
+TOOLS = ("sby", "yosys", "yosys-smtbmc", "yices-smt2")
+TASK_LIMIT_S = 1200
+
+TILE_FILES = ("block_accumulator", "carry_save_tree", "check_product", "compressor_4to2", "e4m3_product",
+              "gemm_tile", "tile_beat_select", "tile_check_builder", "tile_check_lane", "tile_column_lane",
+              "tile_weight_store")
+
+# Every reader of product_valid is tied to the mutant's value, which is what a
+# stuck register output does. The original header and lines must each occur
+# the stated number of times.
+SUBSTITUTIONS = (
+    ("tree_valid <= product_valid;", "tree_valid <= 1'b{value};", 1),
+    (".tree_enable    (product_valid),", ".tree_enable    (1'b{value}),", 2),
+    ("module gemm_tile\n", "module gemm_tile_mutant\n", 1),
+)
+PROOF_VALUE = 1
+SELF_TEST_VALUE = 0
+OUTPUT_ASSERTIONS = ("sum_data_equal", "sum_nan_equal", "scan_out_equal")
+COVERS = ("sample_reached", "stall_reached")
+
+# Registers in the fan-out of product_valid. The miter relates each of them
+# by its own rule, and every other register is shared.
+LANES = ("g_lane[0].g_used.u_lane.", "g_lane[1].g_used.u_lane.", "u_check_lane.")
+LANE_REGISTERS = ("tree_sum", "tree_carry", "u_accumulator.half_sum", "u_accumulator.half_carry",
+                  "u_accumulator.block_low", "u_accumulator.block_low_carry", "u_accumulator.block_high_sum",
+                  "u_accumulator.block_high_carry")
+AFFECTED = ("tree_valid", "block_valid", "half_nan", "block_nan", "sum_valid", "sum_phase", "sum_data",
+            "sum_nan") + tuple(lane + name for lane in LANES for name in LANE_REGISTERS)
+MUTATED = "product_valid"
+
+
+class CheckError(Exception):
+    pass
+
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+
+def check_sources():
+    """Fail when the sources no longer match what the miter and its argument take."""
+    with open(PACKAGE) as handle:
+        columns = re.findall(r"localparam int COLUMNS\s*=\s*(\d+);", handle.read())
+    if columns != ["2"]:
+        raise CheckError(f"{PACKAGE}: COLUMNS is {columns}, the miter's probes are written for 2")
+
+    # The center must read the tile's valid and phase in its assertions alone.
+    for path, allowed in ((CENTER, ("input", "assert property")), (ENGINE, ("logic", ".sum_valid", ".sum_phase"))):
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                if re.search(r"\bsum_(valid|phase)\b", line) and not any(word in line for word in allowed):
+                    raise CheckError(f"{path}:{number}: sum_valid or sum_phase is read: {line.strip()}")
+
+
+def write_mutant(value, name):
+    """Write the mutant copy that the sby tasks read as gemm_tile_mutant.sv."""
+    with open(SOURCE) as handle:
+        text = handle.read()
+
+    for original, mutant, expected in SUBSTITUTIONS:
+        count = text.count(original)
+        if count != expected:
+            raise CheckError(f"{SOURCE}: expected {expected} of {original.strip()!r}, found {count}")
+        text = text.replace(original, mutant.format(value=value))
+
+    path = os.path.join(BUILD, f"gemm_tile_mutant_{name}.sv")
+    with open(path, "w") as handle:
+        handle.write(text)
+    print(f"mutant: {os.path.relpath(path, ROOT)} (product_valid stuck at {value})")
+
+
+# ------------------------------------------------------------------------------
+# Shared registers
+# ------------------------------------------------------------------------------
+
+def read_tile():
+    """Flatten the original tile with Yosys and return its module from the JSON netlist."""
+    netlist = os.path.join(BUILD, "product_valid_tile.json")
+    sources = [os.path.join(RTL, "gemm_pkg.sv"), os.path.join(RTL, "lib", "clock_gate.sv"),
+               os.path.join(FORMAL, "icg_model.sv")]
+    sources += [os.path.join(RTL, "tile", f"{name}.sv") for name in TILE_FILES]
+    script = "; ".join((f"read_slang --top gemm_tile {' '.join(sources)}", "hierarchy -top gemm_tile", "proc",
+                        "flatten", "chformal -remove", "opt_clean", f"write_json {netlist}"))
+    log = os.path.join(BUILD, "product_valid_tile.log")
+    result = subprocess.run(["yosys", "-q", "-l", log, "-p", script], env=dict(os.environ, TMPDIR="/tmp"),
+                            stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT, timeout=600)
+    if result.returncode != 0:
+        raise CheckError(f"yosys could not read the tile (exit {result.returncode}), see {log}")
+    with open(netlist) as handle:
+        return json.load(handle)["modules"]["gemm_tile"]
+
+
+def fan_out(module, start):
+    """Return the flop cells reached from the bits in start, through flops too."""
+    readers = {}
+    for name, cell in module["cells"].items():
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"][port] == "input":
+                for bit in bits:
+                    readers.setdefault(bit, []).append(name)
+
+    seen = set()
+    pending = list(start)
+    while pending:
+        bit = pending.pop()
+        for name in readers.get(bit, ()):
+            if name in seen:
+                continue
+            seen.add(name)
+            cell = module["cells"][name]
+            for port, bits in cell["connections"].items():
+                if cell["port_directions"][port] == "output":
+                    pending.extend(bits)
+    return {name for name in seen if module["cells"][name]["type"] == "$dff"}
+
+
+def write_shared():
+    """Write the commands that give the mutant the original's flops outside the fan-out."""
+    module = read_tile()
+    cells = module["cells"]
+    nets = {name: net["bits"] for name, net in module["netnames"].items() if not net.get("hide_name")}
+
+    kinds = {cell["type"] for cell in cells.values()} & {"$adff", "$sdff", "$dffe", "$aldff", "$dffsr", "$ff"}
+    if kinds:
+        raise CheckError(f"tile: flop kinds {sorted(kinds)} are not handled")
+
+    flops = {name for name, cell in cells.items() if cell["type"] == "$dff"}
+    q_bits = {name: cells[name]["connections"]["Q"] for name in flops}
+    mutated = {name for name in flops if set(q_bits[name]) <= set(nets[MUTATED])}
+    if len(mutated) != 1:
+        raise CheckError(f"tile: expected one flop for {MUTATED}, found {len(mutated)}")
+
+    # The fan-out must be exactly the registers that the miter relates.
+    affected = fan_out(module, nets[MUTATED])
+    affected_bits = {bit for name in affected for bit in q_bits[name]}
+    expected_bits = set()
+    for name in AFFECTED:
+        if name not in nets:
+            raise CheckError(f"tile: no register {name}")
+        expected_bits.update(nets[name])
+    if affected_bits != expected_bits:
+        extra = sorted(name for name in nets if set(nets[name]) & (affected_bits - expected_bits))
+        missing = sorted(name for name in AFFECTED if not set(nets[name]) <= affected_bits)
+        raise CheckError(f"tile: fan-out of {MUTATED} differs from the miter's relations "
+                         f"(unrelated: {extra[:5]}, not reached: {missing[:5]})")
+
+    # Each shared flop is named by the shortest wire made of shared flop bits alone.
+    shared = flops - affected - mutated
+    shared_bits = {bit for name in shared for bit in q_bits[name]}
+    wires = set()
+    for name in sorted(shared):
+        choices = [net for net, bits in nets.items() if set(q_bits[name]) <= set(bits) and set(bits) <= shared_bits]
+        if not choices:
+            raise CheckError(f"tile: no wire holds flop {name} alone")
+        wires.add(min(choices, key=lambda net: (net.count("."), len(net), net)))
+
+    covered = [bit for wire in sorted(wires) for bit in nets[wire]]
+    if len(covered) != len(set(covered)) or set(covered) != shared_bits:
+        raise CheckError("tile: the shared wires do not cover the shared flops exactly once")
+
+    ordered = sorted(wires)
+    with open(SHARED_FILE, "w") as handle:
+        handle.write("# Written by product_valid_mutant.py from the flattened tile.\n")
+        for wire in ordered:
+            handle.write(f"connect -nomap -set mutant.{wire} original.{wire}\n")
+    print(f"shared: {len(ordered)} wires, {len(covered)} register bits; "
+          f"related by rule: {len(affected)} flops, {len(affected_bits)} bits")
+
+
+# ------------------------------------------------------------------------------
+# SymbiYosys run
+# ------------------------------------------------------------------------------
+
+def run_task(task, sby_file=SBY_FILE, name=None):
+    """Run one sby task and return its status word and log text."""
+    name = name or f"product_valid_{task}"
+    workdir = os.path.join(BUILD, name)
+    command = ["sby", "-f", "-j", "2", "-d", os.path.relpath(workdir, FORMAL), sby_file, task]
+    environment = dict(os.environ, TMPDIR="/tmp")
+    print(f"run: (cd formal && {' '.join(command)})")
+
+    start = time.monotonic()
+    process = subprocess.Popen(command, cwd=FORMAL, env=environment, stdout=subprocess.PIPE,
+                               stderr=subprocess.STDOUT, text=True, start_new_session=True)
+    try:
+        output, _ = process.communicate(timeout=TASK_LIMIT_S)
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGTERM)
+        process.communicate()
+        raise CheckError(f"{name}: no result within {TASK_LIMIT_S} s")
+    elapsed = time.monotonic() - start
+
+    with open(os.path.join(BUILD, f"{name}.log"), "w") as handle:
+        handle.write(output)
+
+    done = re.findall(r"DONE \((\w+), rc=(\d+)\)", output)
+    if not done:
+        tail = "\n".join(output.splitlines()[-15:])
+        raise CheckError(f"{name}: sby gave no result (exit {process.returncode})\n{tail}")
+    status = done[-1][0]
+
+    for line in output.splitlines():
+        if "summary:" in line or "DONE" in line:
+            print("  " + line.split("] ", 1)[-1])
+    print(f"  {name}: {status} in {elapsed:.0f} s")
+    return status, output
+
+
+# ------------------------------------------------------------------------------
+# Proof and self-test
+# ------------------------------------------------------------------------------
+
+def prove():
+    write_mutant(PROOF_VALUE, "prove")
+    status, output = run_task("prove")
+    if status != "PASS":
+        raise CheckError(f"prove: {status}, the mutant is not proved equivalent")
+    if "successful proof by k-induction" not in output:
+        raise CheckError("prove: PASS without a completed induction")
+
+    # The assumptions must leave a sampled row and a row with a stall.
+    status, output = run_task("cover")
+    reached = set(re.findall(r"reached cover statement product_valid_miter\.(\w+)", output))
+    if status != "PASS" or reached != set(COVERS):
+        raise CheckError(f"cover: {status}, reached {sorted(reached)}, expected {list(COVERS)}")
+
+    # The engine's row control must give the tiles what the miter assumes.
+    status, output = run_task("prove", ENVIRONMENT_SBY_FILE, "product_valid_environment_prove")
+    if status != "PASS" or "successful proof by k-induction" not in output:
+        raise CheckError(f"environment_prove: {status}, the tile inputs' row order is not proved")
+
+
+def self_test():
+    write_mutant(SELF_TEST_VALUE, "selftest")
+    status, output = run_task("selftest")
+    if status != "FAIL" or "counterexample trace" not in output:
+        raise CheckError(f"selftest: {status}, expected FAIL with a counterexample")
+
+    # The real mutant, with an idle cycle at phase 0 allowed inside a row.
+    write_mutant(PROOF_VALUE, "prove")
+    status, output = run_task("selftest_gap")
+    failed = re.findall(r"failed assertion product_valid_miter\.(\w+)", output)
+    if status != "FAIL" or not failed:
+        raise CheckError(f"selftest_gap: {status}, expected FAIL with a counterexample")
+    if not set(failed) <= set(OUTPUT_ASSERTIONS):
+        raise CheckError(f"selftest_gap: failed on {failed}, expected an output assertion")
+
+    # The row order without its reset exception, which a reset inside a row breaks.
+    status, output = run_task("selftest", ENVIRONMENT_SBY_FILE, "product_valid_environment_selftest")
+    failed = re.findall(r"failed assertion product_valid_environment\.(\w+)", output)
+    if status != "FAIL" or failed != ["gap_phase"]:
+        raise CheckError(f"environment_selftest: {status} on {failed}, expected FAIL on gap_phase")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Prove the tile's product_valid stuck-at-1 mutant equivalent.")
+    parser.add_argument("--self-test", action="store_true",
+                        help="expect the stuck-at-0 mutant, the real one without the idle phase rule, "
+                             "and the row order without its reset exception to fail")
+    arguments = parser.parse_args()
+
+    try:
+        missing = [tool for tool in TOOLS if shutil.which(tool) is None]
+        if missing:
+            raise CheckError(f"missing tools: {' '.join(missing)}")
+        check_sources()
+        os.makedirs(BUILD, exist_ok=True)
+        write_shared()
+
+        if arguments.self_test:
+            self_test()
+            print("product_valid_mutant self-test: PASS (the non-equivalent cases fail)")
+        else:
+            prove()
+            print("product_valid_mutant: PASS (equivalent, unbounded proof)")
+        return 0
+    except (CheckError, subprocess.TimeoutExpired) as error:
+        print(f"product_valid_mutant: FAIL: {error}", file=sys.stderr)
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -107,15 +107,17 @@ cause. The main ones:
   the specification's 3 mW per SRAM. The engine's IR check passes with it
   (R20, R25, R28), so no pending row carries it.
 - The engine's mutant check passes with two survivors (R20, R25, R28,
-  R30, R31). One is a constant bit in the row checker's `base_exponent`:
-  no test can kill it, and it is proved equivalent to the RTL by
-  k-induction (`formal/`, `make formal`), on the RTL with zero-delay
-  clocks. The other, in the control set, is `u_tile_4.product_valid`
-  stuck at 1 (`rtl/tile/gemm_tile.sv`, line 135): no test kills it and
-  no proof covers it; it was first listed here in R31's record, though
-  sign-off reported it in R28 and R30 too. The bench's stall runs
-  already idle the activation stream, so either the tree's enable is
-  masked further on and the mutant is equivalent, or a test is missing;
-  neither has been shown.
+  R30 to R32). No test can kill either, and each is proved equivalent by
+  k-induction on the RTL with zero-delay clocks (`formal/`, `make
+  formal`). One is a constant bit in the row checker's `base_exponent`.
+  The other, in the control set, is `u_tile_4.product_valid` stuck at 1
+  (`rtl/tile/gemm_tile.sv`, line 135): its extra tree loads reach no
+  output because the engine never sends an idle cycle at phase 0 inside
+  a row, which a second proof shows on the units that drive the tiles'
+  inputs. That proof holds at `COLUMNS` = 2 with `scan_en` low, and it
+  takes from reading the RTL, not from a proof, that the center samples
+  the tile sums only at `stage[5]`. The script's guards on the fan-out,
+  on `COLUMNS` and on the readers of `sum_valid` have not been seen to
+  fail on a bad input; its self-test tasks have.
 - The tile is 1.8 times its planned size and the engine's own logic about
   2.5 times, with `COLUMNS` at 2, the value nearest the plan.

@@ -149,3 +149,181 @@ statetable, not a model shipped with the PDK. A change of `COLUMNS` or of
 `row_checker.sv` needs a new run. A register added to the module without a
 probe starts free in each copy, which can make the proof fail but never pass
 wrongly.
+
+## 9 Tile product_valid mutant
+
+### 9.1 Design
+
+The control set of the engine's mutant check leaves `u_tile_4.product_valid`
+stuck at 1 (`rtl/tile/gemm_tile.sv`, line 135). The stuck output reaches the
+`tree_valid` register and the tree clock gates of the two weight lanes and
+the check lane. The mutant tile therefore loads its carry-save tree
+registers in every cycle and, one cycle after reset, holds `tree_valid`
+high. In a cycle where the original has no beat at the tree stage, the
+mutant fires `half_enable` when `tree_phase` is 0 and `block_enable` when it
+is 1.
+
+None of these extra loads reaches an engine output. The product registers
+load only with `act_valid_q`, so a tree register loaded without a beat takes
+the sums of the last beat again. An extra block load after beat 1 repeats
+the block sums, and an extra half load is overwritten by the next beat 0
+before any block uses it. The center reads `sum_data` and `sum_nan` only at
+`stage[5]`, through the clock gates of its aligned registers, and reads
+`sum_valid` and `sum_phase` only in its assertions, which are not built. The
+one harmful case is an extra half load between a row's beat 0 and its beat
+1, which reloads `half_nan` from the activation register of an idle cycle.
+It needs an idle cycle at phase 0 inside a row, which the engine never sends:
+
+* `input_stage` keeps `act_ready` high while `mid_row` is set, so in every
+  idle cycle of a row the input register loads `captured_beat <= mid_row`,
+  which is 1.
+* `replay_control` reads the two beats of a replayed row on consecutive
+  edges and starts a replay only with `mid_row` and `captured` low.
+* `replay_mux` drives `dist_act_phase` from `read_beat` during a read and
+  from `captured_beat` otherwise.
+* When `rst_n` falls inside a row, the input register holds a phase of 0
+  from the next edge on, but the tiles' `rst` is high from that edge.
+
+The mutant is killable in two cases outside the design as built. With
+`COLUMNS` above 2, the center also reads the phase-1 beat at `stage[6]`,
+and an extra block load right after beat 1 (input stalled, phase held at 1)
+replaces columns 2 and 3 by columns 0 and 1. With `scan_en` high, every
+center clock gate is open and the mutant's sums of other cycles enter the
+center. `scan_en` high is shift mode, whose function is the scan chains
+alone, and the bench holds it low.
+
+### 9.2 Files
+
+The proof adds the files below.
+
+| File                            | Contents                                                             |
+|---------------------------------|----------------------------------------------------------------------|
+| `product_valid_mutant.py`       | writes the mutant copy and the shared flop list, runs SymbiYosys     |
+| `product_valid_mutant.sby`      | the proof, cover and two self-test tasks on the tile                 |
+| `product_valid_miter.sv`        | both tile copies on shared inputs, the environment and the relation  |
+| `product_valid_environment.sby` | the row order proof on the engine's row control and its self-test    |
+| `product_valid_environment.sv`  | the engine units that drive the tiles' `act_valid`, `act_phase`, `rst` |
+
+The mutant copy is written to `build/formal/gemm_tile_mutant_prove.sv` (or
+`_selftest.sv`) by text substitution. `tree_valid <= product_valid;` must
+occur once and `.tree_enable    (product_valid),` twice, and each reader is
+tied to the stuck value. This is the mutation as the sign-off netlist
+applies it, an OR of the register output with the mutant's select.
+
+### 9.3 Tile miter
+
+`product_valid_miter` instantiates `gemm_tile` and `gemm_tile_mutant` on the
+same inputs, `scan_en` included. Before the run, the script flattens the
+original tile and traces the fan-out of `product_valid` through logic and
+flops. It fails unless the fan-out is exactly the 32 flops that the miter
+relates below. The other flops (3,550 bits) read nothing in the fan-out, so
+from a common start each holds the same value in both copies. The mutant is
+given the original's copy of each of them (`connect -nomap -set`), and the
+solver sees that logic once. The relation for the rest is listed below.
+
+| Register                                            | Relation                                           |
+|-----------------------------------------------------|----------------------------------------------------|
+| `tree_valid`                                        | mutant high wherever the original is high          |
+| tree `sum` and `carry` of the three lanes           | equal while the original's tree stage is valid     |
+| `half_sum`, `half_carry` of each lane, `half_nan`   | equal while a row is open at the tree stage        |
+| `block_valid`                                       | mutant high wherever the original is high          |
+| block registers of each lane, `block_nan`           | equal while the original's `block_valid` is high   |
+| harness row state and `stage[4:1]`                  | consistent with the original's pipeline registers  |
+
+The properties are `sum_data_equal` and `sum_nan_equal` at `stage[5]`, which
+repeats the center's schedule from the tile's `act_valid` and `act_phase`,
+`scan_out_equal`, and `state_related` for the table above. They are checked
+from the first rising edge with `rst` high until an edge with `scan_en`
+high. The tile's own `phase_predicted` assertion is removed from both copies.
+An out-of-range column select gives X in the RTL, and `setundef -zero` gives
+both copies 0, as one netlist would give both the same value. Clocks and
+clock gates are modelled as in section 4.
+
+### 9.4 Row order at the tile inputs
+
+The tile miter assumes two rules of the row order, `beat_order` and
+`gap_phase`. `product_valid_environment` proves both, as assertions, on the
+engine RTL that drives every tile's `act_valid` (`dist_act_valid`),
+`act_phase` (`dist_act_phase`) and `rst`: `reset_distribution`,
+`input_stage`, `replay_mux` and `replay_control`, connected as in
+`gemm_engine.sv`. The inputs from the units left out (output queue credits,
+weight control, ring configuration, checker results, replay buffer data)
+and `rst_n` are free, which covers every sequence that those units can give.
+The reset synchronizer keeps its asynchronous assertion. Four further
+assertions make the induction close: the harness row agrees with `mid_row`
+and a pending replay read, `ready_q` follows `mid_row`, `ready_q` is low
+while a replay is pending outside a row, and the input register and a
+replay read never drive the bus in the same cycle.
+
+### 9.5 Assumptions
+
+The result rests on the assumptions below, and on nothing else.
+
+| Assumption                                                   | Reason                                                    |
+|--------------------------------------------------------------|-----------------------------------------------------------|
+| flops outside the fan-out start equal in both tile copies    | the two copies are one design powered up alike            |
+| `beat_order`: a phase-1 beat only while a row is open        | proved on the engine row control (section 9.4)            |
+| `gap_phase`: an idle cycle of an open row has phase 1, unless `rst` is high | proved on the engine row control (section 9.4) |
+| `clk` low in the first step                                  | as in section 5                                           |
+| `scan_en` low from a reset on                                | checks stop at an edge with `scan_en` high; section 9.1   |
+
+`rst`, `scan_en` and the data and weight inputs of the tile are free.
+
+### 9.6 Running
+
+Both commands are run from the repository root. The `formal` target in the
+Makefile gets these two lines:
+
+    python3 formal/product_valid_mutant.py
+    python3 formal/product_valid_mutant.py --self-test
+
+The first runs the tile proof, the cover task and the row order proof, and
+exits 0 only if both proofs end in a completed k-induction and both cover
+statements are reached. The self-test exits 0 only when the stuck-at-0
+mutant fails, the real mutant without `gap_phase` fails on an output
+assertion, and the row order without its reset exception fails on
+`gap_phase`. A missing tool, a changed source line, a fan-out that differs
+from the miter's relation, a read of `sum_valid` or `sum_phase` outside an
+assertion, `COLUMNS` other than 2, a time-out of 1,200 s or an undecided
+result exits 1. Work directories and logs are written to
+`build/formal/product_valid_*`.
+
+### 9.7 Results
+
+The tasks were run with the tools of section 7. The results are listed
+below.
+
+| Task                                | Case                       | Mode                           | Result                                  | Wall time |
+|-------------------------------------|----------------------------|--------------------------------|-----------------------------------------|-----------|
+| `product_valid_mutant` `prove`      | stuck at 1                 | prove, depth 3                 | PASS, induction closed at step 2 of 3   | 7 to 9 s  |
+| `product_valid_mutant` `cover`      | stuck at 1                 | cover, depth 18                | PASS, stall at step 7, sample at step 13| 9 to 10 s |
+| `product_valid_environment` `prove` | engine row control         | prove, depth 8                 | PASS                                    | 1 s       |
+| `product_valid_mutant` `selftest`   | stuck at 0                 | bmc, depth 12                  | FAIL, `state_related` at step 7         | 15 to 19 s|
+| `product_valid_mutant` `selftest_gap` | stuck at 1, no `gap_phase`, no relation | bmc, depth 18, first 15 steps skipped | FAIL, `sum_nan_equal` at step 15 | 10 to 12 s |
+| `product_valid_environment` `selftest` | no reset exception      | bmc, depth 14                  | FAIL, `gap_phase` at step 7             | 1 s       |
+
+Every task uses smtbmc with Yices. The tile proof log ends as follows.
+
+    engine_0.induction: ##   0:00:02  Temporal induction successful.
+    summary: engine_0 (smtbmc yices) returned pass for basecase
+    summary: engine_0 (smtbmc yices) returned pass for induction
+    summary: successful proof by k-induction.
+    DONE (PASS, rc=0)
+
+The `selftest_gap` counterexample is the case of section 9.1. After a reset,
+beat 0 is followed by one idle cycle at phase 0 whose activation data
+carries a NaN element, then beat 1. The mutant reloads `half_nan` at that
+cycle's tree stage, and at `stage[5]` its `sum_nan` reads 111 against 110 in
+the original. The first 15 steps are skipped because, without the relation,
+the solver had not cleared step 14 after 15 minutes. The environment
+self-test shows `rst_n` falling one cycle after beat 0, with the held phase
+0 on the bus while `rst` is high.
+
+### 9.8 Limitations
+
+The proofs are made on the RTL with zero-delay clocks, at `COLUMNS` = 2.
+That the center reads tile sums only at `stage[5]` while `scan_en` is low,
+and `sum_valid` and `sum_phase` only in its assertions, is read from
+`center_reduction.sv` and not proved. The script fails if either signal
+appears elsewhere in that file or in `gemm_engine.sv`. The proof is for
+tile 4 as for any tile, since all eight receive the same control inputs.
