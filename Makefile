@@ -88,11 +88,14 @@ $(2)_CONFIG  := $(ROOT)/flow/$(1)/config.mk
 # that the flow constraints source go there too.
 $(2)_SDC_ALL := $(3) $(wildcard $(dir $(3))$(1)_common.sdc)
 
-# A level whose config has a section "Threshold swaps" makes threshold swaps
-# after its last repair round, as a stage of its own (see Repair below); the
-# repair rounds then hash the config up to that section.
+# A level whose config has a section "Slew buffers" buffers the routed wires
+# still over its slew limit after its last repair round, and one with a
+# section "Threshold swaps" then makes threshold swaps, each as a stage of
+# its own (see Repair below). The repair rounds hash the config up to the
+# first of these sections, and the slew buffers up to the swaps.
+$(2)_ECO_SLEW := $$(shell grep -x '\# Slew buffers' $$($(2)_CONFIG))
 $(2)_ECO_SWAP := $$(shell grep -x '\# Threshold swaps' $$($(2)_CONFIG))
-$(2)_ECO_END  := $$(if $$($(2)_ECO_SWAP),Threshold swaps,End)
+$(2)_ECO_END  := $$(if $$($(2)_ECO_SLEW),Slew buffers,$$(if $$($(2)_ECO_SWAP),Threshold swaps,End))
 
 $$(eval $$(call stamp,$$($(2)_DIR)/stamps/synth,$$(call inputs_hash,$$($(2)_CONFIG),Floorplan,$(4) $(5))))
 $$(eval $$(call stamp,$$($(2)_DIR)/stamps/netlist,$$(call inputs_hash,$$($(2)_CONFIG),Floorplan,\
@@ -185,15 +188,14 @@ $(2)_ECO_ROUNDS := $$(or $$(shell awk '$$$$1 == "export" && $$$$2 == "ECO_ROUNDS
 # level, so it is set for the repair rounds alone.
 $(2)_ECO_VARS := $$(if $$(shell awk '$$$$1 == "export" && $$$$2 == "ECO_SKIP_BUFFER_REMOVAL" && $$$$4 == "1"' $$($(2)_CONFIG)),SKIP_BUFFER_REMOVAL=1)
 
-# With threshold swaps, the rounds' result is kept as 5_4_eco.odb and the
-# swaps (flow/lib/eco_swap.tcl), which move no cell and no wire, write
-# 5_route.odb, so that a change to the swaps alone starts from the rounds'
-# result. The swaps read the constraints from the clock tree on afresh.
-ifeq ($$($(2)_ECO_SWAP),)
-$(2)_ECO_OUT := 5_route.odb
-else
-$(2)_ECO_OUT := 5_4_eco.odb
-endif
+# With slew buffers or threshold swaps, the rounds' result is kept as
+# 5_4_eco.odb, the slew buffers (flow/lib/eco_slew.tcl) write 5_5_slew.odb
+# if swaps follow, and the swaps (flow/lib/eco_swap.tcl), which move no cell
+# and no wire, write 5_route.odb, so that a change to a later stage alone
+# starts from the earlier one's result. Both read the constraints from the
+# clock tree on afresh.
+$(2)_ECO_OUT := $$(if $$($(2)_ECO_SLEW)$$($(2)_ECO_SWAP),5_4_eco.odb,5_route.odb)
+$(2)_ECO_SPEF := $$(if $$(filter 1,$$($(2)_ECO_ROUNDS)),5_4_eco,5_4_eco_$$($(2)_ECO_ROUNDS))_after.spef
 
 $$($(2)_OUT)/$$($(2)_ECO_OUT): $$($(2)_OUT)/5_3_routed.odb $$($(2)_DIR)/stamps/eco
 	$$(call orfs_run,$(1),$(3),$(notdir $(firstword $(12))),5_4_eco,ECO_ODB=5_3_routed.odb $$($(2)_ECO_VARS)) || { rm -f $$@; exit 1; }
@@ -201,16 +203,28 @@ $$($(2)_OUT)/$$($(2)_ECO_OUT): $$($(2)_OUT)/5_3_routed.odb $$($(2)_DIR)/stamps/e
 	  cp $$($(2)_OUT)/5_route.odb $$($(2)_OUT)/5_4_eco_$$(round)_input.odb && \
 	  $$(call orfs_run,$(1),$(3),$(notdir $(firstword $(12))),5_4_eco_$$(round),\
 	    ECO_ODB=5_4_eco_$$(round)_input.odb ECO_NAME=5_4_eco_$$(round) $$($(2)_ECO_VARS)) &&) true || { rm -f $$@; exit 1; }
+	$$(if $$($(2)_ECO_SLEW)$$($(2)_ECO_SWAP),mv $$($(2)_OUT)/5_route.odb $$@)
+
+ifneq ($$($(2)_ECO_SLEW),)
+$(2)_SLEW_OUT := $$(if $$($(2)_ECO_SWAP),5_5_slew.odb,5_route.odb)
+$$(eval $$(call stamp,$$($(2)_DIR)/stamps/slew,$$(call inputs_hash,$$($(2)_CONFIG),$$(if $$($(2)_ECO_SWAP),Threshold swaps,End),\
+  $(ROOT)/flow/lib/eco_slew.tcl $(ROOT)/flow/lib/eco_extract.tcl $$($(2)_SDC_ALL) $(11))))
+
+$$($(2)_OUT)/$$($(2)_SLEW_OUT): $$($(2)_OUT)/5_4_eco.odb $$($(2)_DIR)/stamps/slew
+	$$(call orfs_run,$(1),$(3),eco_slew.tcl,5_5_slew,ECO_ODB=5_4_eco.odb FLOW_SDC=$(strip $(or $(11),$(3))) \
+	  ECO_SWAP_SPEF=$$($(2)_ECO_SPEF)) || { rm -f $$@; exit 1; }
 	$$(if $$($(2)_ECO_SWAP),mv $$($(2)_OUT)/5_route.odb $$@)
+endif
 
 ifneq ($$($(2)_ECO_SWAP),)
+$(2)_SWAP_IN   := $$(if $$($(2)_ECO_SLEW),5_5_slew.odb,5_4_eco.odb)
+$(2)_SWAP_SPEF := $$(if $$($(2)_ECO_SLEW),5_5_slew_after.spef,$$($(2)_ECO_SPEF))
 $$(eval $$(call stamp,$$($(2)_DIR)/stamps/swap,$$(call inputs_hash,$$($(2)_CONFIG),End,\
   $(ROOT)/flow/lib/eco_swap.tcl $$($(2)_SDC_ALL) $(11))))
 
-$$($(2)_OUT)/5_route.odb: $$($(2)_OUT)/5_4_eco.odb $$($(2)_DIR)/stamps/swap
-	$$(call orfs_run,$(1),$(3),eco_swap.tcl,5_5_swap,ECO_ODB=5_4_eco.odb FLOW_SDC=$(strip $(or $(11),$(3))) \
-	  ECO_SWAP_SPEF=$$(if $$(filter 1,$$($(2)_ECO_ROUNDS)),5_4_eco,5_4_eco_$$($(2)_ECO_ROUNDS))_after.spef) \
-	  || { rm -f $$@; exit 1; }
+$$($(2)_OUT)/5_route.odb: $$($(2)_OUT)/$$($(2)_SWAP_IN) $$($(2)_DIR)/stamps/swap
+	$$(call orfs_run,$(1),$(3),eco_swap.tcl,5_5_swap,ECO_ODB=$$($(2)_SWAP_IN) FLOW_SDC=$(strip $(or $(11),$(3))) \
+	  ECO_SWAP_SPEF=$$($(2)_SWAP_SPEF)) || { rm -f $$@; exit 1; }
 endif
 endif
 

@@ -192,6 +192,15 @@ export ECO_SKIP_BUFFER_REMOVAL      = 1
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(wildcard $(TILE_VIEWS)/gemm_tile_typical.lib)
 
 # -----------------------------------------------------------------------------
+# Slew buffers
+# -----------------------------------------------------------------------------
+
+# After the repair round, a routed wire with a load over 300 ps at SS, 20 ps
+# inside sign-off's limit, gets a buffer halfway along (flow/lib/eco_slew.tcl).
+export ECO_SLEW_LIMIT               = 300
+export ECO_SLEW_BUFFER              = BUFx6f_ASAP7_75t_SL
+
+# -----------------------------------------------------------------------------
 # Threshold swaps
 # -----------------------------------------------------------------------------
 

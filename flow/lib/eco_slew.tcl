@@ -1,0 +1,173 @@
+# =============================================================================
+# eco_slew.tcl : buffers on routed wires over the slew limit
+# =============================================================================
+
+# Runs on the last repair round's database (ECO_ODB) and extraction
+# (ECO_SWAP_SPEF), before the threshold swaps. Each net with a load over
+# ECO_SLEW_LIMIT (ps) at the slow corner gets a buffer (ECO_SLEW_BUFFER)
+# halfway between its driver and those loads, placed around the locked
+# rest. In R31 one pin stayed over the limit after the repair round
+# (place27792/A, 322.8 ps at SS against 320 ps, 145 um from its BUFx6f
+# driver), and no twin of the same outline brought it under (RVT on the
+# load: 321.0 ps, R32 probe).
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(ECO_ODB)
+set block [ord::get_db_block]
+set eco_dir [file dirname [file normalize [info script]]]
+source [file join $eco_dir eco_extract.tcl]
+eco_cut_resistance
+remove_fillers
+
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SWAP_SPEF)
+}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+set_propagated_clock [all_clocks]
+
+# -----------------------------------------------------------------------------
+# Buffers
+# -----------------------------------------------------------------------------
+
+set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+sta::with_output_to_variable slew_report { report_check_types -max_slew -violators }
+set slow_loads [dict create]
+foreach line [split $slew_report "\n"] {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    if {[llength $pin] == 1 && [get_property $pin direction] eq "input"} {
+      dict lappend slow_loads [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set split_nets {}
+dict for {net_name pins} $slow_loads {
+  set net [$block findNet $net_name]
+  if {[$net getFirstOutput] eq "NULL"} {
+    puts "slew: $net_name has no cell driver and is left as it is"
+    continue
+  }
+  lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {($driver_x + double($sum_x) / [llength $pins]) / 2 / $dbu}]
+  set y [expr {($driver_y + double($sum_y) / [llength $pins]) / 2 / $dbu}]
+  insert_buffer -net [get_nets [string map {[ \\[ ] \\]} $net_name]] -load_pins $pins \
+                -buffer_cell $::env(ECO_SLEW_BUFFER) -location [list $x $y] \
+                -buffer_name slew_buffer -net_name slew_buffer_net
+  lappend split_nets $net_name
+  puts [format "slew: %s, %d loads behind a buffer at (%.1f, %.1f)" $net_name [llength $pins] $x $y]
+}
+puts "slew: [llength $split_nets] nets split"
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match slew_buffer* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+# Every net keeps its guides and the new ones get theirs from a new global
+# route, and then every signal wire is taken up and routed again in the
+# guides. Routing only the split nets stopped in the first pass on a pin
+# without an access point on a net that no stage had touched (DRT-1231,
+# u_center/u_check_sum/u_level2/_101_/A), on the repair round's database and
+# on the swapped one (R32 trials), as in R27's second round.
+set kept_guides [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+                      [$box xMax] [$box yMax] [$guide isCongested]]
+  }
+  dict set kept_guides [$net getName] $guides
+  odb::dbWire_destroy [$net getWire]
+}
+foreach net_name $split_nets {
+  dict unset kept_guides $net_name
+}
+puts "slew: wires of [dict size $kept_guides] nets taken up, their guides kept"
+
+source $::env(FASTROUTE_TCL)
+set grt_args $::env(GLOBAL_ROUTE_ARGS)
+if {[env_var_equals ECO_ALLOW_CONGESTION 1]} {
+  lappend grt_args -allow_congestion
+}
+global_route -congestion_report_file $::env(REPORTS_DIR)/5_5_slew_congestion.rpt {*}$grt_args
+dict for {name guides} $kept_guides {
+  set net [$block findNet $name]
+  $net clearGuides
+  foreach guide $guides {
+    lassign $guide layer via_layer x1 y1 x2 y2 congested
+    set box [odb::Rect]
+    $box init $x1 $y1 $x2 $y2
+    odb::dbGuide_create $net $layer $via_layer $box $congested
+  }
+}
+
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_5_slew_drc.rpt -verbose 1 {*}$route_args
+if {![design_is_routed]} {
+  error "slew: the design has unrouted nets"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_5_slew_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Extraction drops the router's patches, so the database is written first.
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+eco_extract_write 5_5_slew_after
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_5_slew_after.spef
+}
+sta::delays_invalid
+puts "== slew buffers, after routing, extracted"
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -violators
