@@ -7,10 +7,9 @@ import argparse
 import os
 import re
 import shutil
-import signal
-import subprocess
 import sys
-import time
+
+from sby_task import CheckError, run_task as run_sby
 
 FORMAL = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(FORMAL)
@@ -30,10 +29,6 @@ MUTANT_HEADER = "module row_checker_mutant\n"
 PROOF_BASE = 4
 SELF_TEST_BASE = 200
 OUTPUT_ASSERTIONS = ("check_valid_equal", "check_results_equal", "check_outcome_equal")
-
-
-class CheckError(Exception):
-    pass
 
 
 # ------------------------------------------------------------------------------
@@ -71,38 +66,8 @@ def write_mutant(base, name):
 # ------------------------------------------------------------------------------
 
 def run_task(task):
-    """Run one sby task and return its status word and log text."""
-    workdir = os.path.join(BUILD, task)
-    command = ["sby", "-f", "-j", "2", "-d", os.path.relpath(workdir, FORMAL), SBY_FILE, task]
-    environment = dict(os.environ, TMPDIR="/tmp")
-    print(f"run: (cd formal && {' '.join(command)})")
-
-    start = time.monotonic()
-    process = subprocess.Popen(command, cwd=FORMAL, env=environment, stdout=subprocess.PIPE,
-                               stderr=subprocess.STDOUT, text=True, start_new_session=True)
-    try:
-        output, _ = process.communicate(timeout=TASK_LIMIT_S)
-    except subprocess.TimeoutExpired:
-        os.killpg(process.pid, signal.SIGTERM)
-        process.communicate()
-        raise CheckError(f"{task}: no result within {TASK_LIMIT_S} s")
-    elapsed = time.monotonic() - start
-
-    with open(os.path.join(BUILD, f"{task}.log"), "w") as handle:
-        handle.write(output)
-
-    done = re.findall(r"DONE \((\w+), rc=(\d+)\)", output)
-    if not done:
-        tail = "\n".join(output.splitlines()[-15:])
-        raise CheckError(f"{task}: sby gave no result (exit {process.returncode})\n{tail}")
-    status = done[-1][0]
-
-    for line in output.splitlines():
-        if "summary:" in line or "DONE" in line:
-            print("  " + line.split("] ", 1)[-1])
-    print(f"  {task}: {status} in {elapsed:.0f} s")
-    return status, output
-
+    """Run one task of the proof file."""
+    return run_sby(SBY_FILE, task, task, TASK_LIMIT_S)
 
 # ------------------------------------------------------------------------------
 # Proof and self-test

@@ -8,10 +8,10 @@ import json
 import os
 import re
 import shutil
-import signal
 import subprocess
 import sys
-import time
+
+from sby_task import CheckError, run_task as run_sby
 
 FORMAL = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(FORMAL)
@@ -53,10 +53,6 @@ LANE_REGISTERS = ("tree_sum", "tree_carry", "u_accumulator.half_sum", "u_accumul
 AFFECTED = ("tree_valid", "block_valid", "half_nan", "block_nan", "sum_valid", "sum_phase", "sum_data",
             "sum_nan") + tuple(lane + name for lane in LANES for name in LANE_REGISTERS)
 MUTATED = "product_valid"
-
-
-class CheckError(Exception):
-    pass
 
 
 # ------------------------------------------------------------------------------
@@ -198,39 +194,8 @@ def write_shared():
 # ------------------------------------------------------------------------------
 
 def run_task(task, sby_file=SBY_FILE, name=None):
-    """Run one sby task and return its status word and log text."""
-    name = name or f"product_valid_{task}"
-    workdir = os.path.join(BUILD, name)
-    command = ["sby", "-f", "-j", "2", "-d", os.path.relpath(workdir, FORMAL), sby_file, task]
-    environment = dict(os.environ, TMPDIR="/tmp")
-    print(f"run: (cd formal && {' '.join(command)})")
-
-    start = time.monotonic()
-    process = subprocess.Popen(command, cwd=FORMAL, env=environment, stdout=subprocess.PIPE,
-                               stderr=subprocess.STDOUT, text=True, start_new_session=True)
-    try:
-        output, _ = process.communicate(timeout=TASK_LIMIT_S)
-    except subprocess.TimeoutExpired:
-        os.killpg(process.pid, signal.SIGTERM)
-        process.communicate()
-        raise CheckError(f"{name}: no result within {TASK_LIMIT_S} s")
-    elapsed = time.monotonic() - start
-
-    with open(os.path.join(BUILD, f"{name}.log"), "w") as handle:
-        handle.write(output)
-
-    done = re.findall(r"DONE \((\w+), rc=(\d+)\)", output)
-    if not done:
-        tail = "\n".join(output.splitlines()[-15:])
-        raise CheckError(f"{name}: sby gave no result (exit {process.returncode})\n{tail}")
-    status = done[-1][0]
-
-    for line in output.splitlines():
-        if "summary:" in line or "DONE" in line:
-            print("  " + line.split("] ", 1)[-1])
-    print(f"  {name}: {status} in {elapsed:.0f} s")
-    return status, output
-
+    """Run one task of a proof file, by default the tile's."""
+    return run_sby(sby_file, task, name or f"product_valid_{task}", TASK_LIMIT_S)
 
 # ------------------------------------------------------------------------------
 # Proof and self-test

@@ -30,6 +30,7 @@ The directory contains the files below.
 | `base_exponent_mutant.sby` | the proof, the self-test and the output self-test tasks    |
 | `base_exponent_miter.sv`   | both copies on shared inputs, with the properties          |
 | `icg_model.sv`             | model of `ICGx1_ASAP7_75t_L` for the clock gates           |
+| `sby_task.py`              | one SymbiYosys task run, shared with the proof of section 9 |
 
 The mutant copy is written at run time to
 `build/formal/row_checker_mutant_prove.sv` (or `_selftest.sv`) by an exact
