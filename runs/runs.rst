@@ -44,6 +44,9 @@ R28    gemm_engine   sign-off         -19.5     -85       -4.4      0         0 
 R29    gemm_engine   repair (flow)    met       0         +2.3      n/a       0      n/a
 R30    gemm_engine   sign-off         -7.4      -8        +6.0      0         0      9,311 (own cells)
 R31    gemm_engine   sign-off         -0.5      -0.5      +6.0      0         0      9,311 (own cells)
+R32    gemm_engine   sign-off         +3.6      0         +4.4      0         0      9,311 (own cells)
+R33    gemm_engine   sign-off         +2.9      0         +5.3      0         0      9,311 (own cells)
+R34    gemm_engine   sign-off         +2.9      0         +5.3      0         0      9,311 (own cells)
 =====  ============  ===============  ========  ========  ========  ========  =====  ==========
 
 The records are R01 (first synthesis of the tile), R02 (first placement of
@@ -74,6 +77,9 @@ the build and signed off), R29 (threshold swaps after the engine's
 repair round, in the build; flow figures after the swaps, where no
 endpoint was under zero), R30 (the round without buffer removal and the
 swaps, signed off) and R31 (the swaps as a stage of their own, on the
-constraints read afresh, signed off); R29 to R31 are in one record.
+constraints read afresh, signed off); R29 to R31 are in one record. R32
+(clock leaf and capture clock swaps, signed off), R33 (slew buffers before
+the swaps, signed off) and R34 (R33's layout signed off with the pending
+list brought up to date) are in one record.
 GR marks an overflow from a scratch global route of the placement. The R12 figures include the scan-enable
 paths that the flow times and sign-off holds constant.

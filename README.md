@@ -9,12 +9,11 @@ center reduction, the checker, the output queue and a register ring node. A
 cycles. A check column carried through the same datapath catches arithmetic
 faults, and a failed 64-row block is replayed from the buffer.
 
-![Engine with its eight tiles, final database of run R31](runs/pictures/engine_routed_r31.png)
+![Engine with its eight tiles, final database of run R33](runs/pictures/engine_routed_r33.png)
 
-The design is not signed off. This release is the first full pass: both
-levels are laid out to GDS and the sign-off command has been run on each.
-The tile passes sign-off (R22, and again as R28 after its repair stage
-was rerun with the same result); the engine does not (R31).
+Both levels are laid out to GDS and pass sign-off: the tile in R22 (and
+again as R28 after its repair stage was rerun with the same result), the
+engine in R34, on R33's layout.
 The RTL is frozen (specification, section 10).
 
 ## Targets
@@ -22,26 +21,26 @@ The RTL is frozen (specification, section 10).
 The table gives each target of the specification against the figure measured
 so far, with the run that measured it (records in `runs/`). Figures come
 from commit 1948432 (tile layout, R18) with the sign-off constraints of
-commit f7e71fe (tile sign-off, R22), commit d427f3c (engine, R31, its
-clock tree and routing from commit b663890 as in R25, built and signed
-off on R18's tile) and the commits that runs R11 to R16 name.
+commit f7e71fe (tile sign-off, R22), commit bf0a319 (engine, R33 and
+R34, its clock tree and routing from commit b663890 as in R25, built and
+signed off on R18's tile) and the commits that runs R11 to R16 name.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Main clock, tile | 889 ps at SS, 5% OCV | +1.2 ps setup WNS at SS, +3.3 ps hold WNS at FF, with the clock port driven by BUFx8_ASAP7_75t_L (sign-off passed) | R22 |
-| Main clock, engine | 889 ps at SS, 5% OCV | -0.5 ps setup WNS at SS (1 endpoint, a scan input port path), hold met at every corner, worst +6.0 ps at FF (sign-off, missed); R30 had -7.4 ps, R28 -19.5 ps and -4.4 ps, R25 -73.3 ps and -12.7 ps | R31, R30, R28 |
+| Main clock, engine | 889 ps at SS, 5% OCV | +2.9 ps setup WNS at SS, +5.3 ps hold WNS at FF, port registers within 39.5 ps of the mean clock arrival against 44.5 ps (sign-off passed); R31 had -0.5 ps and 55.2 ps, R28 -19.5 ps and -4.4 ps | R33, R34 |
 | Placement timing, engine | -45 ps at most | -8.0 ps, scan-enable pins only (all functional paths met) | R12 |
 | Outline | 1.6:1, channels at most 12 um | 582.336 x 365.040 um (1.595:1), 10.4 um tile channels | R13 |
 | Throughput | 2.0 cycles per row at most | 2.000 | R13 |
 | Latency | 17 edges at most | 15, fresh and replayed rows | R14 |
 | Tile size | 27,000 cells planned | 48,051 at 2 columns | R11 |
-| Engine own size | 20,000 cells planned, 40,000 at most | 50,659 at synthesis (over the ceiling), 76,722 placed and routed | R31 |
+| Engine own size | 20,000 cells planned, 40,000 at most | 50,659 at synthesis (over the ceiling), 76,723 placed and routed | R33 |
 | Tile utilization | 58% | 57.3% placed, 61.1% routed | R11 |
-| SLVT share | 25% of cells at most | tile 0.56%, engine 4.60% | R18, R31 |
-| Static IR drop | 3% per rail (1.0% tile, 2.0% engine) | tile 0.284% VDD and 0.276% VSS, engine 0.892% and 0.881%, 1.176% and 1.157% in sum | R18, R31 |
+| SLVT share | 25% of cells at most | tile 0.56%, engine 5.15% | R18, R33 |
+| Static IR drop | 3% per rail (1.0% tile, 2.0% engine) | tile 0.284% VDD and 0.276% VSS, engine 0.893% and 0.880%, 1.177% and 1.156% in sum | R18, R33 |
 | Layers | tile M1 to M6, engine M1 to M7 | as specified | R11, R13 |
-| Power, workload at TT | none given | tile 21.5 mW, engine 265.2 mW | R18, R31 |
-| DRC | none | tile 0, engine 0 (routing check, LVS and the deck pass) | R18, R31 |
+| Power, workload at TT | none given | tile 21.5 mW, engine 265.2 mW | R18, R33 |
+| DRC | none | tile 0, engine 0 (routing check, LVS and the deck pass) | R18, R33 |
 
 ## Use
 
@@ -57,7 +56,7 @@ Python 3. `make model` also needs Debian's `rumur`.
 | `make tile`, `make engine` | one level from RTL to GDS and its SS, TT and FF views |
 | `make tile-cts`, `tile-grt`, `tile-route`, `tile-gds` | one level up to a stage (likewise `engine-*`) |
 | `make model` | the two Murphi models of the replay protocol |
-| `make formal` | the proof that the row checker's surviving mutant is equivalent, and its self-test |
+| `make formal` | the proofs that the engine's two surviving mutants are equivalent, and their self-tests |
 | `python3 model/make_cases.py` | regenerates the case sets in `tests/cases/` |
 
 `build/` holds every result and is not committed. A stage is run again when
@@ -76,33 +75,34 @@ stands in `signoff/pending`.
 
 ## Open
 
-Every open sign-off item stands in `signoff/pending` with its figure and
-cause. The main ones:
+No sign-off item is open. The own targets that are missed, and the
+weaknesses known, stand below and in `signoff/pending`.
 
-- The engine misses the main clock by 0.5 ps at SS on one endpoint
-  (R31): `scan_in[10]` to `u_tile_5/scan_in[4]`, a port path whose three
-  buffers are all SLVT. Hold is met at every corner. The repair on the
-  routed database now keeps every buffer, and threshold swaps after it
-  (`flow/lib/eco_swap.tcl`, a stage of its own) take setup from -26.3 ps
-  to this on the flow's extraction and fix hold at FF; they move no cell
-  and no wire. The swaps read the constraints afresh; the repair round
-  before them still reads the routing stage's written constraints, whose
-  port delays count from a register some 50 ps before the routed mean
-  clock arrival at SS, so it sees input paths about 50 ps better than
-  sign-off does (R31 record). A second round of the repair itself stopped
-  in detailed routing on a pin without an access point (DRT-1231) and is
-  not run. R26's trial that moves the clock gates to their registers
-  (branch `r26-clock-gate-place`) was not routed.
-- 330 of the engine's 1,464 port registers lie up to 55.2 ps from the
-  mean clock arrival at SS against 44.5 ps (R31). They all sit on 24
-  leaves of the two gated input trees (`u_weight_register/weight_clk` and
-  the clone of `u_input/input_clk`), which run early at SS and late at FF
-  against the mean of all registers. The fix belongs in the clock tree stage: delaying those
-  trees after routing would also delay the tile-input paths that set the
-  setup figure.
-- One pin misses the slew limit at SS by 2.8 ps (`place27792/A`, 0.3228
-  ns against 0.32 ns, at the end of a long routed wire; R31). R28 had 13;
-  11 of them sat on nets that the repair had made by removing a buffer.
+- The engine closed on stages after routing (R32, R33). A slew stage
+  (`flow/lib/eco_slew.tcl`) buffers the one long wire left over the limit
+  and routes every net again in its guides, since routing the split net
+  alone stopped on a pin without an access point (DRT-1231). Threshold
+  swaps (`flow/lib/eco_swap.tcl`) then take early clock leaves and one
+  tile clock buffer to RVT and fix setup and hold with data cells; they
+  move no cell and no wire. The repair round before them still reads the
+  routing stage's written constraints, whose port delays count from a
+  register some 50 ps before the routed mean clock arrival at SS, so it
+  sees input paths about 50 ps better than sign-off does (R31 record);
+  the swaps read the constraints afresh. `flow/lib/eco_slew.tcl` repeats
+  the repair round's routing steps from `flow/lib/eco.tcl`, which was not
+  changed because the tile's repair stage hashes it, and the swaps'
+  loading steps from `flow/lib/eco_swap.tcl`.
+- The clock tree stage balances the gated trees' leaves on the mean of
+  both corners, which left them 45 to 55 ps early at SS (R31); the fix is
+  the swap stage's, not the tree's. R26's trial that moves the clock
+  gates to their registers (branch `r26-clock-gate-place`) was not routed.
+- Flat timing across both levels (`scripts/flat_timing.py`, R33) misses
+  hold by 2.5 ps at FF on 3 endpoints inside tiles 6, 7 and 3
+  (`u_beat_select/beat_weights[48]` to `wgt_data_q[105]`), where the
+  tile's own sign-off reads +3.3 ps, and reads the register clock skew
+  of the whole clock at 162.9 ps at SS against its 40 ps, set mostly by
+  the engine's far leaf buffers, which stand up to 134 ps after the mean;
+  flat setup is met (+7.5 ps).
 - The limit that adds 3.0 mW to each SRAM's own Liberty power overstates
   the specification's 3 mW per SRAM. The engine's IR check passes with it
   (R20, R25, R28), so no pending row carries it.
