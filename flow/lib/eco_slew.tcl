@@ -101,9 +101,9 @@ check_placement -verbose
 # Every net keeps its guides and the new ones get theirs from a new global
 # route, and then every signal wire is taken up and routed again in the
 # guides. Routing only the split nets on the swapped database stopped in the
-# first pass on a pin without an access point on a net that no stage had
-# touched (DRT-1231, u_center/u_check_sum/u_level2/_101_/A), as R27's second
-# repair round had; on the repair round's database the first pass met the
+# first pass on a pin without an access point, on a net whose pins and
+# cells no stage had changed (DRT-1231, u_center/u_check_sum/u_level2/_101_/A),
+# as R27's second repair round had; on the repair round's database the first pass met the
 # same 34 violations, and that trial was stopped (R32).
 set kept_guides [dict create]
 foreach net [$block getNets] {
