@@ -75,7 +75,10 @@ outside the build) did not finish. On R32's swapped database the first
 pass of detailed routing met 34 violations and stopped ten minutes in on
 a pin without an access point (DRT-1231,
 ``u_center/u_check_sum/u_level2/_101_/A``), the pin on which R27's second
-repair round had stopped; no stage had touched that cell or its net. On
+repair round had stopped. The net's pins, cells and masters were as
+routed, and only its wire had been reworked by the repair round's
+detailed routing (a probe compared it in ``5_3_routed.odb`` and
+``5_4_eco.odb``). On
 the repair round's database the first pass met the same 34 violations by
 its middle, and the trial was stopped. The stage therefore routes every
 net again in the kept guides, as ``signoff help closing`` suggests.
@@ -192,6 +195,14 @@ Liberty views, which the clone wrote again. The project's build was then
 brought level with that copy (``rsync -a -c``: the same files, with the
 copy's stamps and dates), and ``make -n engine`` and ``make -n tile`` find
 nothing to do.
+
+Commit 68ae371 corrected that comment again (the net of the DRT-1231 pin
+had kept its pins and cells, not its wire), which changes the stamp once
+more. The same rebuild under it was started in the clone and stopped at
+landing, in the second pass of detailed routing; its first two passes
+left 22,725 and 3,713 violations, as R33's did. The project's build
+therefore holds bf0a319's stamps, and ``make engine`` at 68ae371 runs the
+slew stage, the swaps and the final stage again.
 
 .. image:: pictures/engine_routed_r33.png
    :width: 480
