@@ -52,7 +52,7 @@ Python 3. `make model` also needs Debian's `rumur`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off checks of the RTL and bench with coverage and mutants, the flow through the tile's global placement and the engine's synthesis, early sign-off of both levels, the floorplan check, the mutant proof, the own checks' self-tests and the placed tile's scan and reset checks |
-| `make signoff` | both levels from RTL to GDS and views, `signoff run` on each, and the own checks; the list of next work goes to `build/signoff/next_work.txt` |
+| `make signoff` | both levels from RTL to GDS and views, `signoff run` on each, and the own checks; the list of next work goes to `build/signoff/next_work.txt`. The tile's sign-off (`SIDE_CORES` threads, default 6) runs beside the engine's layout (`NUM_CORES` threads), and the engine's own checks beside its sign-off |
 | `make tile`, `make engine` | one level from RTL to GDS and its SS, TT and FF views |
 | `make tile-cts`, `tile-grt`, `tile-route`, `tile-gds` | one level up to a stage (likewise `engine-*`) |
 | `make model` | the two Murphi models of the replay protocol |
