@@ -8,13 +8,16 @@ import os
 import re
 import shutil
 import sys
+import tempfile
 
+from guard_cases import edited_copy, expect_failure
 from sby_task import CheckError, run_task as run_sby
 
 FORMAL = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(FORMAL)
 BUILD = os.path.join(ROOT, "build", "formal")
-SOURCE = os.path.join(ROOT, "rtl", "center", "row_checker.sv")
+RTL = os.path.join(ROOT, "rtl")
+SOURCE = os.path.join("center", "row_checker.sv")
 HARNESS = os.path.join(FORMAL, "base_exponent_miter.sv")
 SBY_FILE = "base_exponent_mutant.sby"
 TOOLS = ("sby", "yosys", "yosys-smtbmc", "yices-smt2")
@@ -35,27 +38,34 @@ OUTPUT_ASSERTIONS = ("check_valid_equal", "check_results_equal", "check_outcome_
 # Mutant source
 # ------------------------------------------------------------------------------
 
-def check_harness():
-    with open(HARNESS) as handle:
+def check_tools(path=None):
+    missing = [tool for tool in TOOLS if shutil.which(tool, path=path) is None]
+    if missing:
+        raise CheckError(f"missing tools: {' '.join(missing)}")
+
+
+def check_harness(harness=HARNESS):
+    with open(harness) as handle:
         found = re.findall(r"MUTANT_BASE = 9'd(\d+);", handle.read())
     if found != [str(PROOF_BASE)]:
-        raise CheckError(f"{HARNESS}: MUTANT_BASE is {found}, expected 9'd{PROOF_BASE}")
+        raise CheckError(f"{harness}: MUTANT_BASE is {found}, expected 9'd{PROOF_BASE}")
 
 
-def write_mutant(base, name):
+def write_mutant(base, name, rtl=RTL, build=BUILD):
     """Write the mutant copy that the sby tasks read as row_checker_mutant_NAME.sv."""
-    with open(SOURCE) as handle:
+    source = os.path.join(rtl, SOURCE)
+    with open(source) as handle:
         text = handle.read()
 
     for needle in (ORIGINAL_LINE, ORIGINAL_HEADER):
         count = text.count(needle)
         if count != 1:
-            raise CheckError(f"{SOURCE}: expected exactly one {needle.strip()!r}, found {count}")
+            raise CheckError(f"{source}: expected exactly one {needle.strip()!r}, found {count}")
 
     mutant_line = ORIGINAL_LINE.replace("9'd0", f"9'd{base}")
     text = text.replace(ORIGINAL_LINE, mutant_line).replace(ORIGINAL_HEADER, MUTANT_HEADER)
 
-    path = os.path.join(BUILD, f"row_checker_mutant_{name}.sv")
+    path = os.path.join(build, f"row_checker_mutant_{name}.sv")
     with open(path, "w") as handle:
         handle.write(text)
     print(f"mutant: {os.path.relpath(path, ROOT)} ({mutant_line})")
@@ -68,6 +78,39 @@ def write_mutant(base, name):
 def run_task(task):
     """Run one task of the proof file."""
     return run_sby(SBY_FILE, task, task, TASK_LIMIT_S)
+
+# ------------------------------------------------------------------------------
+# Guard cases
+# ------------------------------------------------------------------------------
+
+# Each case is one bad copy of a source, and the message its guard must give.
+MUTANT_CASES = (
+    ("mutated line duplicated", ((ORIGINAL_LINE, f"{ORIGINAL_LINE}\n  {ORIGINAL_LINE}", 1),),
+     f"expected exactly one {ORIGINAL_LINE!r}, found 2"),
+    ("mutated line reworded", ((ORIGINAL_LINE, ORIGINAL_LINE.replace("9'd0", "9'd1"), 1),),
+     f"expected exactly one {ORIGINAL_LINE!r}, found 0"),
+    ("module renamed", ((ORIGINAL_HEADER, "module row_checker_core\n", 1),),
+     f"expected exactly one {ORIGINAL_HEADER.strip()!r}, found 0"),
+)
+
+
+def check_guards():
+    """Give every source guard one bad input and require it to raise CheckError."""
+    print("guards:")
+    with tempfile.TemporaryDirectory(prefix="base_exponent_guards_") as scratch:
+        empty = os.path.join(scratch, "empty")
+        os.mkdir(empty)
+        expect_failure("no tools on PATH", f"missing tools: {' '.join(TOOLS)}", check_tools, empty)
+
+        harness = os.path.basename(HARNESS)
+        edit = (f"MUTANT_BASE = 9'd{PROOF_BASE};", f"MUTANT_BASE = 9'd{SELF_TEST_BASE};", 1)
+        copy = edited_copy(FORMAL, harness, (edit,), scratch)
+        expect_failure(f"harness MUTANT_BASE {SELF_TEST_BASE}", f"MUTANT_BASE is ['{SELF_TEST_BASE}']", check_harness,
+                       os.path.join(copy, harness))
+
+        for case, edits, expected in MUTANT_CASES:
+            copy = edited_copy(RTL, SOURCE, edits, scratch)
+            expect_failure(case, expected, write_mutant, PROOF_BASE, "guard", copy, scratch)
 
 # ------------------------------------------------------------------------------
 # Proof and self-test
@@ -83,6 +126,7 @@ def prove():
 
 
 def self_test():
+    check_guards()
     write_mutant(SELF_TEST_BASE, "selftest")
 
     status, output = run_task("selftest")
@@ -100,19 +144,18 @@ def self_test():
 def main():
     parser = argparse.ArgumentParser(description="Prove the row checker base exponent mutant equivalent.")
     parser.add_argument("--self-test", action="store_true",
-                        help=f"prove the non-equivalent 9'd{SELF_TEST_BASE} mutant and expect it to fail")
+                        help=f"expect every source guard to reject a bad copy, and the non-equivalent "
+                             f"9'd{SELF_TEST_BASE} mutant to fail")
     arguments = parser.parse_args()
 
     try:
-        missing = [tool for tool in TOOLS if shutil.which(tool) is None]
-        if missing:
-            raise CheckError(f"missing tools: {' '.join(missing)}")
+        check_tools()
         check_harness()
         os.makedirs(BUILD, exist_ok=True)
 
         if arguments.self_test:
             self_test()
-            print("base_exponent_mutant self-test: PASS (the non-equivalent mutant fails)")
+            print("base_exponent_mutant self-test: PASS (the guards and the non-equivalent mutant fail)")
         else:
             prove()
             print("base_exponent_mutant: PASS (equivalent, unbounded proof)")

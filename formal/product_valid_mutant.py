@@ -10,17 +10,20 @@ import re
 import shutil
 import subprocess
 import sys
+import tempfile
+from copy import deepcopy
 
+from guard_cases import edited_copy, expect_failure
 from sby_task import CheckError, run_task as run_sby
 
 FORMAL = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(FORMAL)
 BUILD = os.path.join(ROOT, "build", "formal")
 RTL = os.path.join(ROOT, "rtl")
-SOURCE = os.path.join(RTL, "tile", "gemm_tile.sv")
-PACKAGE = os.path.join(RTL, "gemm_pkg.sv")
-ENGINE = os.path.join(RTL, "engine", "gemm_engine.sv")
-CENTER = os.path.join(RTL, "center", "center_reduction.sv")
+SOURCE = os.path.join("tile", "gemm_tile.sv")
+PACKAGE = "gemm_pkg.sv"
+ENGINE = os.path.join("engine", "gemm_engine.sv")
+CENTER = os.path.join("center", "center_reduction.sv")
 SBY_FILE = "product_valid_mutant.sby"
 ENVIRONMENT_SBY_FILE = "product_valid_environment.sby"
 SHARED_FILE = os.path.join(BUILD, "product_valid_shared.ys")
@@ -59,33 +62,42 @@ MUTATED = "product_valid"
 # Sources
 # ------------------------------------------------------------------------------
 
-def check_sources():
+def check_tools(path=None):
+    missing = [tool for tool in TOOLS if shutil.which(tool, path=path) is None]
+    if missing:
+        raise CheckError(f"missing tools: {' '.join(missing)}")
+
+
+def check_sources(rtl=RTL):
     """Fail when the sources no longer match what the miter and its argument take."""
-    with open(PACKAGE) as handle:
+    package = os.path.join(rtl, PACKAGE)
+    with open(package) as handle:
         columns = re.findall(r"localparam int COLUMNS\s*=\s*(\d+);", handle.read())
     if columns != ["2"]:
-        raise CheckError(f"{PACKAGE}: COLUMNS is {columns}, the miter's probes are written for 2")
+        raise CheckError(f"{package}: COLUMNS is {columns}, the miter's probes are written for 2")
 
     # The center must read the tile's valid and phase in its assertions alone.
-    for path, allowed in ((CENTER, ("input", "assert property")), (ENGINE, ("logic", ".sum_valid", ".sum_phase"))):
+    for source, allowed in ((CENTER, ("input", "assert property")), (ENGINE, ("logic", ".sum_valid", ".sum_phase"))):
+        path = os.path.join(rtl, source)
         with open(path) as handle:
             for number, line in enumerate(handle, 1):
                 if re.search(r"\bsum_(valid|phase)\b", line) and not any(word in line for word in allowed):
                     raise CheckError(f"{path}:{number}: sum_valid or sum_phase is read: {line.strip()}")
 
 
-def write_mutant(value, name):
+def write_mutant(value, name, rtl=RTL, build=BUILD):
     """Write the mutant copy that the sby tasks read as gemm_tile_mutant.sv."""
-    with open(SOURCE) as handle:
+    source = os.path.join(rtl, SOURCE)
+    with open(source) as handle:
         text = handle.read()
 
     for original, mutant, expected in SUBSTITUTIONS:
         count = text.count(original)
         if count != expected:
-            raise CheckError(f"{SOURCE}: expected {expected} of {original.strip()!r}, found {count}")
+            raise CheckError(f"{source}: expected {expected} of {original.strip()!r}, found {count}")
         text = text.replace(original, mutant.format(value=value))
 
-    path = os.path.join(BUILD, f"gemm_tile_mutant_{name}.sv")
+    path = os.path.join(build, f"gemm_tile_mutant_{name}.sv")
     with open(path, "w") as handle:
         handle.write(text)
     print(f"mutant: {os.path.relpath(path, ROOT)} (product_valid stuck at {value})")
@@ -95,15 +107,15 @@ def write_mutant(value, name):
 # Shared registers
 # ------------------------------------------------------------------------------
 
-def read_tile():
+def read_tile(rtl=RTL, build=BUILD):
     """Flatten the original tile with Yosys and return its module from the JSON netlist."""
-    netlist = os.path.join(BUILD, "product_valid_tile.json")
-    sources = [os.path.join(RTL, "gemm_pkg.sv"), os.path.join(RTL, "lib", "clock_gate.sv"),
+    netlist = os.path.join(build, "product_valid_tile.json")
+    sources = [os.path.join(rtl, "gemm_pkg.sv"), os.path.join(rtl, "lib", "clock_gate.sv"),
                os.path.join(FORMAL, "icg_model.sv")]
-    sources += [os.path.join(RTL, "tile", f"{name}.sv") for name in TILE_FILES]
+    sources += [os.path.join(rtl, "tile", f"{name}.sv") for name in TILE_FILES]
     script = "; ".join((f"read_slang --top gemm_tile {' '.join(sources)}", "hierarchy -top gemm_tile", "proc",
                         "flatten", "chformal -remove", "opt_clean", f"write_json {netlist}"))
-    log = os.path.join(BUILD, "product_valid_tile.log")
+    log = os.path.join(build, "product_valid_tile.log")
     result = subprocess.run(["yosys", "-q", "-l", log, "-p", script], env=dict(os.environ, TMPDIR="/tmp"),
                             stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT, timeout=600)
     if result.returncode != 0:
@@ -136,15 +148,17 @@ def fan_out(module, start):
     return {name for name in seen if module["cells"][name]["type"] == "$dff"}
 
 
-def write_shared():
+def write_shared(module, path=SHARED_FILE):
     """Write the commands that give the mutant the original's flops outside the fan-out."""
-    module = read_tile()
     cells = module["cells"]
     nets = {name: net["bits"] for name, net in module["netnames"].items() if not net.get("hide_name")}
 
     kinds = {cell["type"] for cell in cells.values()} & {"$adff", "$sdff", "$dffe", "$aldff", "$dffsr", "$ff"}
     if kinds:
         raise CheckError(f"tile: flop kinds {sorted(kinds)} are not handled")
+
+    if MUTATED not in nets:
+        raise CheckError(f"tile: no register {MUTATED}")
 
     flops = {name for name, cell in cells.items() if cell["type"] == "$dff"}
     q_bits = {name: cells[name]["connections"]["Q"] for name in flops}
@@ -181,7 +195,7 @@ def write_shared():
         raise CheckError("tile: the shared wires do not cover the shared flops exactly once")
 
     ordered = sorted(wires)
-    with open(SHARED_FILE, "w") as handle:
+    with open(path, "w") as handle:
         handle.write("# Written by product_valid_mutant.py from the flattened tile.\n")
         for wire in ordered:
             handle.write(f"connect -nomap -set mutant.{wire} original.{wire}\n")
@@ -196,6 +210,116 @@ def write_shared():
 def run_task(task, sby_file=SBY_FILE, name=None):
     """Run one task of a proof file, by default the tile's."""
     return run_sby(sby_file, task, name or f"product_valid_{task}", TASK_LIMIT_S)
+
+# ------------------------------------------------------------------------------
+# Guard cases
+# ------------------------------------------------------------------------------
+
+# Each case is one bad copy of a source, and the message its guard must give.
+# The check lane's tree_enable is the only one indented by four spaces.
+CHECK_LANE_EDIT = ("\n    .tree_enable    (product_valid),", "\n    .tree_enable    (act_valid_q),", 1)
+
+SOURCE_CASES = (
+    ("COLUMNS set to 4", PACKAGE,
+     (("COLUMNS       = 2;", "COLUMNS       = 4;", 1),),
+     "COLUMNS is ['4'], the miter's probes are written for 2"),
+    ("center reads sum_valid", CENTER,
+     (("endmodule", "  assign sampled_valid = sum_valid[0];\n\nendmodule", 1),),
+     "sum_valid or sum_phase is read: assign sampled_valid = sum_valid[0];"),
+    ("engine reads sum_phase", ENGINE,
+     (("endmodule", "  assign sampled_phase = sum_phase[4];\n\nendmodule", 1),),
+     "sum_valid or sum_phase is read: assign sampled_phase = sum_phase[4];"),
+)
+
+MUTANT_CASES = (
+    ("tree_valid line duplicated",
+     (("tree_valid <= product_valid;", "tree_valid <= product_valid;\n      tree_valid <= product_valid;", 1),),
+     "expected 1 of 'tree_valid <= product_valid;', found 2"),
+    ("tree_valid line reworded",
+     (("tree_valid <= product_valid;", "tree_valid <= product_valid & ~rst;", 1),),
+     "expected 1 of 'tree_valid <= product_valid;', found 0"),
+    ("check lane tree_enable reworded",
+     (CHECK_LANE_EDIT,),
+     "expected 2 of '.tree_enable    (product_valid),', found 1"),
+    ("module renamed",
+     (("module gemm_tile\n", "module gemm_tile_core\n", 1),),
+     "expected 1 of 'module gemm_tile', found 0"),
+)
+
+NETLIST_CASES = (
+    ("tile does not elaborate",
+     (("endmodule", "endmodule\n\nnot a module\n", 1),),
+     "yosys could not read the tile (exit 1)"),
+    ("asynchronous reset",
+     (("always_ff @(posedge clk) begin\n    if (rst) begin\n      act_valid_q",
+       "always_ff @(posedge clk or posedge rst) begin\n    if (rst) begin\n      act_valid_q", 1),),
+     "tile: flop kinds ['$aldff'] are not handled"),
+    ("product_valid renamed",
+     (("product_valid", "product_ready", None),),
+     f"tile: no register {MUTATED}"),
+    ("product_valid not a flop",
+     (("      product_valid <= 1'b0;\n", "", 1),
+      ("      product_valid <= act_valid_q;\n", "", 1),
+      ("  assign half_enable", "  assign product_valid = act_valid_q & ~rst;\n  assign half_enable", 1)),
+     f"tile: expected one flop for {MUTATED}, found 0"),
+    ("half_nan renamed",
+     (("half_nan", "half_held_nan", None),),
+     "tile: no register half_nan"),
+    ("extra load on product_valid",
+     (("tree_phase <= product_phase;", "tree_phase <= product_phase & product_valid;", 1),),
+     f"tile: fan-out of {MUTATED} differs from the miter's relations (unrelated: ['tree_phase'], not reached: [])"),
+    ("check lane tree loaded without product_valid",
+     (CHECK_LANE_EDIT,),
+     "(unrelated: [], not reached: ['u_check_lane.tree_carry', 'u_check_lane.tree_sum'])"),
+)
+
+
+def hide_register(module, name):
+    """Mark every wire that holds a bit of register name as unnamed, and return its bits."""
+    bits = module["netnames"][name]["bits"]
+    for net in module["netnames"].values():
+        if set(bits) & set(net["bits"]):
+            net["hide_name"] = 1
+    return bits
+
+
+def share_copy(rtl, shared):
+    write_shared(read_tile(rtl, os.path.dirname(rtl)), shared)
+
+
+def check_guards(tile):
+    """Give every source and netlist guard one bad input and require it to raise CheckError."""
+    print("guards:")
+    with tempfile.TemporaryDirectory(prefix="product_valid_guards_") as scratch:
+        shared = os.path.join(scratch, "product_valid_shared.ys")
+        empty = os.path.join(scratch, "empty")
+        os.mkdir(empty)
+        expect_failure("no tools on PATH", f"missing tools: {' '.join(TOOLS)}", check_tools, empty)
+
+        for case, source, edits, expected in SOURCE_CASES:
+            rtl = edited_copy(RTL, source, edits, scratch)
+            expect_failure(case, expected, check_sources, rtl)
+
+        for case, edits, expected in MUTANT_CASES:
+            rtl = edited_copy(RTL, SOURCE, edits, scratch)
+            expect_failure(case, expected, write_mutant, PROOF_VALUE, "guard", rtl, scratch)
+
+        for case, edits, expected in NETLIST_CASES:
+            rtl = edited_copy(RTL, SOURCE, edits, scratch)
+            expect_failure(case, expected, share_copy, rtl, shared)
+
+        # These two cases edit the wire names of the flattened tile, because
+        # the shared-wire checks depend on how Yosys names the flops.
+        unnamed = deepcopy(tile)
+        hide_register(unnamed, "tree_phase")
+        expect_failure("tree_phase flop without a name", "tile: no wire holds flop", write_shared, unnamed, shared)
+
+        # tree_phase named only by a wire that also holds product_phase
+        overlapping = deepcopy(tile)
+        bits = hide_register(overlapping, "tree_phase") + overlapping["netnames"]["product_phase"]["bits"]
+        overlapping["netnames"]["u_guard.u_pair.phases"] = {"hide_name": 0, "bits": bits, "attributes": {}}
+        expected = "tile: the shared wires do not cover the shared flops exactly once"
+        expect_failure("product_phase in two shared wires", expected, write_shared, overlapping, shared)
 
 # ------------------------------------------------------------------------------
 # Proof and self-test
@@ -221,7 +345,8 @@ def prove():
         raise CheckError(f"environment_prove: {status}, the tile inputs' row order is not proved")
 
 
-def self_test():
+def self_test(tile):
+    check_guards(tile)
     write_mutant(SELF_TEST_VALUE, "selftest")
     status, output = run_task("selftest")
     if status != "FAIL" or "counterexample trace" not in output:
@@ -246,21 +371,21 @@ def self_test():
 def main():
     parser = argparse.ArgumentParser(description="Prove the tile's product_valid stuck-at-1 mutant equivalent.")
     parser.add_argument("--self-test", action="store_true",
-                        help="expect the stuck-at-0 mutant, the real one without the idle phase rule, "
-                             "and the row order without its reset exception to fail")
+                        help="expect every source and netlist guard to reject a bad input, and the stuck-at-0 "
+                             "mutant, the real one without the idle phase rule and the row order without its reset "
+                             "exception to fail")
     arguments = parser.parse_args()
 
     try:
-        missing = [tool for tool in TOOLS if shutil.which(tool) is None]
-        if missing:
-            raise CheckError(f"missing tools: {' '.join(missing)}")
+        check_tools()
         check_sources()
         os.makedirs(BUILD, exist_ok=True)
-        write_shared()
+        tile = read_tile()
+        write_shared(tile)
 
         if arguments.self_test:
-            self_test()
-            print("product_valid_mutant self-test: PASS (the non-equivalent cases fail)")
+            self_test(tile)
+            print("product_valid_mutant self-test: PASS (the guards and the non-equivalent cases fail)")
         else:
             prove()
             print("product_valid_mutant: PASS (equivalent, unbounded proof)")

@@ -116,8 +116,11 @@ weaknesses known, stand below and in `signoff/pending`.
   a row, which a second proof shows on the units that drive the tiles'
   inputs. That proof holds at `COLUMNS` = 2 with `scan_en` low, and it
   takes from reading the RTL, not from a proof, that the center samples
-  the tile sums only at `stage[5]`. The script's guards on the fan-out,
-  on `COLUMNS` and on the readers of `sum_valid` have not been seen to
-  fail on a bad input; its self-test tasks have.
+  the tile sums only at `stage[5]`. The self-test of each proof script
+  feeds every guard that runs before the proof a bad input (an edited
+  copy of the RTL, or of the tile's netlist for the two shared-wire
+  guards) and fails unless the guard stops the run. The checks on a
+  SymbiYosys task's outcome (time-out, a missing `DONE` line, PASS without
+  induction, the cover set) have been seen to pass only.
 - The tile is 1.8 times its planned size and the engine's own logic about
   2.5 times, with `COLUMNS` at 2, the value nearest the plan.

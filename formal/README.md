@@ -31,6 +31,7 @@ The directory contains the files below.
 | `base_exponent_miter.sv`   | both copies on shared inputs, with the properties          |
 | `icg_model.sv`             | model of `ICGx1_ASAP7_75t_L` for the clock gates           |
 | `sby_task.py`              | one SymbiYosys task run, shared with the proof of section 9 |
+| `guard_cases.py`           | bad-input cases for the scripts' guards, shared likewise   |
 
 The mutant copy is written at run time to
 `build/formal/row_checker_mutant_prove.sv` (or `_selftest.sv`) by an exact
@@ -106,6 +107,21 @@ output task fails on an output assertion. Every other outcome, including a
 missing tool, a changed source line, a time-out or an undecided result,
 exits 1. Work directories, logs and traces are written to
 `build/formal/TASK/`.
+
+Before its SymbiYosys tasks, the self-test gives each guard of the script one
+bad input and requires the guard to stop the run with the expected message.
+Apart from the empty search path, each input is a copy of `rtl/` or of this
+directory, made in a temporary folder, with the one edit listed below.
+
+| Guard                       | Bad input, one case each                                      |
+|-----------------------------|---------------------------------------------------------------|
+| tools                       | an empty search path                                          |
+| `MUTANT_BASE` of the miter  | set to `9'd200`                                               |
+| mutated line, module header | the line duplicated, the line with `9'd1`, the module renamed |
+
+A guard that passes its input, stops with another message or raises another
+exception fails the self-test, and so does a case whose edit no longer
+matches its source. The cases take under 1 s.
 
 ## 7 Results
 
@@ -288,6 +304,27 @@ from the miter's relation, a read of `sum_valid` or `sum_phase` outside an
 assertion, `COLUMNS` other than 2, a time-out of 1,200 s or an undecided
 result exits 1. Work directories and logs are written to
 `build/formal/product_valid_*`.
+
+The self-test first feeds each guard of the script bad inputs, as in
+section 6. The cases are listed below. All but the last two are copies of
+`rtl/` with one change, and the netlist cases go through the same Yosys read
+as the proof. The last two edit the wire names of the flattened tile,
+because the shared-wire checks depend on how Yosys names the flops.
+
+| Guard                             | Bad inputs, one case each                                                                                                       |
+|-----------------------------------|---------------------------------------------------------------------------------------------------------------------------------|
+| tools                             | an empty search path                                                                                                            |
+| `COLUMNS`                         | set to 4 in `gemm_pkg.sv`                                                                                                       |
+| reads of `sum_valid`, `sum_phase` | an added read in `center_reduction.sv`, and one in `gemm_engine.sv`                                                             |
+| mutant substitutions              | `tree_valid <= product_valid;` duplicated or reworded, the check lane's `tree_enable` tied to `act_valid_q`, the module renamed |
+| tile read                         | text after `endmodule`                                                                                                          |
+| flop kinds                        | an asynchronous reset on the input registers (`$aldff`)                                                                         |
+| mutated flop                      | `product_valid` renamed, or made combinational                                                                                  |
+| related registers                 | `half_nan` renamed                                                                                                              |
+| fan-out of `product_valid`        | an added load on `tree_phase`, the check lane's `tree_enable` tied to `act_valid_q`                                             |
+| shared wires                      | the `tree_phase` flop without a named wire, or named only by a wire that also holds `product_phase`                             |
+
+The cases take about 7 s.
 
 ### 9.7 Results
 
