@@ -10,7 +10,8 @@ import shutil
 import sys
 import tempfile
 
-from guard_cases import edited_copy, expect_failure
+from guard_cases import (BASECASE_ONLY, INDUCTION, counterexample, edited_copy, expect_failure,
+                         expect_outcome_failure, expect_outcome_success, sby_outcome)
 from sby_task import CheckError, run_task as run_sby
 
 FORMAL = os.path.dirname(os.path.abspath(__file__))
@@ -113,7 +114,7 @@ def check_guards():
             expect_failure(case, expected, write_mutant, PROOF_BASE, "guard", copy, scratch)
 
 # ------------------------------------------------------------------------------
-# Proof and self-test
+# Proof and self-test tasks
 # ------------------------------------------------------------------------------
 
 def prove():
@@ -125,8 +126,7 @@ def prove():
         raise CheckError("prove: PASS without a completed induction")
 
 
-def self_test():
-    check_guards()
+def self_test_tasks():
     write_mutant(SELF_TEST_BASE, "selftest")
 
     status, output = run_task("selftest")
@@ -140,12 +140,66 @@ def self_test():
     if not set(failed) <= set(OUTPUT_ASSERTIONS):
         raise CheckError(f"selftest_outputs: failed on {failed}, expected an output assertion")
 
+# ------------------------------------------------------------------------------
+# Outcome cases
+# ------------------------------------------------------------------------------
+
+# Each case gives the named task runs a stub outcome, and the check that
+# must reject it with the message shown.
+MITER = "base_exponent_miter"
+RELATION_FAILED = sby_outcome("FAIL", *counterexample(MITER, "state_related"))
+
+OUTCOME_CASES = (
+    ("sby without a DONE line", prove, {"prove": sby_outcome(None, *INDUCTION)},
+     "prove: sby gave no result (exit 1)"),
+    ("proof FAIL", prove, {"prove": RELATION_FAILED},
+     "prove: FAIL, the mutant is not proved equivalent"),
+    ("proof PASS on the basecase alone", prove, {"prove": sby_outcome("PASS", *BASECASE_ONLY)},
+     "prove: PASS without a completed induction"),
+    ("selftest PASS", self_test_tasks, {"selftest": sby_outcome("PASS", *INDUCTION)},
+     "selftest: PASS, expected FAIL with a counterexample"),
+    ("selftest FAIL without a trace", self_test_tasks,
+     {"selftest": sby_outcome("FAIL", "engine_0 (smtbmc yices) returned FAIL")},
+     "selftest: FAIL, expected FAIL with a counterexample"),
+    ("selftest_outputs PASS", self_test_tasks,
+     {"selftest": RELATION_FAILED, "selftest_outputs": sby_outcome("PASS", "engine_0 (smtbmc yices) returned pass")},
+     "selftest_outputs: PASS, expected FAIL with a counterexample"),
+    ("selftest_outputs FAIL without a failed assertion", self_test_tasks,
+     {"selftest": RELATION_FAILED, "selftest_outputs": sby_outcome("FAIL", "engine_0 (smtbmc yices) returned FAIL")},
+     "selftest_outputs: FAIL, expected FAIL with a counterexample"),
+    ("selftest_outputs FAIL on the state relation", self_test_tasks,
+     {"selftest": RELATION_FAILED, "selftest_outputs": RELATION_FAILED},
+     "selftest_outputs: failed on ['state_related'], expected an output assertion"),
+)
+
+
+def check_outcomes():
+    """Give every check on a task outcome one bad outcome from a stub sby and require it to raise CheckError."""
+    print("outcomes (stub sby):")
+    expect_outcome_success("proof outcome good", {"prove": sby_outcome("PASS", *INDUCTION)}, prove)
+    plan = {"selftest": RELATION_FAILED,
+            "selftest_outputs": sby_outcome("FAIL", *counterexample(MITER, "check_outcome_equal"))}
+    expect_outcome_success("self-test outcomes good", plan, self_test_tasks)
+    for case, check, plan, expected in OUTCOME_CASES:
+        expect_outcome_failure(case, expected, plan, check)
+
+    # a stub that outlasts a 1 s limit
+    plan = {"prove": sby_outcome("PASS", *INDUCTION, delay=60)}
+    expect_outcome_failure("sby past its time limit", "prove: no result within 1 s", plan, run_sby, SBY_FILE,
+                           "prove", "prove", 1)
+
+
+def self_test():
+    check_guards()
+    check_outcomes()
+    self_test_tasks()
+
 
 def main():
     parser = argparse.ArgumentParser(description="Prove the row checker base exponent mutant equivalent.")
     parser.add_argument("--self-test", action="store_true",
-                        help=f"expect every source guard to reject a bad copy, and the non-equivalent "
-                             f"9'd{SELF_TEST_BASE} mutant to fail")
+                        help=f"expect every source guard to reject a bad copy, every outcome check to reject a "
+                             f"bad stub outcome, and the non-equivalent 9'd{SELF_TEST_BASE} mutant to fail")
     arguments = parser.parse_args()
 
     try:

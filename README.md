@@ -114,13 +114,12 @@ weaknesses known, stand below and in `signoff/pending`.
   (`rtl/tile/gemm_tile.sv`, line 135): its extra tree loads reach no
   output because the engine never sends an idle cycle at phase 0 inside
   a row, which a second proof shows on the units that drive the tiles'
-  inputs. That proof holds at `COLUMNS` = 2 with `scan_en` low, and it
-  takes from reading the RTL, not from a proof, that the center samples
-  the tile sums only at `stage[5]`. The self-test of each proof script
-  feeds every guard that runs before the proof a bad input (an edited
-  copy of the RTL, or of the tile's netlist for the two shared-wire
-  guards) and fails unless the guard stops the run. The checks on a
-  SymbiYosys task's outcome (time-out, a missing `DONE` line, PASS without
-  induction, the cover set) have been seen to pass only.
+  inputs. That proof holds at `COLUMNS` = 2 with `scan_en` low. A third
+  proof shows that the center's registers fed by the tile sums load only
+  at the end of a `stage[5]` cycle; that the tile miter's `stage` matches
+  the center's from the first reset edge is read from the RTL, not
+  proved. The self-test of each proof script feeds every guard before
+  the proof, and every check of a SymbiYosys task's outcome (through a
+  stub `sby`), a bad input and fails unless it is rejected.
 - The tile is 1.8 times its planned size and the engine's own logic about
   2.5 times, with `COLUMNS` at 2, the value nearest the plan.

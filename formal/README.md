@@ -31,7 +31,7 @@ The directory contains the files below.
 | `base_exponent_miter.sv`   | both copies on shared inputs, with the properties          |
 | `icg_model.sv`             | model of `ICGx1_ASAP7_75t_L` for the clock gates           |
 | `sby_task.py`              | one SymbiYosys task run, shared with the proof of section 9 |
-| `guard_cases.py`           | bad-input cases for the scripts' guards, shared likewise   |
+| `guard_cases.py`           | bad inputs and stub `sby` outcomes for the self-tests      |
 
 The mutant copy is written at run time to
 `build/formal/row_checker_mutant_prove.sv` (or `_selftest.sv`) by an exact
@@ -123,6 +123,24 @@ A guard that passes its input, stops with another message or raises another
 exception fails the self-test, and so does a case whose edit no longer
 matches its source. The cases take under 1 s.
 
+The self-test then feeds each check on a task outcome a bad outcome. For
+this, a stub `sby` is placed first on the search path. It prints the
+summary and `DONE` lines chosen for its task and exits with the matching
+code, and its logs go to a temporary folder. A sequence of good outcomes is
+run first and must be accepted, so each case below fails on its one bad
+outcome alone. The cases are listed below.
+
+| Check                            | Bad outcome, one case each                                          |
+|----------------------------------|---------------------------------------------------------------------|
+| `DONE` line (`sby_task.py`)      | no `DONE` line, exit 1                                              |
+| time limit (`sby_task.py`)       | no output within a limit of 1 s                                     |
+| `prove` status and induction     | FAIL, PASS with the basecase alone                                  |
+| `selftest`                       | PASS, FAIL without a counterexample trace                           |
+| `selftest_outputs`               | PASS, FAIL without a failed assertion, FAIL on `state_related`      |
+
+Each must stop the run with its expected message, as for the guards. The
+outcome cases take about 2 s.
+
 ## 7 Results
 
 The tasks were run with Yosys 0.69+post (git sha1 v0.69, with `read_slang`
@@ -185,8 +203,9 @@ load only with `act_valid_q`, so a tree register loaded without a beat takes
 the sums of the last beat again. An extra block load after beat 1 repeats
 the block sums, and an extra half load is overwritten by the next beat 0
 before any block uses it. The center reads `sum_data` and `sum_nan` only at
-`stage[5]`, through the clock gates of its aligned registers, and reads
-`sum_valid` and `sum_phase` only in its assertions, which are not built. The
+`stage[5]`, through the clock gates of its aligned registers (section 9.5),
+and reads `sum_valid` and `sum_phase` only in its assertions, which are not
+built. The
 one harmful case is an extra half load between a row's beat 0 and its beat
 1, which reloads `half_nan` from the activation register of an idle cycle.
 It needs an idle cycle at phase 0 inside a row, which the engine never sends:
@@ -220,6 +239,8 @@ The proof adds the files below.
 | `product_valid_miter.sv`        | both tile copies on shared inputs, the environment and the relation  |
 | `product_valid_environment.sby` | the row order proof on the engine's row control and its self-test    |
 | `product_valid_environment.sv`  | the engine units that drive the tiles' `act_valid`, `act_phase`, `rst` |
+| `center_sampling.sby`           | the center load proof, its cover and self-test tasks                 |
+| `center_sampling.sv`            | the center under the load assertions                                 |
 
 The mutant copy is written to `build/formal/gemm_tile_mutant_prove.sv` (or
 `_selftest.sv`) by text substitution. `tree_valid <= product_valid;` must
@@ -272,7 +293,50 @@ and a pending replay read, `ready_q` follows `mid_row`, `ready_q` is low
 while a replay is pending outside a row, and the input register and a
 replay read never drive the bus in the same cycle.
 
-### 9.5 Assumptions
+### 9.5 Center loads of the tile sums
+
+`center_sampling` proves that each register of `center_reduction` that
+reads the tile sums keeps its value, except at a rising edge of `clk` that
+ends a cycle with `stage[5]` high. The harness keeps each register's value
+from the previous solver step, and the assertions `column_rows_held`,
+`column_sum_nan_held` and `check_rows_held` allow a change only in a step in
+which `clk` rises and `stage[5]` was high in the step before. The sums are
+free in every step, so a register that loaded them at any other edge could
+be given a new value there.
+
+Before the run, the script flattens the center without its assertions and
+traces `sum_data` and `sum_nan` through logic. It fails unless they reach
+exactly the registers below, and no output port, latch or clock pin, and
+unless `sum_valid` and `sum_phase` have no reader at all.
+
+| Register         | Bits | Contents                                       |
+|------------------|------|------------------------------------------------|
+| `column_rows`    | 612  | first carry-save level of both column lanes    |
+| `column_sum_nan` | 2    | NaN flag of each column lane                   |
+| `check_rows`     | 306  | first carry-save level of the check lane       |
+
+Every other register and every output of the center therefore depends on
+`sum_data` and `sum_nan` only through their values in cycles with
+`stage[5]` high, and never on `sum_valid` or `sum_phase`. This is what the
+tile miter compares. The proof holds under the conditions below.
+
+| Condition                | Value in the proof                                              |
+|--------------------------|-----------------------------------------------------------------|
+| `COLUMNS`                | 2, read from `gemm_pkg.sv` at run time                          |
+| `scan_en`                | tied low                                                        |
+| `rst`, `clk`, all inputs | free in every step, with no reset sequence                      |
+| start state              | free, every register and clock gate latch                       |
+| center assertions        | removed, as in synthesis                                        |
+
+The cover task shows that each of the three registers does change. The
+self-test copy enables the check aligners' clock gate with
+`stage[5] | stage[4]` and must fail on `check_rows_held`.
+
+The tile miter repeats the center's `stage[5:1]` from the same `act_valid`,
+`act_phase` and `rst`. That the two registers agree from the first reset
+edge on is read from the RTL, not proved.
+
+### 9.6 Assumptions
 
 The result rests on the assumptions below, and on nothing else.
 
@@ -283,10 +347,11 @@ The result rests on the assumptions below, and on nothing else.
 | `gap_phase`: an idle cycle of an open row has phase 1, unless `rst` is high | proved on the engine row control (section 9.4) |
 | `clk` low in the first step                                  | as in section 5                                           |
 | `scan_en` low from a reset on                                | checks stop at an edge with `scan_en` high; section 9.1   |
+| the center reads the sums at `stage[5]` alone                | proved on the center with `scan_en` low (section 9.5)     |
 
 `rst`, `scan_en` and the data and weight inputs of the tile are free.
 
-### 9.6 Running
+### 9.7 Running
 
 Both commands are run from the repository root. The `formal` target in the
 Makefile gets these two lines:
@@ -294,16 +359,18 @@ Makefile gets these two lines:
     python3 formal/product_valid_mutant.py
     python3 formal/product_valid_mutant.py --self-test
 
-The first runs the tile proof, the cover task and the row order proof, and
-exits 0 only if both proofs end in a completed k-induction and both cover
-statements are reached. The self-test exits 0 only when the stuck-at-0
-mutant fails, the real mutant without `gap_phase` fails on an output
-assertion, and the row order without its reset exception fails on
-`gap_phase`. A missing tool, a changed source line, a fan-out that differs
-from the miter's relation, a read of `sum_valid` or `sum_phase` outside an
-assertion, `COLUMNS` other than 2, a time-out of 1,200 s or an undecided
-result exits 1. Work directories and logs are written to
-`build/formal/product_valid_*`.
+The first runs the tile proof, the cover task, the row order proof and the
+center proof with its cover task. It exits 0 only if the three proofs end
+in a completed k-induction and every cover statement is reached. The
+self-test exits 0 only when the stuck-at-0 mutant fails, the real mutant
+without `gap_phase` fails on an output assertion, the row order without its
+reset exception fails on `gap_phase`, and the center copy that loads at
+`stage[4]` fails on `check_rows_held`. A missing tool, a changed source
+line, a fan-out that differs from the miter's relation, a center register
+outside section 9.5 that reads the sums, a read of `sum_valid` or
+`sum_phase` outside an assertion, `COLUMNS` other than 2, a time-out of
+1,200 s or an undecided result exits 1. Work directories and logs are
+written to `build/formal/product_valid_*` and `build/formal/center_sampling_*`.
 
 The self-test first feeds each guard of the script bad inputs, as in
 section 6. The cases are listed below. All but the last two are copies of
@@ -323,10 +390,30 @@ because the shared-wire checks depend on how Yosys names the flops.
 | related registers                 | `half_nan` renamed                                                                                                              |
 | fan-out of `product_valid`        | an added load on `tree_phase`, the check lane's `tree_enable` tied to `act_valid_q`                                             |
 | shared wires                      | the `tree_phase` flop without a named wire, or named only by a wire that also holds `product_phase`                             |
+| center registers that read sums   | `row_first` loaded with `sum_nan`, `lane_top_valid` gated by `sum_valid` or by `sum_nan`, the check gate enabled by `sum_nan`, `check_rows` renamed |
+| center self-test copy             | the check aligners' gate enable reworded                                                                                        |
 
-The cases take about 7 s.
+The cases take about 8 s.
 
-### 9.7 Results
+The outcome checks are then fed bad outcomes from the stub `sby` of
+section 6. The cases are listed below.
+
+| Check                                   | Bad outcome, one case each                                        |
+|-----------------------------------------|-------------------------------------------------------------------|
+| `DONE` line, time limit                 | as in section 6                                                   |
+| tile `prove`                            | FAIL, PASS with the basecase alone                                |
+| tile `cover`                            | PASS without `stall_reached`, FAIL with both reached              |
+| row order `prove`                       | FAIL, PASS with the basecase alone                                |
+| center `prove`                          | FAIL, PASS with the basecase alone                                |
+| center `cover`                          | PASS without `column_sum_nan_loaded`                              |
+| tile `selftest`                         | PASS                                                              |
+| tile `selftest_gap`                     | PASS, FAIL on `state_related`                                     |
+| row order `selftest`                    | PASS, FAIL on `beat_order`                                        |
+| center `selftest`                       | PASS, FAIL on `column_rows_held`                                  |
+
+The outcome cases take about 4 s.
+
+### 9.8 Results
 
 The tasks were run with the tools of section 7. The results are listed
 below.
@@ -336,9 +423,12 @@ below.
 | `product_valid_mutant` `prove`      | stuck at 1                 | prove, depth 3                 | PASS, induction closed at step 2 of 3   | 7 to 9 s  |
 | `product_valid_mutant` `cover`      | stuck at 1                 | cover, depth 18                | PASS, stall at step 7, sample at step 13| 9 to 10 s |
 | `product_valid_environment` `prove` | engine row control         | prove, depth 8                 | PASS                                    | 1 s       |
+| `center_sampling` `prove`           | center as built            | prove, depth 3                 | PASS, induction closed at step 2 of 3   | 3 s       |
+| `center_sampling` `cover`           | center as built            | cover, depth 4                 | PASS, each register changes at step 1   | 3 s       |
 | `product_valid_mutant` `selftest`   | stuck at 0                 | bmc, depth 12                  | FAIL, `state_related` at step 7         | 15 to 19 s|
 | `product_valid_mutant` `selftest_gap` | stuck at 1, no `gap_phase`, no relation | bmc, depth 18, first 15 steps skipped | FAIL, `sum_nan_equal` at step 15 | 10 to 12 s |
 | `product_valid_environment` `selftest` | no reset exception      | bmc, depth 14                  | FAIL, `gap_phase` at step 7             | 1 s       |
+| `center_sampling` `selftest`        | gate also at `stage[4]`    | bmc, depth 3                   | FAIL, `check_rows_held` at step 1       | 3 s       |
 
 Every task uses smtbmc with Yices. The tile proof log ends as follows.
 
@@ -357,11 +447,13 @@ the solver had not cleared step 14 after 15 minutes. The environment
 self-test shows `rst_n` falling one cycle after beat 0, with the held phase
 0 on the bus while `rst` is high.
 
-### 9.8 Limitations
+### 9.9 Limitations
 
 The proofs are made on the RTL with zero-delay clocks, at `COLUMNS` = 2.
-That the center reads tile sums only at `stage[5]` while `scan_en` is low,
-and `sum_valid` and `sum_phase` only in its assertions, is read from
-`center_reduction.sv` and not proved. The script fails if either signal
-appears elsewhere in that file or in `gemm_engine.sv`. The proof is for
+The center proof of section 9.5 covers `scan_en` low only. The script also
+fails if `sum_valid` or `sum_phase` appears outside an assertion in
+`center_reduction.sv` or `gemm_engine.sv`. The outcome cases check how the
+scripts judge a log, with logs written to the pattern of real SBY v0.68
+runs. A change in the wording of SBY's summary lines is not covered by
+them, but makes the real runs fail rather than pass. The proof is for
 tile 4 as for any tile, since all eight receive the same control inputs.
