@@ -161,7 +161,9 @@ repair_design -verbose {*}$wire_args \
 # repair_design judges a net by its own wire estimate and leaves the far
 # loads of wide nets over the slew limit (the tile's scan enable, R11).
 # Each net with a load over the limit is split by position into groups of
-# 16 loads, each behind a buffer at its centre.
+# 16 loads, each behind a buffer at its centre. Clock nets are left to the
+# clock tree: in R35 a split of clock_far_net_1 put a BUFx4f and 317 ps of
+# slew on the clock pin of u_ring/u_status/held_word[1].
 sta::with_output_to_variable slew_report { report_check_types -max_slew -violators }
 set slow_nets {}
 foreach line [split $slew_report "\n"] {
@@ -169,7 +171,9 @@ foreach line [split $slew_report "\n"] {
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
     if {[llength $pin] == 1 && [get_property $pin direction] eq "input"} {
       set net_name [get_full_name [get_nets -of_objects $pin]]
-      if {$net_name ni $slow_nets} {
+      if {[get_property $pin is_clock]} {
+        puts "ECO: clock net $net_name over the slew limit at $pin_name, left to the clock tree"
+      } elseif {$net_name ni $slow_nets} {
         lappend slow_nets $net_name
       }
     }

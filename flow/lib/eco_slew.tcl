@@ -48,10 +48,17 @@ foreach line [split $slew_report "\n"] {
   }
 }
 
+# The database net is taken through STA, since findNet misses a bus bit
+# whose database name escapes its brackets (dist_act_data[428], R35).
+# Clock nets are left to the clock tree.
 set dbu [$block getDbUnitsPerMicron]
 set split_nets {}
 dict for {net_name pins} $slow_loads {
-  set net [$block findNet $net_name]
+  set net [sta::sta_to_db_net [get_nets [string map {[ \\[ ] \\]} $net_name]]]
+  if {[get_property [lindex $pins 0] is_clock]} {
+    puts "slew: clock net $net_name is left to the clock tree"
+    continue
+  }
   if {[$net getFirstOutput] eq "NULL"} {
     puts "slew: $net_name has no cell driver and is left as it is"
     continue
