@@ -48,13 +48,15 @@ foreach line [split $slew_report "\n"] {
   }
 }
 
-# The database net is taken through STA, since findNet misses a bus bit
-# whose database name escapes its brackets (dist_act_data[428], R35).
+# Each net is taken from its load pin, never looked up by name. The
+# database escapes the brackets of a bus bit (dist_act_data[428], R35), and
+# STA found no net by the name of a port's bus bit (wgt_data[11], R36).
 # Clock nets are left to the clock tree.
 set dbu [$block getDbUnitsPerMicron]
 set split_nets {}
 dict for {net_name pins} $slow_loads {
-  set net [sta::sta_to_db_net [get_nets [string map {[ \\[ ] \\]} $net_name]]]
+  set load_net [get_nets -of_objects [lindex $pins 0]]
+  set net [sta::sta_to_db_net $load_net]
   if {[get_property [lindex $pins 0] is_clock]} {
     puts "slew: clock net $net_name is left to the clock tree"
     continue
@@ -73,10 +75,10 @@ dict for {net_name pins} $slow_loads {
   }
   set x [expr {($driver_x + double($sum_x) / [llength $pins]) / 2 / $dbu}]
   set y [expr {($driver_y + double($sum_y) / [llength $pins]) / 2 / $dbu}]
-  insert_buffer -net [get_nets [string map {[ \\[ ] \\]} $net_name]] -load_pins $pins \
+  insert_buffer -net $load_net -load_pins $pins \
                 -buffer_cell $::env(ECO_SLEW_BUFFER) -location [list $x $y] \
                 -buffer_name slew_buffer -net_name slew_buffer_net
-  lappend split_nets $net_name
+  lappend split_nets [$net getName]
   puts [format "slew: %s, %d loads behind a buffer at (%.1f, %.1f)" $net_name [llength $pins] $x $y]
 }
 puts "slew: [llength $split_nets] nets split"
