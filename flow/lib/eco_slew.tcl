@@ -87,9 +87,10 @@ puts "slew: [llength $split_nets] nets split"
 # Placement
 # -----------------------------------------------------------------------------
 
+# A buffer inserted inside a module carries the module's path (R36).
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match slew_buffer* [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match slew_buffer* [file tail [$inst getName]]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
