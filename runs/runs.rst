@@ -47,6 +47,9 @@ R31    gemm_engine   sign-off         -0.5      -0.5      +6.0      0         0 
 R32    gemm_engine   sign-off         +3.6      0         +4.4      0         0      9,311 (own cells)
 R33    gemm_engine   sign-off         +2.9      0         +5.3      0         0      9,311 (own cells)
 R34    gemm_engine   sign-off         +2.9      0         +5.3      0         0      9,311 (own cells)
+R35    gemm_tile     sign-off         +1.2      0         +3.3      0         0      6,734
+R35    gemm_engine   repair (flow)    -98.8     -1995     -39.7     n/a       424    n/a (layout stopped in the slew stage)
+R36    gemm_engine   swaps (flow)     +5.5      0         -2.6      n/a       0      n/a (trial on a copy of R35's build)
 =====  ============  ===============  ========  ========  ========  ========  =====  ==========
 
 The records are R01 (first synthesis of the tile), R02 (first placement of
@@ -80,6 +83,9 @@ swaps, signed off) and R31 (the swaps as a stage of their own, on the
 constraints read afresh, signed off); R29 to R31 are in one record. R32
 (clock leaf and capture clock swaps, signed off), R33 (slew buffers before
 the swaps, signed off) and R34 (R33's layout signed off with the pending
-list brought up to date) are in one record.
+list brought up to date) are in one record. R35 (``make signoff`` from
+a clean checkout, where the engine's layout stopped in the slew stage) and
+R36 (the fixes of the repair round and the slew stage, tried on a copy of
+R35's build) are in one record.
 GR marks an overflow from a scratch global route of the placement. The R12 figures include the scan-enable
 paths that the flow times and sign-off holds constant.

@@ -13,7 +13,12 @@ faults, and a failed 64-row block is replayed from the buffer.
 
 Both levels are laid out to GDS and pass sign-off: the tile in R22 (and
 again as R28 after its repair stage was rerun with the same result), the
-engine in R34, on R33's layout.
+engine in R34, on R33's layout. `make signoff` from a clean checkout (R35)
+rebuilt the tile byte for byte and signed it off again. The engine's
+global placement took another course there with the same inputs and
+threads, and its layout stopped in the slew buffer stage. The engine has
+therefore not been signed off from a clean build. R36 tried the fixes that
+R35 called for on a copy of its build.
 The RTL is frozen (specification, section 10).
 
 ## Targets
@@ -75,8 +80,25 @@ stands in `signoff/pending`.
 
 ## Open
 
-No sign-off item is open. The own targets that are missed, and the
-weaknesses known, stand below and in `signoff/pending`.
+No sign-off item is open on R33's layout. The own targets that are missed,
+and the weaknesses known, stand below and in `signoff/pending`.
+
+- A clean build of the engine does not repeat R33's layout (R35). Global
+  placement's timing-driven repair gave 586 resized cells and 8,694
+  buffers against 585 and 8,743 in the project's build, with the same
+  inputs and 8 threads. From there the repair round met a pin without an
+  access point (DRT-1231), its full route in the kept guides stayed at 424
+  violations, and setup fell to -98.8 ps. The round also split a far clock
+  net for slew, and the slew stage stopped on a bus bit that the database
+  names with escaped brackets. These faults, and two more of the slew
+  stage that R36 met, are fixed (section 4 of the R35 record). R36, a
+  trial of the fixes on a copy of R35's build, met DRT-1231 on the same
+  pin in the repair round, whose full route stayed at 389 violations along
+  the tiles' edges. The slew stage's full route then reached 0, and after
+  the swaps the flow read setup +5.5 ps and hold -2.6 ps at FF on one
+  endpoint. R36 was stopped in its final stage and not signed off. The
+  pin's loss of access after the round places its cells is the next cause
+  to read, then a clean `make signoff` at HEAD.
 
 - The engine closed on stages after routing (R32, R33). A slew stage
   (`flow/lib/eco_slew.tcl`) buffers the one long wire left over the limit
