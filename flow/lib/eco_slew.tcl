@@ -41,9 +41,14 @@ sta::with_output_to_variable slew_report { report_check_types -max_slew -violato
 set slow_loads [dict create]
 foreach line [split $slew_report "\n"] {
   if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
-    if {[llength $pin] == 1 && [get_property $pin direction] eq "input"} {
+    # The pin is found by its exact name. A pattern with escaped brackets
+    # found no pin of a tile's bus, and in R36 such loads (the tiles' data
+    # inputs, whose limit is 100 ps) were passed over without a word.
+    set pin [sta::find_pin $pin_name]
+    if {$pin ne "NULL" && [get_property $pin direction] eq "input"} {
       dict lappend slow_loads [get_full_name [get_nets -of_objects $pin]] $pin
+    } else {
+      puts "slew: $pin_name is not a load pin and is left as it is"
     }
   }
 }

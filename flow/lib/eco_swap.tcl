@@ -10,7 +10,7 @@
 # become SLVT, and RVT cells (the repair's hold buffers among them) LVT. Then hold: on a path under ECO_SWAP_HOLD_TARGET (ps), SLVT
 # cells become LVT and LVT cells RVT, nearest the endpoint first. A swap
 # that leaves less hold slack than ECO_SWAP_HOLD_GUARD, or less setup slack
-# than ECO_SWAP_SETUP_GUARD, at the cell's output goes back.
+# than ECO_SWAP_SETUP_GUARD, on any of the cell's pins goes back.
 #
 # In R27 a second repair round on the routed database stopped in detailed
 # routing (DRT-1231), and repair_timing limited to threshold swaps crashed
@@ -121,6 +121,28 @@ proc swap_path_cells {path} {
   return $cells
 }
 
+# The worst slack of one kind over a cell's pins. At a register's data pin
+# the check depends on the register's own threshold: in R36 the setup
+# swaps took u_weight_register/dist_wgt_data[155] from LVT to SLVT, its
+# hold time grew, and the hold check at its D pin ended at -2.6 ps at FF
+# while the guard, read at the cell's output alone, saw the slack of the
+# paths that the register launches (R36 probe on the final database).
+# A combinational cell's output carries every path through its inputs, so
+# the inputs change the figure only for registers and clock gates.
+proc swap_cell_slack {name kind} {
+  set worst ""
+  foreach pin [get_pins -of_objects [get_cells $name]] {
+    set slack [get_property $pin slack_$kind]
+    if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    error "swap: no $kind slack on the pins of $name"
+  }
+  return $worst
+}
+
 # One kind of swap in rounds. kind is max (setup) or min (hold); a path
 # under target takes its cells whose threshold is in the map (from to ...),
 # all of them for setup, and for hold as many as its miss needs at 'gain'
@@ -170,7 +192,7 @@ proc swap_rounds {kind corner target map gain guard_kind guard} {
     set back 0
     foreach {name pin ref} $changed {
       set inst [get_cells $name]
-      if {[get_property [sta::find_pin $pin] slack_$guard_kind] < $guard} {
+      if {[swap_cell_slack $name $guard_kind] < $guard} {
         replace_cell $inst $ref
         dict set barred $name 1
         incr back
@@ -399,6 +421,80 @@ proc capture_swaps {target hold_guard} {
 
 capture_swaps $swap_setup_target $swap_hold_guard
 swap_rounds min fast $swap_hold_target {SL L L R} 3 max $swap_setup_guard
+# -----------------------------------------------------------------------------
+# Slew swaps
+# -----------------------------------------------------------------------------
+
+# The pins over their slew limit at the slow corner, as pin names.
+proc slew_violators {} {
+  sta::with_output_to_variable report { report_check_types -max_slew -violators -corner slow }
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# A load pin over its limit takes the faster twin on its net's driver (RVT
+# to LVT, LVT to SLVT); the swap goes back if the driver's hold slack falls
+# under ECO_SWAP_HOLD_GUARD on any pin, or the load's slew does not fall.
+# The tiles' data inputs carry a limit of 100 ps from the tile's Liberty
+# view. In R36 the slew stage's full route left seven of them over it at
+# SS (u_tile_4/act_data[5] 111.7 ps, each driven by a BUFx2 LVT with 2 to
+# 5 loads), and sign-off failed on them; the slew stage's own limit
+# (ECO_SLEW_LIMIT) is the cells' limit and the route after its buffers
+# made these wires anew.
+proc slew_swaps {hold_guard} {
+  global swap_count
+  set kept 0
+  set back 0
+  foreach name [slew_violators] {
+    # The pin is found by its exact name: a pattern with escaped brackets
+    # found no pin of a tile's bus (u_tile_4/act_data[5], R36 probe).
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || [get_property $pin direction] ne "input" || [get_property $pin is_clock]} {
+      puts "slew: $name is not a data load pin and is left as it is"
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      puts "slew: $name has no cell driver and is left as it is"
+      continue
+    }
+    set inst [get_cells -of_objects $driver]
+    set cell [get_full_name $inst]
+    set ref [get_property $inst ref_name]
+    set twin ""
+    if {[regexp {_(L|R)$} $ref -> vt]} {
+      set twin [swap_twin $ref [dict get {R L L SL} $vt]]
+    }
+    if {$twin eq ""} {
+      puts "slew: $name, driver $cell ($ref) has no faster twin"
+      continue
+    }
+    set slew_before [get_property $pin slew_max]
+    replace_cell $inst $twin
+    set slew_after [get_property $pin slew_max]
+    set hold [swap_cell_slack $cell min]
+    if {$slew_after < $slew_before && $hold >= $hold_guard} {
+      dict incr swap_count "$ref $twin"
+      incr kept
+      set verdict kept
+    } else {
+      replace_cell $inst $ref
+      incr back
+      set verdict back
+    }
+    puts [format "slew: %s %.1f to %.1f ps, driver %s to %s, hold %.1f ps, %s" \
+            $name $slew_before $slew_after $cell $twin $hold $verdict]
+  }
+  puts "slew: $kept drivers swapped, $back back, [llength [slew_violators]] pins over the limit after"
+}
+
+slew_swaps $swap_hold_guard
+
 # After replace_cell, report_worst_slack and report_tns in the same session
 # have read a stale worst slack (-1,332.7 ps on R28's database in a probe,
 # -877.5 ps in R29's build) while find_timing_paths found no endpoint under
