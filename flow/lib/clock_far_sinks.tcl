@@ -6,15 +6,24 @@
 # registers on the far side of one through a long bare wire: in R13 the
 # ring's port registers on the north edge hung on a leaf buffer 120 um
 # away across a tile, at 212 ps of clock slew against sign-off's 60 ps.
-# Register and clock gate clock pins more than far_sink_um from their net's driver are
-# moved to a buffer of their own at their centre, fed from the same net.
+# Register and clock gate clock pins more than far_sink_um from their net's
+# driver are grouped by distance (far_sink_group_um), and each group is
+# moved to a buffer of its own at its centre, fed from the same net. One
+# buffer for all of a net's far pins stood among eight ring registers on
+# the north edge in R36 and reached the ninth, u_ring/u_status/held_word[1],
+# 120 um to the south, at 257 ps of clock slew at TT (sign-off, 60 ps).
 set far_sink_um 60.0
+set far_sink_group_um 50.0
 set block [ord::get_db_block]
 set far_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
 proc far_sinks_centre {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc far_leaf_distance {a b} {
+  return [ord::dbu_to_microns [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]]
 }
 
 set far_index 0
@@ -44,32 +53,51 @@ foreach net [$block getNets] {
       lappend far $iterm
     }
   }
-  if {![llength $far]} {
-    continue
-  }
+  # groups: the pin farthest from the driver and every other far pin
+  # within far_sink_group_um of it, until none is left
+  set driver_centre [list $driver_x $driver_y]
+  while {[llength $far]} {
+    set seed [lindex $far 0]
+    foreach iterm $far {
+      if {[far_leaf_distance [far_sinks_centre $iterm] $driver_centre] >
+          [far_leaf_distance [far_sinks_centre $seed] $driver_centre]} {
+        set seed $iterm
+      }
+    }
+    set group {}
+    set rest {}
+    foreach iterm $far {
+      if {[far_leaf_distance [far_sinks_centre $iterm] [far_sinks_centre $seed]] <= $far_sink_group_um} {
+        lappend group $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    set far $rest
 
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $far {
-    lassign [far_sinks_centre $iterm] x y
-    incr sum_x $x
-    incr sum_y $y
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [far_sinks_centre $iterm] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set buffer [odb::dbInst_create $block $far_buffer_master "clock_far_buffer_$far_index"]
+    set local_net [odb::dbNet_create $block "clock_far_net_$far_index"]
+    $local_net setSigType CLOCK
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $local_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $local_net
+    }
+    puts "[llength $group] register clock pins of [$net getName] more than $far_sink_um um from [[$driver getInst] getName] moved to [$buffer getName]"
+    incr far_index
   }
-  set buffer [odb::dbInst_create $block $far_buffer_master "clock_far_buffer_$far_index"]
-  set local_net [odb::dbNet_create $block "clock_far_net_$far_index"]
-  $local_net setSigType CLOCK
-  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $local_net
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $local_net
-  }
-  puts "[llength $far] register clock pins of [$net getName] more than $far_sink_um um from [[$driver getInst] getName] moved to [$buffer getName]"
-  incr far_index
 }
-puts "clock nets with far register pins: $far_index"
+puts "far register pin groups: $far_index"
 global_connect
 
 # A clock buffer can also reach other clock buffers over a long wire. In R20
@@ -85,10 +113,6 @@ global_connect
 # group's centre, which drives the group over short wires.
 set far_leaf_um 100.0
 set far_leaf_group_um 50.0
-
-proc far_leaf_distance {a b} {
-  return [ord::dbu_to_microns [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]]
-}
 
 set far_leaf_index 0
 foreach net [$block getNets] {
