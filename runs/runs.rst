@@ -50,6 +50,11 @@ R34    gemm_engine   sign-off         +2.9      0         +5.3      0         0 
 R35    gemm_tile     sign-off         +1.2      0         +3.3      0         0      6,734
 R35    gemm_engine   repair (flow)    -98.8     -1995     -39.7     n/a       424    n/a (layout stopped in the slew stage)
 R36    gemm_engine   swaps (flow)     +5.5      0         -2.6      n/a       0      n/a (trial on a copy of R35's build)
+R36    gemm_engine   sign-off         +5.5      0         -1.8      0         0      9,250 (own cells)
+R37    gemm_tile     sign-off         +1.2      0         +3.3      0         0      6,734
+R37    gemm_engine   sign-off         +5.5      0         -1.8      0         0      9,250 (own cells; R36's layout)
+R38    gemm_engine   sign-off         +5.5      0         +1.7      0         0      9,250 (own cells; R36's layout, new swaps)
+R39    gemm_engine   global route     -28.7     n/a       -77.8     0         n/a    n/a (clock tree trial on R37's placement)
 =====  ============  ===============  ========  ========  ========  ========  =====  ==========
 
 The records are R01 (first synthesis of the tile), R02 (first placement of
@@ -86,6 +91,9 @@ the swaps, signed off) and R34 (R33's layout signed off with the pending
 list brought up to date) are in one record. R35 (``make signoff`` from
 a clean checkout, where the engine's layout stopped in the slew stage) and
 R36 (the fixes of the repair round and the slew stage, tried on a copy of
-R35's build) are in one record.
+R35's build) are in one record. R36's sign-off, R37 (``make signoff``
+from a clean checkout of commit 3ce86e2), R38 (the swap stage's fixes on
+R36's layout, signed off) and R39 (the clock tree's far pin groups, to
+global routing) are in one record.
 GR marks an overflow from a scratch global route of the placement. The R12 figures include the scan-enable
 paths that the flow times and sign-off holds constant.

@@ -11,14 +11,19 @@ faults, and a failed 64-row block is replayed from the buffer.
 
 ![Engine with its eight tiles, final database of run R33](runs/pictures/engine_routed_r33.png)
 
-Both levels are laid out to GDS and pass sign-off: the tile in R22 (and
-again as R28 after its repair stage was rerun with the same result), the
-engine in R34, on R33's layout. `make signoff` from a clean checkout (R35)
-rebuilt the tile byte for byte and signed it off again. The engine's
-global placement took another course there with the same inputs and
-threads, and its layout stopped in the slew buffer stage. The engine has
-therefore not been signed off from a clean build. R36 tried the fixes that
-R35 called for on a copy of its build.
+Both levels are laid out to GDS and have passed sign-off: the tile in R22
+(and again in R28, and from clean builds in R35 and R37, byte for byte),
+the engine in R34, on R33's layout. `make signoff` from a clean checkout
+of commit 3ce86e2 (R37) built both levels to GDS and views and ran the
+sign-off command and the own checks on each. The tile passed. The engine,
+whose clean build gave R36's layout byte for byte, failed three sign-off
+checks: hold at FF (-1.8 ps on one input port path), slew at seven tile
+inputs (up to 111.7 ps against 100 ps) and clock slew at one ring register
+(257.0 ps at TT against 60 ps). The flow now holds a fix for each
+(commits 9811ec9 and e410b50). On R36's layout the new swap stage passed
+slack and electrical at sign-off (R38), and the clock tree stage with the
+new grouping gives that register 11.9 ps of clock slew in a placement
+estimate (R39). No clean build at HEAD has run yet.
 The RTL is frozen (specification, section 10).
 
 ## Targets
@@ -80,33 +85,35 @@ stands in `signoff/pending`.
 
 ## Open
 
-No sign-off item is open on R33's layout. The own targets that are missed,
-and the weaknesses known, stand below and in `signoff/pending`.
+The engine's sign-off misses of R37, the own targets that are missed, and
+the weaknesses known stand below and in `signoff/pending`.
 
-- A clean build of the engine does not repeat R33's layout (R35). Global
-  placement's timing-driven repair gave 586 resized cells and 8,694
-  buffers against 585 and 8,743 in the project's build, with the same
-  inputs and 8 threads. From there the repair round met a pin without an
-  access point (DRT-1231), its full route in the kept guides stayed at 424
-  violations, and setup fell to -98.8 ps. The round also split a far clock
-  net for slew, and the slew stage stopped on a bus bit that the database
-  names with escaped brackets. These faults, and two more of the slew
-  stage that R36 met, are fixed (section 4 of the R35 record). R36, a
-  trial of the fixes on a copy of R35's build, met DRT-1231 on the same
-  pin in the repair round, whose full route stayed at 389 violations along
-  the tiles' edges. The slew stage's full route then reached 0, and after
-  the swaps the flow read setup +5.5 ps and hold -2.6 ps at FF on one
-  endpoint. R36 was stopped in its final stage and not signed off. The
-  pin's loss of access after the round places its cells is the next cause
-  to read, then a clean `make signoff` at HEAD.
-
+- The engine has no sign-off pass from a clean build. R37's three misses
+  and their fixes stand in `signoff/pending`. The fixes were run on R36's
+  layout (R38: the swap stage, signed off; only the clock slew, which R38
+  keeps from R36's tree, failed, once the tile's run stood in its folder)
+  and to global routing (R39: the clock tree stage), not in a clean
+  build. The slew stage's fix (tile bus pins found by
+  exact name) has not been run. The next step is `make signoff` at HEAD.
+- A clean build of the engine gives the same databases in the same
+  folder (R35 and R37, up to the repair round) but another global
+  placement than the project's build (R35 record), so R33's closure did
+  not carry over; the cause was not traced. Its repair round's
+  incremental route stops on a pin without an access point (DRT-1231 at
+  `u_checker/kept_results[30]/D`), and the full route that follows stays
+  at 389 violations until the slew stage's full route clears them (R36,
+  R37). The pin's cell and its neighbours keep their places through the
+  round; how the incremental route treats the kept wires there was not
+  traced.
 - The engine closed on stages after routing (R32, R33). A slew stage
   (`flow/lib/eco_slew.tcl`) buffers the one long wire left over the limit
   and routes every net again in its guides, since routing the split net
   alone stopped on a pin without an access point (DRT-1231). Threshold
   swaps (`flow/lib/eco_swap.tcl`) then take early clock leaves and one
   tile clock buffer to RVT and fix setup and hold with data cells; they
-  move no cell and no wire. The repair round before them still reads the
+  move no cell and no wire. A swap's guard reads every pin of the cell,
+  and the drivers of loads over their slew limit take faster twins last
+  (commit 9811ec9, R38). The repair round before them still reads the
   routing stage's written constraints, whose port delays count from a
   register some 50 ps before the routed mean clock arrival at SS, so it
   sees input paths about 50 ps better than sign-off does (R31 record);
@@ -118,13 +125,17 @@ and the weaknesses known, stand below and in `signoff/pending`.
   both corners, which left them 45 to 55 ps early at SS (R31); the fix is
   the swap stage's, not the tree's. R26's trial that moves the clock
   gates to their registers (branch `r26-clock-gate-place`) was not routed.
-- Flat timing across both levels (`scripts/flat_timing.py`, R33) misses
-  hold by 2.5 ps at FF on 3 endpoints inside tiles 6, 7 and 3
-  (`u_beat_select/beat_weights[48]` to `wgt_data_q[105]`), where the
-  tile's own sign-off reads +3.3 ps, and reads the register clock skew
-  of the whole clock at 162.9 ps at SS against its 40 ps, set mostly by
-  the engine's far leaf buffers, which stand up to 134 ps after the mean;
-  flat setup is met (+7.5 ps).
+- Flat timing across both levels (`scripts/flat_timing.py`, R37) misses
+  setup by 8.4 ps at SS on 3 paths from tile outputs into the center
+  (`u_tile_0/sum_data[83]` to `u_center/column_rows[308]`), which the
+  engine's sign-off on the tile's Liberty view reads at +5.5 ps or better
+  (not traced), and hold by 2.6 ps at FF on 4 endpoints inside tiles 6,
+  7, 3 and 2 (`u_beat_select/beat_weights[48]` to `wgt_data_q[105]`),
+  where the tile's own sign-off reads +3.3 ps. It reads the register
+  clock skew of the whole clock at 184.0 ps at SS against its 40 ps; in
+  R31's layout the engine's far leaf buffers set most of it (R32 probe),
+  and R37's spread was not read. R33's flat run had setup met (+7.5 ps)
+  and hold -2.5 ps.
 - The limit that adds 3.0 mW to each SRAM's own Liberty power overstates
   the specification's 3 mW per SRAM. The engine's IR check passes with it
   (R20, R25, R28), so no pending row carries it.
