@@ -101,13 +101,14 @@ $$(eval $$(call stamp,$$($(2)_DIR)/stamps/synth,$$(call inputs_hash,$$($(2)_CONF
 $$(eval $$(call stamp,$$($(2)_DIR)/stamps/netlist,$$(call inputs_hash,$$($(2)_CONFIG),Floorplan,\
   $$($(2)_SDC_ALL) $(ROOT)/flow/lib/netlist.tcl $(ROOT)/flow/lib/scan_swap.tcl $$(wildcard $(8)))))
 $$(eval $$(call stamp,$$($(2)_DIR)/stamps/floorplan,$$(call inputs_hash,$$($(2)_CONFIG),Placement,\
-  $(ROOT)/flow/lib/parasitics.tcl $(6))))
+  $(ROOT)/flow/lib/parasitics.tcl $(6) $$(wildcard $(10)))))
 $$(eval $$(call stamp,$$($(2)_DIR)/stamps/place,$$(call inputs_hash,$$($(2)_CONFIG),Clock tree,\
-  $(ROOT)/flow/lib/scan_stitch.tcl $(ROOT)/flow/lib/supplies.tcl $(7))))
+  $(ROOT)/flow/lib/scan_stitch.tcl $(ROOT)/flow/lib/supplies.tcl $(7) $$(wildcard $(10)))))
 $$(eval $$(call stamp,$$($(2)_DIR)/stamps/cts,$$(call inputs_hash,$$($(2)_CONFIG),Routing,\
   $(ROOT)/flow/lib/cts.tcl $(9) $(11) $$(wildcard $(10)))))
 $$(eval $$(call stamp,$$($(2)_DIR)/stamps/route,$$(call inputs_hash,$$($(2)_CONFIG),Repair on the routed database,/dev/null)))
-$$(eval $$(call stamp,$$($(2)_DIR)/stamps/eco,$$(call inputs_hash,$$($(2)_CONFIG),$$($(2)_ECO_END),$(12))))
+$$(eval $$(call stamp,$$($(2)_DIR)/stamps/eco,$$(call inputs_hash,$$($(2)_CONFIG),$$($(2)_ECO_END),\
+  $(12) $(if $(strip $(11)),$$($(2)_SDC_ALL) $(11)))))
 $$(eval $$(call stamp,$$($(2)_DIR)/stamps/views,$$($(2)_VIEWS_SOURCE)))
 
 .PHONY: $(2) $(2)-synth $(2)-netlist $(2)-floorplan $(2)-place $(2)-checks $(2)-repair $(2)-abstract clean-$(2)
@@ -186,6 +187,11 @@ $(2)_ECO_ROUNDS := $$(or $$(shell awk '$$$$1 == "export" && $$$$2 == "ECO_ROUNDS
 # A level whose config sets ECO_SKIP_BUFFER_REMOVAL = 1 repairs without
 # removing buffers. The flow's own variable would reach every stage of the
 # level, so it is set for the repair rounds alone.
+# A level with constraints from the clock tree on reads them in its repair
+# rounds after the extraction (FLOW_SDC). The tile's rounds still read the
+# routing stage's written SDC.
+$(2)_ECO_SDC := $(if $(strip $(11)),FLOW_SDC=$(strip $(11)))
+
 $(2)_ECO_VARS := $$(if $$(shell awk '$$$$1 == "export" && $$$$2 == "ECO_SKIP_BUFFER_REMOVAL" && $$$$4 == "1"' $$($(2)_CONFIG)),SKIP_BUFFER_REMOVAL=1)
 
 # With slew buffers or threshold swaps, the rounds' result is kept as
@@ -198,11 +204,11 @@ $(2)_ECO_OUT := $$(if $$($(2)_ECO_SLEW)$$($(2)_ECO_SWAP),5_4_eco.odb,5_route.odb
 $(2)_ECO_SPEF := $$(if $$(filter 1,$$($(2)_ECO_ROUNDS)),5_4_eco,5_4_eco_$$($(2)_ECO_ROUNDS))_after.spef
 
 $$($(2)_OUT)/$$($(2)_ECO_OUT): $$($(2)_OUT)/5_3_routed.odb $$($(2)_DIR)/stamps/eco
-	$$(call orfs_run,$(1),$(3),$(notdir $(firstword $(12))),5_4_eco,ECO_ODB=5_3_routed.odb $$($(2)_ECO_VARS)) || { rm -f $$@; exit 1; }
+	$$(call orfs_run,$(1),$(3),$(notdir $(firstword $(12))),5_4_eco,ECO_ODB=5_3_routed.odb $$($(2)_ECO_VARS) $$($(2)_ECO_SDC)) || { rm -f $$@; exit 1; }
 	$$(foreach round,$$(wordlist 2,$$($(2)_ECO_ROUNDS),1 2 3 4),\
 	  cp $$($(2)_OUT)/5_route.odb $$($(2)_OUT)/5_4_eco_$$(round)_input.odb && \
 	  $$(call orfs_run,$(1),$(3),$(notdir $(firstword $(12))),5_4_eco_$$(round),\
-	    ECO_ODB=5_4_eco_$$(round)_input.odb ECO_NAME=5_4_eco_$$(round) $$($(2)_ECO_VARS)) &&) true || { rm -f $$@; exit 1; }
+	    ECO_ODB=5_4_eco_$$(round)_input.odb ECO_NAME=5_4_eco_$$(round) $$($(2)_ECO_VARS) $$($(2)_ECO_SDC)) &&) true || { rm -f $$@; exit 1; }
 	$$(if $$($(2)_ECO_SLEW)$$($(2)_ECO_SWAP),mv $$($(2)_OUT)/5_route.odb $$@)
 
 ifneq ($$($(2)_ECO_SLEW),)
@@ -259,7 +265,7 @@ $(eval $(call level,$(TILE),tile,$(TILE_SDC),\
 
 # The tile's views stand in for the tile from the netlist step on. Its
 # abstract enters the stages up to placement, and its timing views enter the
-# clock tree and the stages after it.
+# floorplan and every stage after it: global placement is timing-driven.
 $(eval $(call level,$(ENGINE),engine,$(ENGINE_SDC),\
   $(ROOT)/rtl/gemm_pkg.sv $(wildcard $(ROOT)/rtl/*/*.sv),$(ROOT)/flow/$(ENGINE)/tile_blackbox.tcl,\
   $(addprefix $(ROOT)/flow/$(ENGINE)/,floorplan.tcl geometry.tcl macros.tcl pdn.tcl),\

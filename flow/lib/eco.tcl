@@ -12,8 +12,22 @@
 # repaired cells stays as it was. With ECO_KEEP_WIRES, only the nets whose
 # pins the repair changed or moved are routed again (see Routing below).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_ODB) 5_route.sdc
-set_propagated_clock [all_clocks]
+
+# With FLOW_SDC (the constraints from the clock tree on), the constraints
+# are read after the extraction below, as sign-off reads them, and not from
+# the routing stage's written SDC, whose port delays count from the
+# register nearest the mean clock arrival after the tree, some 50 ps before
+# the routed mean at SS in R30 (see the threshold swaps).
+set fresh_constraints [env_var_exists_and_non_empty FLOW_SDC]
+if {$fresh_constraints} {
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(RESULTS_DIR)/$::env(ECO_ODB)
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  load_design $::env(ECO_ODB) 5_route.sdc
+  set_propagated_clock [all_clocks]
+}
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -101,9 +115,16 @@ if {$keep_wires} {
   # a session of its own.
   exec env ECO_EXTRACT_NAME=${eco_name}_before {*}$::env(OPENROAD_CMD) -no_splash \
     [file join $eco_dir eco_extract.tcl] >@ stdout 2>@ stderr
-  read_spef $::env(RESULTS_DIR)/${eco_name}_before.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/${eco_name}_before.spef
+  }
 } else {
   eco_extract ${eco_name}_before
+}
+if {$fresh_constraints} {
+  set ::clock_tree_built 1
+  log_cmd read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
 }
 eco_report "before repair, extracted"
 
