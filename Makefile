@@ -272,7 +272,7 @@ $(eval $(call level,$(ENGINE),engine,$(ENGINE_SDC),\
   $(ROOT)/flow/$(ENGINE)/pins.tcl,\
   $(BUILD)/$(TILE)/views/$(TILE).lef,\
   $(addprefix $(ROOT)/flow/$(ENGINE)/,tile_clock_off.tcl sram_clock_early.tcl tile_clock_tree.tcl ring_clock_root.tcl) \
-  $(addprefix $(ROOT)/flow/lib/,clock_balance.tcl clock_far_sinks.tcl clock_far_retap.tcl clock_leaf_balance.tcl),\
+  $(addprefix $(ROOT)/flow/lib/,clock_balance.tcl clock_far_sinks.tcl clock_far_retap.tcl clock_leaf_balance.tcl scan_reorder.tcl),\
   $(addprefix $(BUILD)/$(TILE)/views/$(TILE)_,slow.lib typical.lib fast.lib),\
   $(ROOT)/constraints/$(ENGINE)_tree.sdc,\
   $(addprefix $(ROOT)/flow/lib/,eco.tcl eco_extract.tcl)))

@@ -101,15 +101,19 @@ export TNS_END_PERCENT = 100
 # (clock_far_sinks.tcl), and early leaves get delay buffers up to the 90th
 # percentile of their clock's leaves (clock_leaf_balance.tcl). The SRAM clock
 # pins are then moved up the register tree until they arrive 100 ps ahead of
-# the input register (sram_clock_early.tcl). Scan paths between branches of different insertion
-# take many hold buffers, so repair may add more than its default share.
-# The ring_clk root wire is buffered through a tile channel last
-# (ring_clock_root.tcl).
+# the input register (sram_clock_early.tcl). Hold at the west inputs counts
+# from the reference register's early clock arrival to the capture
+# register's late one, and takes most of the stage's hold buffers (9,303 of
+# 10,016 in R41), so repair may add more than its default share.
+# The ring_clk root wire is buffered through a tile channel
+# (ring_clock_root.tcl), and the scan chains are then put in the order of
+# the built tree (scan_reorder.tcl).
 export CTS_ARGS           = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
                             -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
 export CTS_PRE_TCL        = $(LEVEL_DIR)/tile_clock_off.tcl
 export CTS_POST_TCL       = $(addprefix $(PROJECT_DIR)/flow/lib/,clock_balance.tcl clock_far_sinks.tcl clock_far_retap.tcl clock_leaf_balance.tcl) \
-                            $(addprefix $(LEVEL_DIR)/,sram_clock_early.tcl tile_clock_tree.tcl ring_clock_root.tcl)
+                            $(addprefix $(LEVEL_DIR)/,sram_clock_early.tcl tile_clock_tree.tcl ring_clock_root.tcl) \
+                            $(PROJECT_DIR)/flow/lib/scan_reorder.tcl
 export CTS_REPAIR_ARGS    = -max_buffer_percent 40
 # Repair keeps a small margin against the difference between the flow's
 # estimates and sign-off's extraction.
