@@ -285,9 +285,14 @@ $(eval $(call level,$(ENGINE),engine,$(ENGINE_SDC),\
 # netlist for the early sign-off check, which needs no tile views.
 ci-flow: tile-checks engine-netlist
 
-.PHONY: ci signoff
+.PHONY: ci signoff handoff
 ci:
 	bash scripts/ci.sh
+
+# Hand-off views of both levels from the final databases that sign-off
+# judged, named by the run that built them (make handoff RUN=R40).
+handoff:
+	python3 scripts/handoff.py --run $(RUN) --build $(BUILD) --threads $(NUM_CORES)
 
 # Both levels to GDS and views, the sign-off command on each, and the own
 # checks; the list of next work goes to build/signoff/next_work.txt.
