@@ -116,6 +116,7 @@ check_lane() {
     --config flow/gemm_engine/config.mk
   step ir_budget_self_test python3 scripts/ir_budget.py --self-test
   step flat_timing_self_test python3 scripts/flat_timing.py --self-test
+  step handoff_self_test python3 scripts/handoff.py --self-test
 
   # Each proof and its self-test share files under build/formal, so they run
   # one after the other.
@@ -167,7 +168,7 @@ if ((${#stopped[@]})); then
 fi
 # Every step of the three lanes leaves a line, so a missing line is a step
 # that never ran.
-expected=20
+expected=21
 recorded=$((passed + $(grep -c ' FAIL ' "$LOGS/steps.txt")))
 if ((recorded < expected)); then
   echo "steps without a result: $((expected - recorded)) of $expected"

@@ -191,5 +191,101 @@ if {$::env(FLAT_CLOCKS)} {
   source [file join [file dirname [info script]] clock_tree_report.tcl]
 }
 
+# ------------------------------------------------------------------------------
+# Scan enable
+# ------------------------------------------------------------------------------
+# Both modes hold scan_en by case analysis, so its buffer tree is timed here,
+# last in the session, with the case lifted. The port takes a zero input delay
+# on clk without a reference pin, so an arrival is the delay from the port.
+if {$::env(FLAT_SCAN_ENABLE)} {
+  set scan_table [open $out/scan_enable.tsv w]
+
+  # period and budget of each scan clock, as the constraints set them
+  foreach {clock budget_name} $::env(FLAT_SCAN_BUDGETS) {
+    set period missing
+    if {[llength [get_clocks -quiet $clock]]} {
+      set period [get_property [get_clocks $clock] period]
+    }
+    set budget missing
+    if {[info exists ::$budget_name]} {
+      set budget [set ::$budget_name]
+    }
+    puts $scan_table [join [list clock $clock $period $budget_name $budget] \t]
+  }
+
+  # scan flops by group, found by their SE and SI pins
+  set scan_pins [dict create]
+  foreach group [concat $top $copies] {
+    dict set scan_pins $group {}
+  }
+  foreach cell [all_registers -cells -edge_triggered] {
+    set pins [dict create]
+    foreach pin [get_pins -of_objects $cell] {
+      dict set pins [get_property $pin lib_pin_name] $pin
+    }
+    if {![dict exists $pins SE] || ![dict exists $pins SI]} {
+      continue
+    }
+    set owner [lindex [split [get_full_name $cell] /] 0]
+    set group [expr {$owner in $copies ? $owner : $top}]
+    dict lappend scan_pins $group [dict get $pins SE]
+  }
+
+  set scan_port [get_ports -quiet scan_en]
+  if {![llength $scan_port]} {
+    puts $scan_table "error\tthe design has no port scan_en"
+  } else {
+    unset_case_analysis $scan_port
+    set_input_delay 0 -clock clk $scan_port
+
+    # worst of a rising and a falling scan enable at each pin
+    set arrivals [dict create]
+    set every_pin [concat {*}[dict values $scan_pins]]
+    foreach edge {rise fall} {
+      if {![llength $every_pin]} {
+        break
+      }
+      foreach end [find_timing_paths -from $scan_port -${edge}_to $every_pin -path_delay max \
+                     -group_path_count 100000000 -endpoint_path_count 1] {
+        set pin [get_full_name [$end pin]]
+        set arrival [sta::format_time [$end data_arrival_time] 3]
+        if {![dict exists $arrivals $pin] || $arrival > [dict get $arrivals $pin]} {
+          dict set arrivals $pin $arrival
+        }
+      }
+    }
+
+    # A pin that scan_en does not reach counts as unreached, not as early.
+    set latest_pin ""
+    foreach group [concat $top $copies] {
+      set unreached 0
+      set worst none
+      set worst_pin none
+      foreach pin [dict get $scan_pins $group] {
+        set name [get_full_name $pin]
+        if {![dict exists $arrivals $name]} {
+          incr unreached
+        } elseif {$worst eq "none" || [dict get $arrivals $name] > $worst} {
+          set worst [dict get $arrivals $name]
+          set worst_pin $name
+        }
+      }
+      puts $scan_table [join [list group $group [llength [dict get $scan_pins $group]] $unreached $worst $worst_pin] \t]
+      if {$worst ne "none" && ($latest_pin eq "" || $worst > [dict get $arrivals $latest_pin])} {
+        set latest_pin $worst_pin
+      }
+    }
+
+    if {$latest_pin ne ""} {
+      sta::redirect_file_begin $out/scan_enable.rpt
+      puts "==== scan enable to the latest SE pin, $mode at $corner ===="
+      report_checks -path_delay max -from $scan_port -to [sta::find_pin $latest_pin] \
+        -fields {fanout capacitance slew} -digits 1
+      sta::redirect_file_end
+    }
+  }
+  close $scan_table
+}
+
 puts $status "done\t$mode\t$corner"
 close $status
