@@ -56,6 +56,17 @@ The engine's own logic synthesized to 50,222 cells, against the planned
 planned engine size is corrected to the measured one as well, and the count
 by unit stands in the run records.
 
+The planned sizes, the corrected ones and the latest measured counts are
+listed below.
+
+============  =========  ==========  ==============================================
+Level         Planned    Corrected   Measured
+============  =========  ==========  ==============================================
+gemm_tile     27,000     48,019      48,051 at synthesis with scan flops (R11)
+gemm_engine   20,000     50,222      50,659 own cells at synthesis, 76,370 placed
+                                     and routed (R37)
+============  =========  ==========  ==============================================
+
 3 Clocks and modes
 ==================
 
