@@ -285,9 +285,15 @@ $(eval $(call level,$(ENGINE),engine,$(ENGINE_SDC),\
 # netlist for the early sign-off check, which needs no tile views.
 ci-flow: tile-checks engine-netlist
 
-.PHONY: ci signoff handoff
+.PHONY: ci signoff handoff acceptance
 ci:
 	bash scripts/ci.sh
+
+# The fault-injection workload on the RTL and on the final netlists, after
+# the self-test of its own checks.
+acceptance:
+	python3 scripts/acceptance.py --self-test
+	python3 scripts/acceptance.py
 
 # Hand-off views of both levels from the final databases that sign-off
 # judged, named by the run that built them (make handoff RUN=R40).

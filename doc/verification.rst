@@ -373,7 +373,8 @@ The following points are not tested by the bench.
   what happens.
 * Injection into sums 2 and 3 with two columns per tile.
 * Scan shift, which has its own simulation.
-* The engine on a netlist. The same runs serve the gate-level check.
+* The engine on a netlist, apart from the acceptance run of section 9. The
+  same runs serve the sign-off command's gate-level check.
 
 7 Specification points
 ======================
@@ -399,24 +400,53 @@ input, and each fails when an input file, a report section or a tool is
 missing. ``make signoff`` runs them on the final databases, and CI runs the
 self-tests and the tile's scan and reset checks on the placed tile.
 
-========================  ===========================================================  =================================================
-Script                    Check                                                        Bad input of the self-test
-========================  ===========================================================  =================================================
-``scan_flush.py``         traces every chain from ``scan_in`` to ``scan_out`` through  a chain with one SI tied low, a chain with one SE
-                          cells and tile macros, flushes patterns through it in        tied low
-                          Icarus in shift mode, holds chains 0 to 14 (engine) and 0
-                          to 7 (tile) within 10% of their mean
-``reset_xcheck.py``       four-state simulation through reset; no control output      a control output's flop fed back on itself
-                          unknown afterwards
-``flat_timing.py``        the engine with every tile copy's netlist and SPEF, SS and   missing or empty SPEF, missing tile netlist, a
-                          FF, func and shift; clock arrival at every register group    clock pin off the tree, an unclocked register
-``vt_share.py``           SLVT cells at most 25% of each level's standard cells       a netlist and a database with 30% SLVT
-``ir_budget.py``          the tile's and the engine's static drop added per rail       made-up reports at 3.1%, unparsed figures, a
-                          against 3% of the supply                                     missing rail
-``channels.py``           tile channels at most 12 um, SRAM pin channels at least 10  a tile moved 4 um and an SRAM moved 2 um
-                          um, the tile's placed utilization
-``check_floorplan.py``    pin sides, macro orientation, keep-outs and routing layers   the floorplan case under ``tests/cases/``
-========================  ===========================================================  =================================================
+======================  ==========================================================  ================================================
+Script                  Check                                                       Bad input of the self-test
+======================  ==========================================================  ================================================
+``scan_flush.py``       traces every chain from ``scan_in`` to ``scan_out``         a chain with one SI tied low, a chain with one
+                        through cells and tile macros, flushes patterns through it  SE tied low
+                        in Icarus in shift mode, holds chains 0 to 14 (engine) and
+                        0 to 7 (tile) within 10% of their mean
+``reset_xcheck.py``     four-state simulation through reset; no control output      a control output's flop fed back on itself
+                        unknown afterwards
+``flat_timing.py``      the engine with every tile copy's netlist and SPEF, SS and  missing or empty SPEF, missing tile netlist, a
+                        FF, func and shift; clock arrival at every register group   clock pin off the tree, an unclocked register
+                        scan enable's latest arrival at every SE pin, shift, SS,    40 inverters on a tile's ``scan_en``, a tile
+                        against the shift period less the scan budget               without scan flops, a period that differs from
+                                                                                    the limits file
+``vt_share.py``         SLVT cells at most 25% of each level's standard cells       a netlist and a database with 30% SLVT
+``ir_budget.py``        the tile's and the engine's static drop added per rail      made-up reports at 3.1%, unparsed figures, a
+                        against 3% of the supply                                    missing rail
+``channels.py``         tile channels at most 12 um, SRAM pin channels at least 10  a tile moved 4 um and an SRAM moved 2 um
+                        um, the tile's placed utilization
+``check_floorplan.py``  pin sides, macro orientation, keep-outs and routing layers  the floorplan case under ``tests/cases/``
+======================  ==========================================================  ================================================
+
+9 Acceptance run
+================
+
+``make acceptance`` (``scripts/acceptance.py``) runs the bench's
+``acceptance`` test on the RTL and on the final netlists, the engine's with
+the eight tiles' netlists, in zero-delay Verilator simulation. The test
+sends ``workload`` rows with a single injection, a block that fails twice, a
+NaN row ahead of an injected one with a weight load requested during the
+replay, a persistent injection up to the set count, and the same single and
+persistent injections under random ``res_ready`` with ``res_ready`` held low
+during a replay. The script reads the bench's log and checks on its own
+that every timed row, fresh and replayed, meets the latency limit of the
+limits file (``bench_latency_cycles``), that every result and status is
+right, and that ``fault_flag`` rises 13 edges after beat 1 of the row whose
+failed attempt reaches the set count (inside a window behind a
+``res_ready`` stall). Rows behind a ``res_ready`` stall are not held to the
+limit, since the interface defines latency with the output queue empty.
+The RTL is run at miss limits 3 and 5, the netlists at 3. The self-test
+fails on a limit of 14, a set count off by one in either direction, and
+five edited copies of a passing log.
+
+The scan flops, clock gates and reset synchronizer flops of the netlists
+are replaced by simple models that the script writes: with the kit's
+models, Verilator let a flop behind a clock gate take the new value of an
+ungated flop in the same cycle.
 
 The engine's scan flush keeps only the cells on clock, scan-enable and scan
 paths by default, since with ``scan_en`` high the flops ignore their functional

@@ -22,7 +22,7 @@ NEXT=$OUT/next_work.txt
 # Steps in the order of the list of next work
 STEPS=(tile_layout engine_layout tile_signoff engine_signoff tile_floorplan
   engine_floorplan channels vt_share ir_budget tile_scan_flush engine_scan_flush
-  tile_reset_xcheck engine_reset_xcheck flat_timing)
+  tile_reset_xcheck engine_reset_xcheck acceptance flat_timing)
 for name in "${STEPS[@]}"; do
   rm -f "$LOGS/$name.status" "$LOGS/$name.next"
 done
@@ -86,6 +86,7 @@ engine_checks() {
     --tile-netlist build/gemm_tile/results/6_final.v
   step engine_reset_xcheck python3 scripts/reset_xcheck.py engine --odb "$ENGINE_FINAL" \
     --tile-netlist build/gemm_tile/results/6_final.v
+  step acceptance make acceptance
 }
 engine_checks &
 engine_pid=$!

@@ -553,11 +553,24 @@ package bench_pkg;
   longint res_stall_edge;
   longint res_idle_edge;
 
+  // one record per row that leaves, matched to result_rows by the edge of
+  // its last beat
+  typedef struct {
+    longint done_edge;
+    longint beat1_edge;
+    int     latency;
+    bit     replayed;
+    bit     timed;
+  } row_time_t;
+
+  row_time_t row_times [$];
+
   // ---------------------------------------------------------------------------
   // Fault flag
   // ---------------------------------------------------------------------------
   int     flag_rises;
   int     flag_falls;
+  longint flag_edges [$];
 
   // act_ready falls without a transfer, to be matched with misses
   longint ready_falls [$];
@@ -625,8 +638,10 @@ package bench_pkg;
     replayed_min = 1000;
     res_stall_edge = -1;
     res_idle_edge = -1;
+    row_times.delete();
     flag_rises = 0;
     flag_falls = 0;
+    flag_edges.delete();
     ready_falls.delete();
     checks = 0;
     failures = 0;

@@ -153,8 +153,10 @@ module gemm_engine_tb;
     if (!rst_n) begin
       check(!fault_flag, "fault_flag high during rst_n");
     end
+    // fault_flag is sampled ahead of this edge, so it rose at the one before
     if (fault_flag && !flag_before) begin
       flag_rises++;
+      flag_edges.push_back(edge_count - 1);
     end
     if (!fault_flag && flag_before && rst_n) begin
       flag_falls++;
@@ -1418,6 +1420,343 @@ module gemm_engine_tb;
     check(count_outcome(0, KEPT_MISS) == 0, "kept miss with the default limit and single injections");
   endtask
 
+  // ===========================================================================
+  // Acceptance: fault injection against the latency limit
+  // ===========================================================================
+  // The outcome of a miss, and with it fault_flag, is registered 13 edges
+  // after the row's beat 1 (interface, section 5.2).
+  localparam int FLAG_EDGES = 13;
+
+  int miss_limit;
+  int flag_count;
+
+  function automatic int time_index(longint done_edge);
+    for (int i = row_times.size() - 1; i >= 0; i--) begin
+      if (row_times[i].done_edge == done_edge) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic string outcome_name(logic [2:0] outcome);
+    case (outcome)
+      PASS:      return "pass";
+      MISS:      return "miss";
+      DISCARD:   return "discarded";
+      UNCHECKED: return "unchecked";
+      KEPT_MISS: return "kept_miss";
+      default:   return "unused";
+    endcase
+  endfunction
+
+  function automatic string row_label(int id);
+    if (id < 0 || id >= accepted.size()) begin
+      return "none";
+    end
+    return $sformatf("%s:%0d", set_name(int'(accepted[id].row.set)), accepted[id].row.index);
+  endfunction
+
+  // One line for every row that left since mark, then the phase's figures.
+  // Rows behind a res_ready stall are not timed, and only phases with
+  // stalls may have them.
+  function automatic void report_phase(string phase, int mark, bit stalls);
+    int        index;
+    int        fresh;
+    int        replayed;
+    int        untimed;
+    int        fresh_max;
+    int        replayed_max;
+    string     kind;
+    row_time_t record;
+
+    fresh = 0;
+    replayed = 0;
+    untimed = 0;
+    fresh_max = 0;
+    replayed_max = 0;
+    for (int i = mark; i < result_rows.size(); i++) begin
+      index = time_index(result_rows[i].edge_number);
+      if (index < 0) begin
+        check(1'b0, $sformatf("%s: row %0d left at edge %0d with no latency record", phase, result_rows[i].id,
+                              result_rows[i].edge_number));
+        continue;
+      end
+      record = row_times[index];
+      kind = record.replayed ? "replayed" : "fresh";
+      $display("ROW phase=%s id=%0d row=%s kind=%s outcome=%s beat1=%0d last=%0d latency=%0d timed=%0d flag=%0d",
+               phase, result_rows[i].id, row_label(result_rows[i].id), kind,
+               outcome_name(result_rows[i].outcome), record.beat1_edge, record.done_edge, record.latency,
+               record.timed, result_rows[i].flag);
+      if (!record.timed) begin
+        untimed++;
+        check(stalls, $sformatf("%s: row %0d not timed with res_ready high", phase, result_rows[i].id));
+      end else if (record.replayed) begin
+        replayed++;
+        replayed_max = record.latency > replayed_max ? record.latency : replayed_max;
+      end else begin
+        fresh++;
+        fresh_max = record.latency > fresh_max ? record.latency : fresh_max;
+      end
+    end
+    $display("PHASE name=%s rows=%0d fresh=%0d replayed=%0d untimed=%0d fresh_max=%0d replayed_max=%0d misses=%0d kept_misses=%0d discarded=%0d unchecked=%0d",
+             phase, result_rows.size() - mark, fresh, replayed, untimed, fresh_max, replayed_max,
+             count_outcome(mark, MISS), count_outcome(mark, KEPT_MISS), count_outcome(mark, DISCARD),
+             count_outcome(mark, UNCHECKED));
+  endfunction
+
+  // fault_flag must stay low below the set count and be high from it on.
+  function automatic void check_flag_level(string phase, int attempts, int rises_before);
+    if (attempts >= flag_count) begin
+      check(fault_flag, $sformatf("%s: fault_flag low after %0d consecutive failed attempts, set count %0d (late)",
+                                  phase, attempts, flag_count));
+    end else begin
+      check(flag_edges.size() == rises_before && !fault_flag,
+            $sformatf("%s: fault_flag rose with %0d consecutive failed attempts, set count %0d (early)", phase,
+                      attempts, flag_count));
+    end
+  endfunction
+
+  // Every failed attempt below the set count leaves one miss and a replay.
+  // The attempt that reaches it leaves a kept miss, and the flag rises 13
+  // edges after that row's beat 1. Behind a res_ready stall the read of a
+  // replayed row can come later than the bench's estimate, so the rise is
+  // then only held between that estimate and the row's first beat.
+  function automatic void check_flag_rise(string phase, int mark, int rises_before, bit exact);
+    int     misses;
+    int     flag_row;
+    int     index;
+    longint rise;
+    longint expected;
+    longint done_edge;
+
+    misses = 0;
+    flag_row = -1;
+    for (int i = mark; i < result_rows.size() && flag_row < 0; i++) begin
+      if (result_rows[i].outcome == MISS) begin
+        misses++;
+      end
+      if (result_rows[i].outcome == KEPT_MISS) begin
+        flag_row = i;
+      end
+    end
+    if (flag_row < 0 || flag_edges.size() <= rises_before) begin
+      $display("FLAG phase=%s rise=none attempts=%0d set_count=%0d", phase, misses, flag_count);
+      check(1'b0, $sformatf("%s: fault_flag did not rise after %0d failed attempts, set count %0d (late)", phase,
+                            misses, flag_count));
+      return;
+    end
+
+    rise = flag_edges[rises_before];
+    index = time_index(result_rows[flag_row].edge_number);
+    expected = index >= 0 ? row_times[index].beat1_edge + FLAG_EDGES : -1;
+    done_edge = result_rows[flag_row].edge_number;
+    $display("FLAG phase=%s rise=%0d row=%0d label=%s beat1=%0d expected=%0d last=%0d attempts=%0d set_count=%0d exact=%0d",
+             phase, rise, result_rows[flag_row].id, row_label(result_rows[flag_row].id),
+             index >= 0 ? row_times[index].beat1_edge : -1, expected, done_edge, misses + 1, flag_count, exact);
+    check(flag_edges.size() == rises_before + 1,
+          $sformatf("%s: fault_flag rose %0d times", phase, flag_edges.size() - rises_before));
+    check(misses + 1 >= flag_count, $sformatf("%s: fault_flag rose at failed attempt %0d, set count %0d (early)", phase,
+                                              misses + 1, flag_count));
+    check(misses + 1 <= flag_count, $sformatf("%s: fault_flag rose at failed attempt %0d, set count %0d (late)", phase,
+                                              misses + 1, flag_count));
+    if (exact) begin
+      check(rise == expected, $sformatf("%s: fault_flag rose at edge %0d, %0d expected", phase, rise, expected));
+    end else begin
+      check(rise >= expected && rise <= done_edge - 2,
+            $sformatf("%s: fault_flag rose at edge %0d, outside %0d to %0d", phase, rise, expected, done_edge - 2));
+    end
+  endfunction
+
+  task automatic test_acceptance();
+    int          tile;
+    int          mark;
+    int          first;
+    int          rises;
+    longint      replay_end;
+    logic [15:0] limit_word;
+
+    void'($value$plusargs("latency_limit=%d", latency_limit));
+    if (!$value$plusargs("miss_limit=%d", miss_limit)) begin
+      miss_limit = 3;
+    end
+    if (!$value$plusargs("flag_count=%d", flag_count)) begin
+      flag_count = miss_limit;
+    end
+    $display("SETTINGS latency_limit=%0d miss_limit=%0d flag_count=%0d", latency_limit, miss_limit, flag_count);
+    limit_word = 16'(miss_limit);
+
+    // The repeated phase leaves two failed attempts in a row.
+    check(miss_limit >= 3 && miss_limit <= 15, $sformatf("miss limit %0d, 3 to 15 wanted", miss_limit));
+
+    start();
+    ring_write(REG_MISS_LIMIT, limit_word);
+    load(SET_WORKLOAD);
+    tile = strongest_tile(SET_WORKLOAD);
+    config_settle();
+    ring_expect(REG_MISS_LIMIT, 16'hFFFF, limit_word, "miss limit");
+
+    // single injection aimed at row 20, rows in flight behind it
+    fault_policy = FAULTS_POSSIBLE;
+    mark = result_rows.size();
+    rises = flag_edges.size();
+    queue_rows(SET_WORKLOAD, 0, 20);
+    wait_settled("rows ahead of the single injection");
+    ring_write(REG_INJECT, inject_word(1'b0, 1'b1, tile, 4, 47));
+    config_settle();
+    first = accepted.size();
+    queue_rows(SET_WORKLOAD, 20, 44);
+    wait_settled("single injection");
+    check(count_outcome(mark, MISS) == 1 && count_outcome(mark, KEPT_MISS) == 0,
+          $sformatf("single: %0d misses and %0d kept misses", count_outcome(mark, MISS), count_outcome(mark, KEPT_MISS)));
+    check(count_outcome(mark, DISCARD) > 0, "single: no row was in flight behind the miss");
+    foreach (result_rows[i]) begin
+      if (i >= mark && result_rows[i].outcome == MISS) begin
+        check(result_rows[i].id == first, $sformatf("single: row %0d missed, %0d aimed at", result_rows[i].id, first));
+      end
+    end
+    check_flag_level("single", 1, rises);
+    report_phase("single", mark, 1'b0);
+
+    // Repeated: two failed attempts of one block, which then completes, and
+    // a third miss in the next block. The counter clears in between.
+    mark = result_rows.size();
+    queue_rows(SET_WORKLOAD, 64, 10);
+    wait_settled("rows ahead of the first repeated injection");
+    ring_write(REG_INJECT, inject_word(1'b0, 1'b1, tile, 4, 47));
+    config_settle();
+    queue_rows(SET_WORKLOAD, 74, 10);
+    wait_settled("first repeated injection");
+    ring_write(REG_INJECT, inject_word(1'b0, 1'b1, tile, 4, 47));
+    config_settle();
+    queue_rows(SET_WORKLOAD, 84, 10);
+    wait_settled("second repeated injection");
+    check(count_outcome(mark, MISS) + count_outcome(mark, KEPT_MISS) == 2,
+          $sformatf("repeated: %0d rows missed in the block, 2 injected", count_outcome(mark, MISS) + count_outcome(mark, KEPT_MISS)));
+    config_settle();
+    ring_expect(REG_STATUS, 16'h00F0, 16'h0020, "repeated: consecutive misses after two failed attempts");
+    check_flag_level("repeated", 2, rises);
+    queue_rows(SET_WORKLOAD, 94, 34);
+    wait_settled("rest of the block after two failed attempts");
+    config_settle();
+    ring_expect(REG_STATUS, 16'h00F0, 16'h0000, "repeated: consecutive misses after the block completed");
+    queue_rows(SET_WORKLOAD, 128, 10);
+    wait_settled("rows ahead of the third repeated injection");
+    ring_write(REG_INJECT, inject_word(1'b0, 1'b1, tile, 4, 47));
+    config_settle();
+    queue_rows(SET_WORKLOAD, 138, 54);
+    wait_settled("third repeated injection");
+    check(count_outcome(mark, MISS) + count_outcome(mark, KEPT_MISS) == 3,
+          $sformatf("repeated: %0d rows missed, 3 injected", count_outcome(mark, MISS) + count_outcome(mark, KEPT_MISS)));
+    check_flag_level("repeated", 1, rises);
+    report_phase("repeated", mark, 1'b0);
+
+    // A NaN row 0 ahead of the injected row 1, and a weight load requested
+    // while the replay runs. The replayed rows must keep the old panel.
+    load(SET_NAN_BLOCK);
+    mark = result_rows.size();
+    queue_rows(SET_NAN_BLOCK, 0, 1);
+    wait_settled("NaN row ahead of the injection");
+    ring_write(REG_INJECT, inject_word(1'b0, 1'b1, 0, 4, 47));
+    config_settle();
+    first = accepted.size();
+    queue_rows(SET_NAN_BLOCK, 1, 5);
+    wait_outcome(MISS, mark, "row behind the NaN row");
+    check(act_queue.size() == 0 && !act_busy, "nan_load: rows still waiting when the load was requested");
+    panel_queue.push_back(SET_WORKLOAD);
+    wait_panel(SET_WORKLOAD, "load requested during the replay");
+    wait_settled("replay ahead of the load");
+    replay_end = -1;
+    for (int i = mark; i < result_rows.size(); i++) begin
+      if (result_rows[i].outcome == MISS) begin
+        check(result_rows[i].id == first, $sformatf("nan_load: row %0d missed, %0d aimed at", result_rows[i].id, first));
+      end
+      if (result_rows[i].replayed) begin
+        replay_end = result_rows[i].edge_number;
+        if (result_rows[i].id == first - 1) begin
+          check(result_rows[i].outcome == UNCHECKED, "nan_load: the replayed NaN row is not unchecked");
+        end
+      end
+    end
+    check(count_outcome(mark, MISS) == 1, $sformatf("nan_load: %0d misses", count_outcome(mark, MISS)));
+    check(replay_end >= 0 && load_seen_edge < replay_end && last_load_edge > replay_end,
+          $sformatf("nan_load: load requested at edge %0d and ended at %0d, replay ended at %0d", load_seen_edge,
+                    last_load_edge, replay_end));
+    $display("LOAD phase=nan_load requested=%0d last_beat=%0d replay_last=%0d", load_seen_edge, last_load_edge,
+             replay_end);
+    check_flag_level("nan_load", 1, rises);
+    queue_rows(SET_WORKLOAD, 0, 64);
+    wait_settled("block after the load");
+    config_settle();
+    ring_expect(REG_STATUS, 16'h00F1, 16'h0000, "nan_load: status before the persistent injection");
+    report_phase("nan_load", mark, 1'b0);
+
+    // persistent injection: the flag after the set count
+    ring_write(REG_INJECT, inject_word(1'b1, 1'b0, tile, 4, 47));
+    config_settle();
+    fault_policy = FAULTS_CERTAIN;
+    mark = result_rows.size();
+    rises = flag_edges.size();
+    queue_rows(SET_WORKLOAD, 64, 64);
+    wait_settled("persistent injection");
+    check_flag_rise("persistent", mark, rises, 1'b1);
+    config_settle();
+    ring_expect(REG_STATUS, 16'h0001, 16'h0001, "persistent: status flag");
+    report_phase("persistent", mark, 1'b0);
+
+    // Back-pressure: random res_ready, a single injection in the stream,
+    // and res_ready held low while its replay waits for the output queue
+    ring_write(REG_INJECT, 16'h0000);
+    ring_write(REG_CONTROL, 16'h0001);
+    config_settle();
+    check(!fault_flag, "backpressure: fault_flag high after the clear");
+    fault_policy = FAULTS_POSSIBLE;
+    res_ready_percent = 60;
+    res_low_max = 8;
+    mark = result_rows.size();
+    rises = flag_edges.size();
+    first = accepted.size();
+    queue_rows(SET_WORKLOAD, 128, 64);
+    wait_accepted(first + 16, "stream ahead of the injection under back-pressure");
+    ring_write(REG_INJECT, inject_word(1'b0, 1'b1, tile, 4, 47));
+    wait_outcome(MISS, mark, "single injection under back-pressure");
+    res_hold_low = 1'b1;
+    clk_cycles(60);
+    res_hold_low = 1'b0;
+    wait_settled("single injection under back-pressure");
+    check(count_outcome(mark, MISS) == 1 && count_outcome(mark, KEPT_MISS) == 0,
+          $sformatf("backpressure: %0d misses and %0d kept misses", count_outcome(mark, MISS),
+                    count_outcome(mark, KEPT_MISS)));
+    check_flag_level("backpressure", 1, rises);
+    report_phase("backpressure", mark, 1'b1);
+
+    // persistent injection under back-pressure
+    ring_write(REG_INJECT, inject_word(1'b1, 1'b0, tile, 4, 47));
+    config_settle();
+    fault_policy = FAULTS_CERTAIN;
+    mark = result_rows.size();
+    rises = flag_edges.size();
+    queue_rows(SET_WORKLOAD, 192, 64);
+    wait_settled("persistent injection under back-pressure");
+    check_flag_rise("persistent_backpressure", mark, rises, 1'b0);
+    report_phase("persistent_backpressure", mark, 1'b1);
+
+    // injection off, receiver ready: every row timed again
+    ring_write(REG_INJECT, 16'h0000);
+    ring_write(REG_CONTROL, 16'h0001);
+    config_settle();
+    fault_policy = FAULTS_NONE;
+    res_ready_percent = 100;
+    mark = result_rows.size();
+    queue_rows(SET_WORKLOAD, 0, 16);
+    wait_settled("rows after the injections");
+    check(!fault_flag, "fault_flag high after the last clear");
+    report_phase("clean", mark, 1'b0);
+    $display("ACCEPTANCE rows=%0d timed=%0d untimed=%0d replayed=%0d largest=%0d limit=%0d flag_rises=%0d",
+             result_rows.size(), latency_rows, latency_skipped, replayed_rows, latency_max, latency_limit,
+             flag_edges.size());
+  endtask
+
   // ---------------------------------------------------------------------------
   // Run selection
   // ---------------------------------------------------------------------------
@@ -1452,6 +1791,7 @@ module gemm_engine_tb;
       "ring":               test_ring();
       "directed":           test_directed();
       "mixed":              test_mixed();
+      "acceptance":         test_acceptance();
       default:              check(1'b0, {"unknown test ", test_name});
     endcase
     clk_cycles(20);

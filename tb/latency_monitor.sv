@@ -67,9 +67,16 @@ module latency_monitor
   endfunction
 
   function automatic void time_row(longint beat1_edge, bit from_buffer);
-    longint latency;
+    longint    latency;
+    row_time_t record;
     latency = edge_count - beat1_edge;
-    if (!timed(beat1_edge)) begin
+    record.done_edge = edge_count;
+    record.beat1_edge = beat1_edge;
+    record.latency = int'(latency);
+    record.replayed = from_buffer;
+    record.timed = timed(beat1_edge);
+    row_times.push_back(record);
+    if (!record.timed) begin
       latency_skipped++;
       return;
     end
