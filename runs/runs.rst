@@ -55,6 +55,9 @@ R37    gemm_tile     sign-off         +1.2      0         +3.3      0         0 
 R37    gemm_engine   sign-off         +5.5      0         -1.8      0         0      9,250 (own cells; R36's layout)
 R38    gemm_engine   sign-off         +5.5      0         +1.7      0         0      9,250 (own cells; R36's layout, new swaps)
 R39    gemm_engine   global route     -28.7     n/a       -77.8     0         n/a    n/a (clock tree trial on R37's placement)
+R40    gemm_tile     sign-off         +1.2      0         +3.3      0         0      6,734
+R40    gemm_engine   sign-off         +3.6      0         +3.9      0         0      9,237 (own cells)
+R41    gemm_engine   global route     -21.0     -64.6     +5.0      0         n/a    n/a (scan chain order trial on R40's placement)
 =====  ============  ===============  ========  ========  ========  ========  =====  ==========
 
 The records are R01 (first synthesis of the tile), R02 (first placement of
@@ -94,6 +97,9 @@ R36 (the fixes of the repair round and the slew stage, tried on a copy of
 R35's build) are in one record. R36's sign-off, R37 (``make signoff``
 from a clean checkout of commit 3ce86e2), R38 (the swap stage's fixes on
 R36's layout, signed off) and R39 (the clock tree's far pin groups, to
-global routing) are in one record.
+global routing) are in one record. R40 (``make signoff`` from a clean
+checkout of commit e04184e in a fresh folder) and R41 (the scan chains in
+the order of the clock tree, judged at the tree stage and global routing)
+are in one record, with the probe of the two engine layouts.
 GR marks an overflow from a scratch global route of the placement. The R12 figures include the scan-enable
 paths that the flow times and sign-off holds constant.
