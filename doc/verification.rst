@@ -31,7 +31,7 @@ The units of the bench are listed below.
 =========================  ====================================================
 Module                     Function
 =========================  ====================================================
-``gemm_engine_tb``         clocks, resets, the engine and the twelve runs
+``gemm_engine_tb``         clocks, resets, the engine and the thirteen runs
 ``bench_pkg``              case sets, directed and exact rows, column and check-sum models, settings and counters
 ``activation_driver``      rows on the activation port, with gaps between and within rows
 ``weight_driver``          panels on the weight port
@@ -306,6 +306,15 @@ below with what it adds to the checks of section 2.
        panel changes, ``rst_n`` and ``ring_rst_n``.
      - all of section 2
      - passes
+   * - ``inject_meet``
+     - Single injections written 60 ns apart with no row flowing, then four
+       exact rows: two commands (tiles 1 and 2, sums 0 and 1), a command and a
+       plain write of other fields, a command and a ``ring_rst_n`` of the
+       minimum length, one bit named twice, and a column of the second pass
+       with one of the first. Row 0 must carry every named bit inverted once,
+       with the fields of its own command, and rows 1 to 3 none.
+     - interface 7.2, 7.3
+     - passes
 
 P1b is run with persistent injection on a block in which only row 0 is
 checked. Row 0 misses, the replay re-issues it, input resumes, and the
@@ -318,7 +327,7 @@ a kept miss, which lets the load go ahead after exactly two replays.
 
 The status in section 3 was measured with the case sets in ``tests/cases/``
 at two columns per tile, the value of ``COLUMNS`` in this release. Every run
-passes, and the twelve runs take about 2 s together. Seven runs time 522
+passes, and the thirteen runs take about 2 s together. Seven runs time 522
 replayed rows, and every one of them counts exactly 15 edges, as every timed
 fresh row does.
 
@@ -371,7 +380,7 @@ The following points are not tested by the bench.
 * Whether a ring frame that enters in the first ``ring_clk`` cycle after
   ``ring_rst_n`` is taken. The interface does not say, and the bench prints
   what happens.
-* Injection into sums 2 and 3 with two columns per tile.
+* Injection into sum 3 with two columns per tile.
 * Scan shift, which has its own simulation.
 * The engine on a netlist, apart from the acceptance run of section 9. The
   same runs serve the sign-off command's gate-level check.

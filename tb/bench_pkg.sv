@@ -181,7 +181,20 @@ package bench_pkg;
     return total;
   endfunction
 
-  function automatic logic [31:0] column_result(int set, logic [ACT_W-1:0] beat0, logic [ACT_W-1:0] beat1, int column);
+  // A tile's column sum as the tile presents it, COL_SUM_W bits in two's
+  // complement, with the bits of flip inverted.
+  function automatic longint inverted_sum(longint total, logic [COL_SUM_W-1:0] flip);
+    logic [COL_SUM_W-1:0] bits;
+    if (flip == '0) begin
+      return total;
+    end
+    bits = COL_SUM_W'(total) ^ flip;
+    return longint'($signed(bits));
+  endfunction
+
+  // flips holds the bits that a fault injection inverts in each tile's sum
+  function automatic logic [31:0] column_result(int set, logic [ACT_W-1:0] beat0, logic [ACT_W-1:0] beat1, int column,
+                                                logic [TILES-1:0][COL_SUM_W-1:0] flips = '0);
     int         combined [TILES];
     int         align;
     int         shift;
@@ -205,7 +218,7 @@ package bench_pkg;
     total = 0;
     for (int b = 0; b < TILES; b++) begin
       shift = align - combined[b] < 63 ? align - combined[b] : 63;
-      total += (block_sum(set, beat0, beat1, b, column) <<< 6) >>> shift;
+      total += (inverted_sum(block_sum(set, beat0, beat1, b, column), flips[b]) <<< 6) >>> shift;
     end
 
     // normalization and rounding to nearest even

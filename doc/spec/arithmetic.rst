@@ -204,7 +204,7 @@ check sum   ``({mantissa, 28'b0}) >>> min(T - xc - 1, 63)``   subtracted
 ==========  ================================================  =================
 
 The significand ``q'`` is ``2^24`` when the carry is set and
-``{f != 0, R[22:0]}`` otherwise, so it can be recovered from the FP32 result
+``{R[30:23] != 0, R[22:0]}`` otherwise, so it can be recovered from the FP32 result
 and the carry. Because the tops come from the pre-rounding exponents, a carry
 needs no new shift and only sets bit 59 of the operand. The check sum is
 shifted arithmetically, which takes the floor. Every operand is at most
@@ -220,8 +220,8 @@ of the current block attempt, including the current row:
 * ``Amax``, the largest ``max(x[6:3], 1)`` over the row's 256 activation
   elements.
 
-A row with the first-row mark (``dist_act_first``) starts the maxima afresh.
-An unchecked row (section 4.3) is left out of both maxima. The bound is
+A row with the first-row mark (``dist_act_first``) starts the maxima afresh,
+even when it is unchecked. An unchecked row (section 4.3) is left out of both maxima. The bound is
 ``B = 2^b`` with
 
 .. code-block:: text

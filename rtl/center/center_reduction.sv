@@ -349,15 +349,16 @@ module center_reduction
   // the ring's configuration registers are far away. The persistent bit is
   // registered with it, so a new target and mode reach the aligners together,
   // one edge after the configuration changes.
-  logic               persistent;
-  logic [TILES-1:0]   target_tile;
-  logic [COLUMNS-1:0] target_column;
-  logic               target_check;
-  logic [47:0]        flip_mask;
-  logic               inject_armed;
-  logic               inject_now;
-  logic [LANES-1:0]   lane_hit;
-  logic               check_hit;
+  logic                                         persistent;
+  logic [TILES-1:0]                             target_tile;
+  logic [COLUMNS-1:0]                           target_column;
+  logic                                         target_check;
+  logic [47:0]                                  flip_mask;
+  logic                                         once_clk;
+  logic [TILES-1:0][COLUMNS-1:0][COL_SUM_W-1:0] once_column;
+  logic [TILES-1:0][CHK_SUM_W-1:0]              once_check;
+  logic [LANES-1:0]                             lane_hit;
+  logic                                         check_hit;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -375,41 +376,51 @@ module center_reduction
     flip_mask     <= 48'(64'd1 << inject_bit);
   end
 
-  // A single injection is taken by the next row to reach the aligners. With a
-  // second pass it is held for that row's second sum cycle.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      inject_armed <= 1'b0;
-    end else begin
-      inject_armed <= inject_once | (inject_armed & ~stage[5]);
-    end
-  end
+  // Single injections wait as bit masks, one for each sum of each tile. The
+  // pulse comes one edge after the fields of the word that carries it, so the
+  // target registers hold that word's fields when the pulse is taken. Every
+  // pulse adds its bit, and the next row to reach the aligners takes all the
+  // waiting bits; a bit named more than once is inverted once.
+  clock_gate u_once_gate (
+    .clk         (clk),
+    .enable      (rst | inject_once | stage[5]),
+    .test_enable (scan_en),
+    .gated_clk   (once_clk)
+  );
 
-  if (ANY_SECOND) begin : g_inject_second
-    logic inject_row;
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        inject_row <= 1'b0;
-      end else if (stage[5]) begin
-        inject_row <= inject_armed;
+  for (genvar tile = 0; tile < TILES; tile++) begin : g_once
+    for (genvar column = 0; column < COLUMNS; column++) begin : g_column
+      always_ff @(posedge once_clk) begin
+        if (rst) begin
+          once_column[tile][column] <= '0;
+        end else begin
+          once_column[tile][column] <= (stage[5] ? '0 : once_column[tile][column])
+                                     | (inject_once && target_tile[tile] && target_column[column]
+                                        ? flip_mask[COL_SUM_W-1:0] : '0);
+        end
       end
     end
 
-    assign inject_now = persistent | (stage[6] ? inject_row : inject_armed);
-  end else begin : g_inject_single
-    assign inject_now = persistent | inject_armed;
-  end
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_hit
-    if (SECOND_PASS[lane]) begin : g_two
-      assign lane_hit[lane] = inject_now & ((stage[5] & target_column[lane]) | (stage[6] & target_column[lane+2]));
-    end else begin : g_one
-      assign lane_hit[lane] = inject_now & stage[5] & target_column[lane];
+    always_ff @(posedge once_clk) begin
+      if (rst) begin
+        once_check[tile] <= '0;
+      end else begin
+        once_check[tile] <= (stage[5] ? '0 : once_check[tile])
+                          | (inject_once && target_tile[tile] && target_check ? flip_mask : '0);
+      end
     end
   end
 
-  assign check_hit = inject_now & stage[5] & target_check;
+  // The persistent injection acts on every row, in both passes.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_hit
+    if (SECOND_PASS[lane]) begin : g_two
+      assign lane_hit[lane] = persistent & ((stage[5] & target_column[lane]) | (stage[6] & target_column[lane+2]));
+    end else begin : g_one
+      assign lane_hit[lane] = persistent & stage[5] & target_column[lane];
+    end
+  end
+
+  assign check_hit = persistent & stage[5] & target_check;
 
   // ---------------------------------------------------------------------------
   // Aligners
@@ -451,8 +462,33 @@ module center_reduction
       logic [COL_SUM_W-1:0] column_sum;
       logic [COL_SUM_W-1:0] column_flip;
 
+      logic [COL_SUM_W-1:0] once_flip;
+
       assign column_sum = sum_data[SUM_W*tile+COL_SUM_W*lane+COL_SUM_W-1:SUM_W*tile+COL_SUM_W*lane];
-      assign column_flip = lane_hit[lane] && target_tile[tile] ? flip_mask[COL_SUM_W-1:0] : '0;
+
+      // A second pass takes the bits that waited for its column when the row
+      // reached the aligners in its first pass.
+      if (SECOND_PASS[lane]) begin : g_two
+        logic                 once_row_clk;
+        logic [COL_SUM_W-1:0] once_row;
+
+        clock_gate u_once_row_gate (
+          .clk         (clk),
+          .enable      (stage[5]),
+          .test_enable (scan_en),
+          .gated_clk   (once_row_clk)
+        );
+
+        always_ff @(posedge once_row_clk) begin
+          once_row <= once_column[tile][lane+2];
+        end
+
+        assign once_flip = stage[6] ? once_row : once_column[tile][lane];
+      end else begin : g_one
+        assign once_flip = once_column[tile][lane];
+      end
+
+      assign column_flip = (lane_hit[lane] && target_tile[tile] ? flip_mask[COL_SUM_W-1:0] : '0) | once_flip;
 
       block_aligner #(.SUM_WIDTH(COL_SUM_W), .GUARD(6)) u_column (
         .block_sum (column_sum),
@@ -465,7 +501,7 @@ module center_reduction
     end
 
     assign check_sum = sum_data[SUM_W*tile+SUM_W-1:SUM_W*tile+2*COL_SUM_W];
-    assign check_flip = check_hit && target_tile[tile] ? flip_mask : '0;
+    assign check_flip = (check_hit && target_tile[tile] ? flip_mask : '0) | once_check[tile];
 
     block_aligner #(.SUM_WIDTH(CHK_SUM_W), .GUARD(0)) u_check (
       .block_sum (check_sum),
