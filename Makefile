@@ -301,6 +301,10 @@ handoff:
 	python3 scripts/handoff.py --run $(RUN) --build $(BUILD) --threads $(NUM_CORES)
 
 # Both levels to GDS and views, the sign-off command on each, and the own
-# checks; the list of next work goes to build/signoff/next_work.txt.
+# checks; the list of next work goes to build/signoff/next_work.txt. With
+# RECORD=1 the sign-off runs write their figures to runs/signoff.csv, which
+# is needed once after a change that moves them.
+RECORD ?= 0
+
 signoff:
-	NUM_CORES=$(NUM_CORES) bash scripts/signoff.sh
+	NUM_CORES=$(NUM_CORES) RECORD=$(RECORD) bash scripts/signoff.sh

@@ -53,8 +53,7 @@
       "+test=crossings +seed=9",
       "+test=ring +seed=10",
       "+test=directed +seed=11",
-      "+test=mixed +seed=12",
-      "+test=inject_meet +seed=13"
+      "+test=mixed +seed=12"
     ]
   },
   "spec": [

@@ -31,7 +31,7 @@ The units of the bench are listed below.
 =========================  ====================================================
 Module                     Function
 =========================  ====================================================
-``gemm_engine_tb``         clocks, resets, the engine and the thirteen runs
+``gemm_engine_tb``         clocks, resets, the engine and the twelve runs
 ``bench_pkg``              case sets, directed and exact rows, column and check-sum models, settings and counters
 ``activation_driver``      rows on the activation port, with gaps between and within rows
 ``weight_driver``          panels on the weight port
@@ -245,8 +245,14 @@ below with what it adds to the checks of section 2.
      - One injected row in a stream with gaps between beats: one miss,
        discarded rows, a replay, every row taken once, counters. Then an
        injection aimed at a chosen row and a load raised during its replay.
-       Every row is timed, replayed rows included.
-     - acceptance, interface 5.2, 6.1, 9
+       Every row is timed, replayed rows included. Then single injections
+       written 60 ns apart with no row flowing, each group followed by four
+       exact rows: two commands (tiles 1 and 2, sums 0 and 1), a command and a
+       plain write of other fields, a command and a ``ring_rst_n`` of the
+       minimum length, one bit named twice, and a column of the second pass
+       with one of the first. Row 0 must carry every named bit inverted once,
+       with the fields of its own command, and rows 1 to 3 none.
+     - acceptance, interface 5.2, 6.1, 7.2, 7.3, 9
      - passes
    * - ``inject_persistent``
      - A NaN row followed by two blocks and a load (R2). Persistent injection
@@ -306,15 +312,6 @@ below with what it adds to the checks of section 2.
        panel changes, ``rst_n`` and ``ring_rst_n``.
      - all of section 2
      - passes
-   * - ``inject_meet``
-     - Single injections written 60 ns apart with no row flowing, then four
-       exact rows: two commands (tiles 1 and 2, sums 0 and 1), a command and a
-       plain write of other fields, a command and a ``ring_rst_n`` of the
-       minimum length, one bit named twice, and a column of the second pass
-       with one of the first. Row 0 must carry every named bit inverted once,
-       with the fields of its own command, and rows 1 to 3 none.
-     - interface 7.2, 7.3
-     - passes
 
 P1b is run with persistent injection on a block in which only row 0 is
 checked. Row 0 misses, the replay re-issues it, input resumes, and the
@@ -327,7 +324,7 @@ a kept miss, which lets the load go ahead after exactly two replays.
 
 The status in section 3 was measured with the case sets in ``tests/cases/``
 at two columns per tile, the value of ``COLUMNS`` in this release. Every run
-passes, and the thirteen runs take about 2 s together. Seven runs time 522
+passes, and the twelve runs take about 2 s together. Seven runs time 522
 replayed rows, and every one of them counts exactly 15 edges, as every timed
 fresh row does.
 

@@ -670,6 +670,119 @@ module gemm_engine_tb;
     ring_expect(REG_REPLAYS, 16'hFFFF, 16'h0002, "replay count after the aimed injection");
     check(latency_skipped == 0 && replayed_rows > 0,
           $sformatf("single injection: %0d rows not timed, %0d replayed rows timed", latency_skipped, replayed_rows));
+
+    inject_meet();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Single injections that meet at one row
+  // ---------------------------------------------------------------------------
+  // Interface, section 7.2: every single injection that arrives before a row
+  // acts on that row with the fields of the word that carried it, and a bit
+  // named more than once is inverted once. Each case writes its commands 60 ns
+  // apart, when no row flows, and sends four exact rows 60 ns after the last
+  // action. The inverted column bits stay below the bound of the exact set,
+  // so every row passes and carries the bits that were inverted in its sums.
+  typedef struct {
+    int tile;
+    int sum;
+    int position;
+  } inversion_t;
+
+  function automatic inversion_t inversion(int tile, int sum, int position);
+    inversion_t item;
+    item.tile = tile;
+    item.sum = sum;
+    item.position = position;
+    return item;
+  endfunction
+
+  // Expected results of an exact row with the listed bits inverted; a sum
+  // beyond the columns selects nothing.
+  function automatic logic [127:0] inverted_results(int row, inversion_t items [$]);
+    logic [TILES-1:0][COL_SUM_W-1:0] flips [4];
+    logic [ACT_W-1:0]                beat0;
+    logic [ACT_W-1:0]                beat1;
+    logic [127:0]                    results;
+    foreach (flips[j]) flips[j] = '0;
+    foreach (items[i]) begin
+      if (items[i].sum < COLUMNS && items[i].position < COL_SUM_W) begin
+        flips[items[i].sum][items[i].tile][items[i].position] = 1'b1;
+      end
+    end
+    beat0 = row_beats[(SET_EXACT * MAX_ROWS + row) * 2];
+    beat1 = row_beats[(SET_EXACT * MAX_ROWS + row) * 2 + 1];
+    results = '0;
+    for (int j = 0; j < COLUMNS; j++) begin
+      results[32 * j +: 32] = column_result(SET_EXACT, beat0, beat1, j, flips[j]);
+    end
+    return results;
+  endfunction
+
+  // Commands written 60 ns apart (a ring reset of the minimum length in
+  // place of a write when reset_after is set), then rows 0 to 3 of the exact
+  // set; row 0 must carry the items, rows 1 to 3 nothing.
+  task automatic meet_case(input string what, input logic [15:0] words [$], input bit reset_after,
+                           input inversion_t items [$]);
+    logic [131:0] saved;
+    inversion_t   none [$];
+    int           mark;
+    saved = expected_rows[SET_EXACT * MAX_ROWS];
+    expected_rows[SET_EXACT * MAX_ROWS][127:0] = inverted_results(0, items);
+    check(inverted_results(0, items) != inverted_results(0, none) || items.size() == 0
+          || items[0].sum >= COLUMNS, {what, ": the inverted bits do not change row 0"});
+    foreach (words[i]) begin
+      ring_write(REG_INJECT, words[i]);
+      #60.0;
+    end
+    if (reset_after) begin
+      ring_reset_for(ring_reset_min_ns());
+      #60.0;
+    end
+    mark = result_rows.size();
+    queue_rows(SET_EXACT, 0, 4);
+    wait_settled(what);
+    check(result_rows.size() == mark + 4 && count_outcome(mark, PASS) == 4,
+          $sformatf("%s: %0d rows out, %0d passed, 4 wanted", what, result_rows.size() - mark, count_outcome(mark, PASS)));
+    expected_rows[SET_EXACT * MAX_ROWS] = saved;
+    ring_write(REG_INJECT, 16'h0000);
+    config_settle();
+  endtask
+
+  task automatic inject_meet();
+    logic [15:0] words [$];
+    inversion_t  items [$];
+
+    ring_write(REG_MISS_LIMIT, 16'h000F);
+    config_settle();
+    check(build_exact() == 0, "the exact set is not exact");
+    load(SET_EXACT);
+
+    // two commands: both act on row 0
+    words = '{16'h480D, 16'h510E};
+    items = '{inversion(1, 0, 13), inversion(2, 1, 14)};
+    meet_case("two single injections", words, 1'b0, items);
+
+    // a plain write of the fields after the command: row 0 keeps the command's
+    words = '{16'h480D, 16'h110E};
+    items = '{inversion(1, 0, 13)};
+    meet_case("a single injection, then a plain write", words, 1'b0, items);
+
+    // a ring reset after the command has reached the clk domain
+    words = '{16'h480D};
+    items = '{inversion(1, 0, 13)};
+    meet_case("a single injection, then a ring reset", words, 1'b1, items);
+
+    // the same bit named twice is inverted once
+    words = '{16'h480D, 16'h480D};
+    items = '{inversion(1, 0, 13)};
+    meet_case("one bit named twice", words, 1'b0, items);
+
+    // a single injection into a column of the second pass and one of the
+    // first, both in lane 0; at two columns sum 2 selects nothing
+    words = '{16'h620C, 16'h400B};
+    items = '{inversion(4, 2, 12), inversion(0, 0, 11)};
+    meet_case("single injections into both passes of lane 0", words, 1'b0, items);
   endtask
 
   // ===========================================================================
@@ -1769,118 +1882,6 @@ module gemm_engine_tb;
              flag_edges.size());
   endtask
 
-  // ===========================================================================
-  // Run 13: single injections that meet at one row
-  // ===========================================================================
-  // Interface, section 7.2: every single injection that arrives before a row
-  // acts on that row with the fields of the word that carried it, and a bit
-  // named more than once is inverted once. Each case writes its commands 60 ns
-  // apart, when no row flows, and sends four exact rows 60 ns after the last
-  // action. The inverted column bits stay below the bound of the exact set,
-  // so every row passes and carries the bits that were inverted in its sums.
-  typedef struct {
-    int tile;
-    int sum;
-    int position;
-  } inversion_t;
-
-  function automatic inversion_t inversion(int tile, int sum, int position);
-    inversion_t item;
-    item.tile = tile;
-    item.sum = sum;
-    item.position = position;
-    return item;
-  endfunction
-
-  // Expected results of an exact row with the listed bits inverted; a sum
-  // beyond the columns selects nothing.
-  function automatic logic [127:0] inverted_results(int row, inversion_t items [$]);
-    logic [TILES-1:0][COL_SUM_W-1:0] flips [4];
-    logic [ACT_W-1:0]                beat0;
-    logic [ACT_W-1:0]                beat1;
-    logic [127:0]                    results;
-    foreach (flips[j]) flips[j] = '0;
-    foreach (items[i]) begin
-      if (items[i].sum < COLUMNS && items[i].position < COL_SUM_W) begin
-        flips[items[i].sum][items[i].tile][items[i].position] = 1'b1;
-      end
-    end
-    beat0 = row_beats[(SET_EXACT * MAX_ROWS + row) * 2];
-    beat1 = row_beats[(SET_EXACT * MAX_ROWS + row) * 2 + 1];
-    results = '0;
-    for (int j = 0; j < COLUMNS; j++) begin
-      results[32 * j +: 32] = column_result(SET_EXACT, beat0, beat1, j, flips[j]);
-    end
-    return results;
-  endfunction
-
-  // Commands written 60 ns apart (a ring reset of the minimum length in
-  // place of a write when reset_after is set), then rows 0 to 3 of the exact
-  // set; row 0 must carry the items, rows 1 to 3 nothing.
-  task automatic meet_case(input string what, input logic [15:0] words [$], input bit reset_after,
-                           input inversion_t items [$]);
-    logic [131:0] saved;
-    inversion_t   none [$];
-    int           mark;
-    saved = expected_rows[SET_EXACT * MAX_ROWS];
-    expected_rows[SET_EXACT * MAX_ROWS][127:0] = inverted_results(0, items);
-    check(inverted_results(0, items) != inverted_results(0, none) || items.size() == 0
-          || items[0].sum >= COLUMNS, {what, ": the inverted bits do not change row 0"});
-    foreach (words[i]) begin
-      ring_write(REG_INJECT, words[i]);
-      #60.0;
-    end
-    if (reset_after) begin
-      ring_reset_for(ring_reset_min_ns());
-      #60.0;
-    end
-    mark = result_rows.size();
-    queue_rows(SET_EXACT, 0, 4);
-    wait_settled(what);
-    check(result_rows.size() == mark + 4 && count_outcome(mark, PASS) == 4,
-          $sformatf("%s: %0d rows out, %0d passed, 4 wanted", what, result_rows.size() - mark, count_outcome(mark, PASS)));
-    expected_rows[SET_EXACT * MAX_ROWS] = saved;
-    ring_write(REG_INJECT, 16'h0000);
-    config_settle();
-  endtask
-
-  task automatic test_inject_meet();
-    logic [15:0] words [$];
-    inversion_t  items [$];
-
-    start();
-    ring_write(REG_MISS_LIMIT, 16'h000F);
-    config_settle();
-    check(build_exact() == 0, "the exact set is not exact");
-    load(SET_EXACT);
-
-    // two commands: both act on row 0
-    words = '{16'h480D, 16'h510E};
-    items = '{inversion(1, 0, 13), inversion(2, 1, 14)};
-    meet_case("two single injections", words, 1'b0, items);
-
-    // a plain write of the fields after the command: row 0 keeps the command's
-    words = '{16'h480D, 16'h110E};
-    items = '{inversion(1, 0, 13)};
-    meet_case("a single injection, then a plain write", words, 1'b0, items);
-
-    // a ring reset after the command has reached the clk domain
-    words = '{16'h480D};
-    items = '{inversion(1, 0, 13)};
-    meet_case("a single injection, then a ring reset", words, 1'b1, items);
-
-    // the same bit named twice is inverted once
-    words = '{16'h480D, 16'h480D};
-    items = '{inversion(1, 0, 13)};
-    meet_case("one bit named twice", words, 1'b0, items);
-
-    // a single injection into a column of the second pass and one of the
-    // first, both in lane 0; at two columns sum 2 selects nothing
-    words = '{16'h620C, 16'h400B};
-    items = '{inversion(4, 2, 12), inversion(0, 0, 11)};
-    meet_case("single injections into both passes of lane 0", words, 1'b0, items);
-  endtask
-
   // ---------------------------------------------------------------------------
   // Run selection
   // ---------------------------------------------------------------------------
@@ -1916,7 +1917,6 @@ module gemm_engine_tb;
       "directed":           test_directed();
       "mixed":              test_mixed();
       "acceptance":         test_acceptance();
-      "inject_meet":        test_inject_meet();
       default:              check(1'b0, {"unknown test ", test_name});
     endcase
     clk_cycles(20);
