@@ -275,6 +275,10 @@ Replay control: ``row_start``  Sign-off of run R14 missed setup by 37.8 ps     u
 selects the next state last,   from ``act_valid`` into the replay control,     the old and new replay control,
 in ``row_start_select``        where synthesis had folded ``row_start`` 11     284 points proved)
                                gates deep into the counters and compares
+Center: every waiting single   The testbench case of two single injections     single injections meet at one row
+injection is held as a bit     before one row: the row took only the second    (interface, section 7.2); the
+mask of its tile and sum       command, with the fields that the target        timing of a command against the
+                               registers held at that row                      rows is unchanged
 =============================  ==============================================  ==================================
 
 .. include:: spec/tile.rst

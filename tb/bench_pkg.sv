@@ -182,8 +182,11 @@ package bench_pkg;
   endfunction
 
   // A tile's column sum as the tile presents it, COL_SUM_W bits in two's
-  // complement, with the bits of flip inverted.
+  // complement, with the bits of flip inverted. Verilator keeps it as a call,
+  // because inlined at every use of the column model it made the bench's C++
+  // 340 MB instead of 51 MB, and a compile took about 10 GB.
   function automatic longint inverted_sum(longint total, logic [COL_SUM_W-1:0] flip);
+    /* verilator no_inline_task */
     logic [COL_SUM_W-1:0] bits;
     if (flip == '0) begin
       return total;
