@@ -724,10 +724,15 @@ module gemm_engine_tb;
   // set; row 0 must carry the items, rows 1 to 3 nothing.
   task automatic meet_case(input string what, input logic [15:0] words [$], input bit reset_after,
                            input inversion_t items [$]);
-    logic [131:0] saved;
+    logic [131:0] saved [4];
     inversion_t   none [$];
     int           mark;
-    saved = expected_rows[SET_EXACT * MAX_ROWS];
+
+    // the exact set's outcomes assume the check-sum injection of run nan_bound
+    for (int row = 0; row < 4; row++) begin
+      saved[row] = expected_rows[SET_EXACT * MAX_ROWS + row];
+      expected_rows[SET_EXACT * MAX_ROWS + row][131:128] = 4'(PASS);
+    end
     expected_rows[SET_EXACT * MAX_ROWS][127:0] = inverted_results(0, items);
     check(inverted_results(0, items) != inverted_results(0, none) || items.size() == 0
           || items[0].sum >= COLUMNS, {what, ": the inverted bits do not change row 0"});
@@ -744,7 +749,9 @@ module gemm_engine_tb;
     wait_settled(what);
     check(result_rows.size() == mark + 4 && count_outcome(mark, PASS) == 4,
           $sformatf("%s: %0d rows out, %0d passed, 4 wanted", what, result_rows.size() - mark, count_outcome(mark, PASS)));
-    expected_rows[SET_EXACT * MAX_ROWS] = saved;
+    for (int row = 0; row < 4; row++) begin
+      expected_rows[SET_EXACT * MAX_ROWS + row] = saved[row];
+    end
     ring_write(REG_INJECT, 16'h0000);
     config_settle();
   endtask
