@@ -18,8 +18,12 @@ ring on its north edge. The ports and the behaviour behind them are
 specified in the interface specification (Wineberry-GEMM engine: interface).
 
 The figures below come from run R37, ``make signoff`` from a clean checkout
-of commit 3ce86e2, which is the latest full build. In R37 the tile signed
-off, and the engine did not. The engine missed hold at FF by 1.8 ps on one
+of commit 3ce86e2. They have not been taken again from a later build. The
+later full build R40 read a widest ``clk`` port register offset of 46.3 ps
+at SS, over the limit of section 4.3, and an engine IR drop of 0.860% on
+VDD and 0.939% on VSS. The engine at the current RTL has no full build,
+because R42 stopped in the engine's layout. In R37 the tile signed off, and
+the engine did not. The engine missed hold at FF by 1.8 ps on one
 input path (``wgt_data[155]``), slew at seven tile inputs (up to 111.7 ps
 against 100 ps) and clock slew at one ring register (257.0 ps at TT against
 60 ps). Each engine figure quoted here is therefore from a database that has

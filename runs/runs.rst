@@ -58,6 +58,8 @@ R39    gemm_engine   global route     -28.7     n/a       -77.8     0         n/
 R40    gemm_tile     sign-off         +1.2      0         +3.3      0         0      6,734
 R40    gemm_engine   sign-off         +3.6      0         +3.9      0         0      9,237 (own cells)
 R41    gemm_engine   global route     -21.0     -64.6     +5.0      0         n/a    n/a (scan chain order trial on R40's placement)
+R42    gemm_tile     sign-off         +1.2      0         +3.3      0         0      6,734
+R42    gemm_engine   repair (flow)    -122.8    -11452    -50.4     n/a       781    n/a (layout stopped in the slew stage)
 =====  ============  ===============  ========  ========  ========  ========  =====  ==========
 
 The records are R01 (first synthesis of the tile), R02 (first placement of
@@ -100,6 +102,7 @@ R36's layout, signed off) and R39 (the clock tree's far pin groups, to
 global routing) are in one record. R40 (``make signoff`` from a clean
 checkout of commit e04184e in a fresh folder) and R41 (the scan chains in
 the order of the clock tree, judged at the tree stage and global routing)
-are in one record, with the probe of the two engine layouts.
+are in one record, with the probe of the two engine layouts. R42 (``make
+signoff`` after the fix of the single injections) has a record of its own.
 GR marks an overflow from a scratch global route of the placement. The R12 figures include the scan-enable
 paths that the flow times and sign-off holds constant.
