@@ -114,10 +114,12 @@ replay paths from the west band to the east tiles. R40's gap was 18 ps.
 On the routed database before the round, the four nets of the worst path
 after ``u_replay_mux`` are 108 to 145 um long against 79 to 122 um of
 half-perimeter, and the net that ``place28477`` drives is routed on M1 to
-M4 only, in 157 segments, 105 of them on M3. Their global route was not
-read, so whether the router moved them off the layers that the estimate
-took is not known. The next build should compare the routed length and
-layers of these nets with their global route before the repair round, and the round should take back the change that makes a pin
+M4 only, in 157 segments, 105 of them on M3, where its global route guide
+lies mostly on M4 (95 um, against 13 um on M3). The guides of the two nets
+after it reach M6. The lengths per layer of the routed wires were not
+summed, so how much of the gap these detours make is not known. The next
+build should compare the routed length and layers of these nets with
+their global route before the repair round, and the round should take back the change that makes a pin
 lose its access, or route that cell's neighbourhood alone, rather than
 route every net again. The slew stage's buffers need room near their
 loads, which the placement of the center may no longer leave.
