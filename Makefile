@@ -302,8 +302,9 @@ handoff:
 
 # Both levels to GDS and views, the sign-off command on each, and the own
 # checks; the list of next work goes to build/signoff/next_work.txt. With
-# RECORD=1 the sign-off runs write their figures to runs/signoff.csv, which
-# is needed once after a change that moves them.
+# RECORD=1 the sign-off run of each level whose layout passed writes its
+# figures to runs/signoff.csv, which is needed once after a change that
+# moves them.
 RECORD ?= 0
 
 signoff:

@@ -44,6 +44,7 @@ tile_scan_flush      pass    41        every chain flushed
 tile_reset_xcheck    pass    6         every control output known after reset
 engine_layout        fail    10,856    stopped in the slew stage (DPL-0036)
 engine_floorplan     pass    1
+engine_signoff       fail    552       5 passed; the rest had no final database
 others               fail    0 to 128  no final engine database to read
 ===================  ======  ========  ==============================================
 
@@ -123,6 +124,20 @@ their global route before the repair round, and the round should take back the c
 lose its access, or route that cell's neighbourhood alone, rather than
 route every net again. The slew stage's buffers need room near their
 loads, which the placement of the center may no longer leave.
+
+The engine's sign-off ran the checks that need only the RTL and the
+synthesized netlist. Design, bench (16 items), coverage, mutants and size
+passed, gatesim passed on the synthesized netlist and failed on the
+missing final one, and the checks of the layout could not run::
+
+  SIGNOFF FAIL gemm_engine (not signed off): 5 passed; failed: gatesim, equiv, rtl, structure, ...
+
+With ``RECORD=1`` this failed run wrote the 3 figures it had read in place
+of the engine's 14 rows of ``runs/signoff.csv``. That file was not taken
+into the repository, and ``make signoff`` now records a level only after
+its layout step has passed. The acceptance run passed on the RTL (largest
+latency 15 edges, fresh and replayed, and the fault flag at the expected
+edge) and failed for want of the engine's final netlist.
 
 4 Not run
 =========

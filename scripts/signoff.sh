@@ -14,10 +14,13 @@ CORES=${NUM_CORES:-8}
 # Threads of the tile's sign-off run, which runs beside the engine's layout
 SIDE_CORES=${SIDE_CORES:-6}
 OUT=build/signoff
-RECORD_FLAG=()
-if [[ "${RECORD:-0}" == 1 ]]; then
-  RECORD_FLAG=(--record)
-fi
+# A run records the figures it read even when it fails, so a level records
+# only after its layout step has passed.
+record_flag() {
+  if [[ "${RECORD:-0}" == 1 && "$(cat "$LOGS/$1.status" 2>/dev/null)" == pass ]]; then
+    echo --record
+  fi
+}
 LOGS=$OUT/logs
 mkdir -p "$LOGS"
 NEXT=$OUT/next_work.txt
@@ -65,7 +68,7 @@ step tile_layout make tile NUM_CORES="$CORES"
 
 # The tile's sign-off and own checks read only the tile's results.
 tile_checks() {
-  step tile_signoff signoff run signoff/gemm_tile.toml -j "$SIDE_CORES" --out "$OUT/gemm_tile" "${RECORD_FLAG[@]}"
+  step tile_signoff signoff run signoff/gemm_tile.toml -j "$SIDE_CORES" --out "$OUT/gemm_tile" $(record_flag tile_layout)
   # The floorplan check reads the placed tile, before the tree and repair add
   # their cells.
   step tile_floorplan openroad -python -no_splash scripts/check_floorplan.py gemm_tile \
@@ -95,7 +98,7 @@ engine_checks() {
 engine_checks &
 engine_pid=$!
 
-step engine_signoff signoff run signoff/gemm_engine.toml -j "$CORES" --out "$OUT/gemm_engine" "${RECORD_FLAG[@]}"
+step engine_signoff signoff run signoff/gemm_engine.toml -j "$CORES" --out "$OUT/gemm_engine" $(record_flag engine_layout)
 
 wait "$tile_pid" "$engine_pid"
 

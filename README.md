@@ -66,7 +66,7 @@ Python 3. `make model` also needs Debian's `rumur`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: the sign-off command's checks of the RTL and bench with coverage and mutants, the flow through the tile's global placement and the engine's synthesis, early sign-off of both levels, the floorplan check, the mutant proofs, the own checks' self-tests and the placed tile's scan and reset checks, in three lanes side by side |
-| `make signoff` | both levels from RTL to GDS and views, `signoff run` on each, the own checks and the acceptance run; the list of next work goes to `build/signoff/next_work.txt`; with `RECORD=1` the sign-off runs write their figures to `runs/signoff.csv`, once after a change that moves them |
+| `make signoff` | both levels from RTL to GDS and views, `signoff run` on each, the own checks and the acceptance run; the list of next work goes to `build/signoff/next_work.txt`; with `RECORD=1` the sign-off run of each level whose layout passed writes its figures to `runs/signoff.csv`, once after a change that moves them |
 | `make acceptance` | the fault-injection workload on the RTL and on the final netlists, with the latency limit and the fault flag's set count |
 | `make handoff RUN=Rnn` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff/`, with a manifest |
 | `make tile`, `make engine` | one level from RTL to GDS and its SS, TT and FF views |
