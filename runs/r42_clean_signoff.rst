@@ -91,7 +91,7 @@ in the west band through ``u_replay_mux`` to the activation inputs of tiles
 
 The round's incremental route stopped on a pin without an access point, in
 a cell that the repair had not moved or resized. The cells that stand
-within 0.9 um of it, in its row and the rows above and below, are the same
+within 1.1 um of it, in its row and the rows above and below, are the same
 before and after the repair::
 
   [ERROR DRT-1231] Pin u_center/g_column_first\[0\].u_first/u_low/_173_/A does not have access point
