@@ -217,8 +217,8 @@ finishes the rows in flight and marks them discarded, then re-issues the failed
 block from its row 0, followed by every row accepted after it, in order, with
 the replayed bit set. Re-issued rows wait for room in the output queue as new
 rows do. Input resumes at the edge after the one that reads the last re-issued
-row's beat 1, unless a condition of section 3.2 stops it. A replayed block can miss
-again, and is replayed again.
+row's beat 1, unless a condition of section 3.2 stops it. A replayed block can
+miss again, and is replayed again.
 
 6.2 Consecutive misses and the fault flag
 -----------------------------------------
@@ -282,14 +282,14 @@ Addr     Register         Access  Reset    Fields
 
 Fault injection inverts bit ``bit`` of block sum ``sum`` of tile ``tile`` at
 the center aligner's input: sum 0 to C - 1 is a weight column, 4 is the check
-sum, and other values or a bit beyond the sum's width (42 bits for a column,
-48 for the check sum) have no effect. With persistent set, every row is affected.
+sum, and other values or a bit beyond the sum's width (42 bits for a column, 48
+for the check sum) have no effect. With persistent set, every row is affected.
 Writing once as 1 affects the next row to reach the aligners after the command
 arrives in the ``clk`` domain. Every single injection that arrives before that
 row acts on it, and a bit named more than once, by single injections or by the
-persistent injection, is inverted once. The center registers the target, so a change of
-the target or of the persistent bit reaches the aligners one ``clk`` cycle
-after the ``clk`` side holds it.
+persistent injection, is inverted once. The center registers the target, so a
+change of the target or of the persistent bit reaches the aligners one ``clk``
+cycle after the ``clk`` side holds it.
 
 The status, miss count and replay count registers are copies of ``clk``-domain
 state, refreshed continuously by the status transfer. A read returns a value at
@@ -313,14 +313,14 @@ The control register's clear bit and the fault injection register's once bit
 are one-shot commands. Each is carried as a toggle bit in the transferred word.
 A command written again before the previous toggle of that command has been
 carried by an acknowledged transfer is held and applied after it, so two writes
-always give two actions, which meet at one row as section 7.2 states. Up to three commands of one kind can wait, and a
-fourth written while three wait merges with them. A single injection uses the
-injection fields carried with its command. A one-shot command whose transfer
-is acknowledged during ``rst_n``, or that rides in the first transfer after
-it, is dropped. After ``ring_rst_n`` the ring side marks its transfers
-as fresh until one has been acknowledged, and the ``clk`` side adopts the
-toggle bits of a fresh transfer, and of its own first transfer after
-``rst_n``, without acting on them.
+always give two actions, which meet at one row as section 7.2 states. Up to
+three commands of one kind can wait, and a fourth written while three wait
+merges with them. A single injection uses the injection fields carried with its
+command. A one-shot command whose transfer is acknowledged during ``rst_n``, or
+that rides in the first transfer after it, is dropped. After ``ring_rst_n`` the
+ring side marks its transfers as fresh until one has been acknowledged, and the
+``clk`` side adopts the toggle bits of a fresh transfer, and of its own first
+transfer after ``rst_n``, without acting on them.
 
 8 Resets
 ========
