@@ -203,9 +203,9 @@ result      ``({q', 35'b0}) >> min(T - top[j], 63)``          with its sign
 check sum   ``({mantissa, 28'b0}) >>> min(T - xc - 1, 63)``   subtracted
 ==========  ================================================  =================
 
-The significand ``q'`` is ``2^24`` when the carry is set and ``{R[30:23] != 0,
-R[22:0]}`` otherwise, so it can be recovered from the FP32 result and the
-carry. Because the tops come from the pre-rounding exponents, a carry needs no
+The significand ``q'`` is ``2^24`` when the carry is set and
+``{R[30:23] != 0, R[22:0]}`` otherwise, so it can be recovered from the FP32
+result and the carry. Because the tops come from the pre-rounding exponents, a carry needs no
 new shift and only sets bit 59 of the operand. The check sum is shifted
 arithmetically, which takes the floor. Every operand is at most ``2^60`` units,
 so ``|D| <= (C + 1) * 2^60`` fits 64 bits.
