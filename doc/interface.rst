@@ -313,14 +313,15 @@ The control register's clear bit and the fault injection register's once bit
 are one-shot commands. Each is carried as a toggle bit in the transferred word.
 A command written again before the previous toggle of that command has been
 carried by an acknowledged transfer is held and applied after it, so two writes
-always give two actions, which meet at one row as section 7.2 states. Up to
-three commands of one kind can wait, and a fourth written while three wait
-merges with them. A single injection uses the injection fields carried with its
-command. A one-shot command whose transfer is acknowledged during ``rst_n``, or
-that rides in the first transfer after it, is dropped. After ``ring_rst_n`` the
-ring side marks its transfers as fresh until one has been acknowledged, and the
-``clk`` side adopts the toggle bits of a fresh transfer, and of its own first
-transfer after ``rst_n``, without acting on them.
+always give two actions, which meet at one row when no row comes between them
+(section 7.2). Up to three commands of one kind can wait, and a fourth written
+while three wait merges with them. A single injection uses the injection fields
+carried with its command. A one-shot command whose transfer is acknowledged
+during ``rst_n``, or that rides in the first transfer after it, is dropped.
+After ``ring_rst_n`` the ring side marks its transfers as fresh until one has
+been acknowledged, and the ``clk`` side adopts the toggle bits of a fresh
+transfer, and of its own first transfer after ``rst_n``, without acting on
+them.
 
 8 Resets
 ========
