@@ -36,7 +36,7 @@ Module                     Function
 ``activation_driver``      rows on the activation port, with gaps between and within rows
 ``weight_driver``          panels on the weight port
 ``result_receiver``        result port pace and the receiver's status rules
-``ring_controller``        ring frames on ``ring_clk``, forwarding rules, a loop of two nodes
+``ring_controller``        ring frames on ``ring_clk``, forwarding rules, ``ring_out`` looped to ``ring_in``
 ``scoreboard``             outcome and results of every kept row against the case set
 ``latency_monitor``        edges from beat 1 in to the last result beat of every row
 =========================  ====================================================
@@ -87,7 +87,7 @@ The following rules are checked at every edge of every run.
      - interface, section 5.2, engine, sections 3.2, 5.4 and 7
    * - ``act_ready``, ``wgt_ready``, ``res_valid``, ``fault_flag`` low 1 ps after ``rst_n`` falls and at every edge while it is low
      - interface, section 8
-   * - valid bit of ``ring_out`` low during ``ring_rst_n`` and in the first cycle after it
+   * - valid bit of ``ring_out`` low during ``ring_rst_n`` and in the three cycles after its release
      - interface, sections 8, 8.2
    * - every frame is forwarded by the hop rule, and a read returns data
      - interface, section 7.1
@@ -268,22 +268,42 @@ below with what it adds to the checks of section 2.
      - arithmetic 4.2
      - passes
    * - ``resets``
-     - ``rst_n`` in each of 20 cycles from beat 0 of a row and in each cycle of
-       a panel load and its 20 settling cycles, valid held high, then an
-       access in the first cycle after release (R7). ``ring_rst_n`` alone in
-       traffic, with a write during it that is lost. 16 trials from random
-       traffic, both resets together or ``rst_n`` alone, released in either
-       order. Every reset at the minimum of 4 cycles.
+     - ``rst_n`` for its minimum of 4 ``clk`` cycles in each of 20 cycles from
+       beat 0 of a row and in each cycle of a panel load and its 20 settling
+       cycles, valid held high, then an access in the first cycle after
+       release (R7). ``ring_rst_n`` alone in traffic, once for 4 ``ring_clk``
+       cycles and once for its minimum of one ``ring_clk`` cycle plus 4
+       ``clk`` cycles (13.556 ns). A write during it and writes sampled at
+       the first and second ``ring_clk`` edges after the release are lost,
+       and a read sampled at the third edge returns the reset value of the
+       miss limit. 24 trials from random traffic, started just after a write
+       of the miss limit and a clear, six of each kind: both resets with
+       ``rst_n`` released first, ``rst_n`` alone, both with ``ring_rst_n``
+       released first, and ``ring_rst_n`` alone. Each reset is held for its
+       minimum, and every release of ``ring_rst_n`` is followed by the same
+       three frames.
      - R7, interface 8, 9
      - passes
    * - ``crossings``
      - ``rst_n`` after 2 to 5 ring writes: the first row sees the ring's limit
        and injection (R8). ``rst_n`` in each of 64 ``clk`` cycles after a ring
-       edge, with the configuration and with a once command pending (adopted
-       without action). ``ring_rst_n`` in each of 8 ring cycles with both
-       toggles set and the flag high (no clear, no injection). A clear and a
-       once command each written twice in adjacent ring cycles (two actions).
-     - R8, interface 7.3
+       load, with the configuration and with a once command pending (adopted
+       without action). A clear and a once command each written twice in
+       adjacent ring cycles (two actions). Then 408 resets at their minimum
+       lengths: ``ring_rst_n`` alone, and with ``rst_n`` released before or
+       after it, each started 0.1 ns after a ring load and after the ``clk``
+       side's answer to it, delayed by 0 to 67 ``clk`` periods (two round
+       trips). Before each reset the ring holds limit 1 and a persistent
+       injection, both toggles are set, ``fault_flag`` is high and exact
+       rows flow. After ``ring_rst_n`` alone, every row whose beat 1 is
+       taken by the seventh ``clk`` edge after the release is a kept miss,
+       and ``fault_flag`` does not fall. After both resets, the rows that
+       left before ``rst_n`` fell are kept misses. In every case the rows
+       from 40 ``clk`` cycles after the release pass with exact results, so
+       no clear or single injection came from the toggles of the first
+       transfers, and the three frames of ``resets`` follow the release. The
+       edges of the loads and answers are derived as listed in section 6.
+     - R8, interface 7.3, 8.2, 8.3
      - passes
    * - ``ring``
      - Reset values, read-back of every field, unused addresses, writes to
@@ -374,9 +394,22 @@ The following points are not tested by the bench.
   misses.
 * The value read from bits that the register table does not list (miss limit
   [15:4], fault injection [7:6]). The bench prints them only.
-* Whether a ring frame that enters in the first ``ring_clk`` cycle after
-  ``ring_rst_n`` is taken. The interface does not say, and the bench prints
-  what happens.
+* The edges at which the ring side loads a transfer and the ``clk`` side
+  answers it. The ports do not show them, so the bench derives them from
+  its own release of ``ring_rst_n``, with the first load at the third
+  ``ring_clk`` edge, a load at every third edge after it and the answer at
+  the third ``clk`` edge after a load (ring node, sections 4.1 and 5.1).
+* Clock ratios other than the functional one. Every run uses a ``clk``
+  period of 0.889 ns and a ``ring_clk`` period of 10 ns, with a random phase
+  between them, and the reset sweep of ``crossings`` relies on these clocks.
+* Metastability. A synchronizer stage in the simulation always takes its
+  input at the first edge, so the extra edge that a metastable stage adds is
+  never seen.
+* A reset shorter than its minimum.
+* The power-up reset at its minimum length. Every run starts with both resets
+  low together for 45 to 55 ns from the simulator's two-state initial
+  values. The four-state check of section 8 holds both at the minimum from
+  an unknown state.
 * Injection into sum 3 with two columns per tile.
 * Scan shift, which has its own simulation.
 * The engine on a netlist, apart from the acceptance run of section 9. The

@@ -353,21 +353,30 @@ module gemm_engine_tb;
   // ---------------------------------------------------------------------------
   // Resets
   // ---------------------------------------------------------------------------
+  // last release of ring_rst_n, and the label of the first clk edge after it
+  real    ring_release_ns = -1.0;
+  longint ring_release_edge = -1;
+
   function automatic real phase(real time_ns, real start_ns, real cycle_ns);
     return time_ns - start_ns - cycle_ns * $floor((time_ns - start_ns) / cycle_ns);
   endfunction
 
-  // A reset never changes in the time step of a clock edge, which would race.
-  task automatic away_from_edges();
+  function automatic bit near_edge(real time_ns);
     real clk_phase;
     real ring_phase;
-    forever begin
-      clk_phase = phase($realtime, 0.0, period_ns / 2.0);
-      ring_phase = phase($realtime, ring_start_ns, RING_PERIOD_NS / 2.0);
-      if (clk_phase > 0.05 && clk_phase < period_ns / 2.0 - 0.05 && ring_phase > 0.05
-          && ring_phase < RING_PERIOD_NS / 2.0 - 0.05) begin
-        break;
-      end
+    clk_phase = phase(time_ns, 0.0, period_ns / 2.0);
+    ring_phase = phase(time_ns, ring_start_ns, RING_PERIOD_NS / 2.0);
+    return clk_phase <= 0.05 || clk_phase >= period_ns / 2.0 - 0.05 || ring_phase <= 0.05
+        || ring_phase >= RING_PERIOD_NS / 2.0 - 0.05;
+  endfunction
+
+  // A reset never changes in the time step of a clock edge, which would race.
+  // The later changes, given as delays from now, are kept off the edges too.
+  task automatic away_from_edges(input real first_ns = -1.0, input real second_ns = -1.0,
+                                 input real third_ns = -1.0);
+    while (near_edge($realtime) || (first_ns >= 0.0 && near_edge($realtime + first_ns))
+           || (second_ns >= 0.0 && near_edge($realtime + second_ns))
+           || (third_ns >= 0.0 && near_edge($realtime + third_ns))) begin
       #0.037;
     end
   endtask
@@ -382,45 +391,89 @@ module gemm_engine_tb;
     rst_n = 1'b1;
   endtask
 
-  task automatic ring_reset(input int cycles = 4);
-    away_from_edges();
-    ring_rst_n = 1'b0;
-    #(real'(cycles) * RING_PERIOD_NS);
-    ring_rst_n = 1'b1;
-  endtask
-
   // The interface's minimum of ring_rst_n: one ring_clk cycle and 4 clk cycles.
   function automatic real ring_reset_min_ns();
     return RING_PERIOD_NS + 4.0 * period_ns;
   endfunction
 
+  function automatic void ring_released();
+    ring_release_ns = $realtime;
+    ring_release_edge = edge_count;
+  endfunction
+
   task automatic ring_reset_for(input real length_ns);
-    away_from_edges();
+    away_from_edges(length_ns);
     ring_rst_n = 1'b0;
     #(length_ns);
     ring_rst_n = 1'b1;
+    ring_released();
   endtask
 
-  task automatic both_resets();
-    real main_ns;
+  task automatic ring_reset();
+    ring_reset_for(ring_reset_min_ns());
+  endtask
+
+  // Both resets at their minimum lengths. With ring_first clear, rst_n falls
+  // with ring_rst_n or up to 9.1 ns later and rises at least one clk cycle
+  // ahead of it. With ring_first set, rst_n falls late enough to rise 0.2 to
+  // 2.7 clk cycles after ring_rst_n.
+  task automatic both_resets(input bit ring_first);
     real ring_ns;
+    real main_ns;
+    real delay_ns;
+    ring_ns = ring_reset_min_ns();
     main_ns = 4.0 * period_ns;
-    ring_ns = 4.0 * RING_PERIOD_NS;
-    away_from_edges();
-    rst_n = 1'b0;
+    if (ring_first) begin
+      delay_ns = ring_ns - main_ns + period_ns * (0.2 + 2.5 * real'($urandom_range(1000)) / 1000.0);
+    end else if ($urandom_range(1)) begin
+      delay_ns = 0.0;
+    end else begin
+      delay_ns = (ring_ns - main_ns - period_ns) * real'($urandom_range(1000)) / 1000.0;
+    end
+    away_from_edges(delay_ns, delay_ns + main_ns, ring_ns);
+
     ring_rst_n = 1'b0;
+    if (delay_ns > 0.0) begin
+      #(delay_ns);
+    end
+    rst_n = 1'b0;
     main_reset_clear();
-    if ($urandom_range(1)) begin
+    if (ring_first) begin
+      #(ring_ns - delay_ns);
+      ring_rst_n = 1'b1;
+      ring_released();
+      #(delay_ns + main_ns - ring_ns);
+      rst_n = 1'b1;
+    end else begin
       #(main_ns);
       rst_n = 1'b1;
-      #(ring_ns - main_ns);
+      #(ring_ns - delay_ns - main_ns);
       ring_rst_n = 1'b1;
-    end else begin
-      #(ring_ns);
-      ring_rst_n = 1'b1;
-      #(real'($urandom_range(20)) * period_ns);
-      rst_n = 1'b1;
+      ring_released();
     end
+  endtask
+
+  // Runs beside a reset task and starts at the release of ring_rst_n
+  // (interface, section 8.2). Writes of the miss limit sampled at the first
+  // and second ring_clk edges after the release are lost, and a read of it
+  // sampled at the third edge is served with the reset value.
+  task automatic release_frames(input string what);
+    int                taken_before;
+    int                reads_before;
+    logic [RING_W-1:0] frames [$];
+    @(posedge ring_rst_n);
+    taken_before = u_ring.frames_taken;
+    reads_before = u_ring.reads_seen;
+    frames.push_back(u_ring.frame(1'b1, 0, REG_MISS_LIMIT, 16'h0009));
+    frames.push_back(u_ring.frame(1'b1, 0, REG_MISS_LIMIT, 16'h000A));
+    frames.push_back(u_ring.frame(1'b0, 0, REG_MISS_LIMIT, 16'h0000));
+    u_ring.send_after_release(frames);
+    check(u_ring.frames_taken == taken_before + 1 && u_ring.reads_seen == reads_before + 1,
+          $sformatf("%s: %0d frames and %0d reads served from the first three ring_clk edges after the release, 1 read expected",
+                    what, u_ring.frames_taken - taken_before, u_ring.reads_seen - reads_before));
+    check(u_ring.read_data == 16'h0003,
+          $sformatf("%s: the miss limit read at the third ring_clk edge after the release is %h, 0003 expected", what,
+                    u_ring.read_data));
   endtask
 
   // First reset of a run, from whatever state the engine starts in.
@@ -433,12 +486,14 @@ module gemm_engine_tb;
     #(45.0 + real'($urandom_range(1000)) / 100.0);
     if ($urandom_range(1)) begin
       ring_rst_n = 1'b1;
+      ring_released();
       #(real'($urandom_range(2000)) / 100.0);
       rst_n = 1'b1;
     end else begin
       rst_n = 1'b1;
       #(real'($urandom_range(2000)) / 100.0);
       ring_rst_n = 1'b1;
+      ring_released();
     end
     ring_cycles(4);
   endtask
@@ -946,7 +1001,9 @@ module gemm_engine_tb;
   endtask
 
   task automatic test_resets();
-    int reads;
+    string       what;
+    int          kind;
+    logic [15:0] limit;
 
     start();
     load(SET_RANDOM);
@@ -976,58 +1033,279 @@ module gemm_engine_tb;
       wait_settled($sformatf("rst_n %0d cycles into a panel load", offset));
     end
 
-    // ring_rst_n alone in mid-traffic; a frame during the reset is lost
-    ring_write(REG_MISS_LIMIT, 16'h0005);
-    config_settle();
+    // ring_rst_n alone in mid-traffic, for 4 ring_clk cycles and for its
+    // minimum: a write during it and the frames of the first two cycles
+    // after it are lost, and the frame at the third edge is served
     act_gap_percent = 20;
     res_ready_percent = 70;
     res_low_max = 6;
-    queue_rows(SET_RANDOM, 0, set_rows[SET_RANDOM]);
-    wait_accepted(20, "traffic before ring_rst_n");
-    fork
-      ring_reset();
-      begin
-        ring_cycles(1);
-        u_ring.send(u_ring.frame(1'b1, 0, REG_MISS_LIMIT, 16'h0009));
-      end
-    join
-    // The interface does not say whether a frame entering in the first
-    // cycle after the release is taken, so the outcome is only reported.
-    reads = u_ring.reads_seen;
-    u_ring.send(u_ring.frame(1'b0, 0, REG_IDENTITY, 16'h0000));
-    if (u_ring.reads_seen > reads) begin
-      note("a read entering in the first ring cycle after ring_rst_n is answered");
-    end else begin
-      note("a read entering in the first ring cycle after ring_rst_n is lost");
+    for (int length = 0; length < 2; length++) begin
+      what = length == 0 ? "ring_rst_n for 4 ring_clk cycles" : "ring_rst_n at its minimum";
+      ring_write(REG_MISS_LIMIT, 16'h0005);
+      config_settle();
+      queue_rows(SET_RANDOM, 0, set_rows[SET_RANDOM]);
+      wait_accepted(accepted.size() + 20, {what, ": traffic before the reset"});
+      fork
+        ring_reset_for(length == 0 ? 4.0 * RING_PERIOD_NS : ring_reset_min_ns());
+        begin
+          @(negedge ring_rst_n);
+          u_ring.drive = u_ring.frame(1'b1, 0, REG_MISS_LIMIT, 16'h0009);
+          @(posedge ring_clk);
+          #1.0;
+          u_ring.drive = u_ring.idle_frame();
+        end
+        release_frames(what);
+      join
+      wait_settled({what, ": traffic across the reset"});
+      ring_expect(REG_MISS_LIMIT, 16'hFFFF, 16'h0003, {what, ": miss limit"});
+      ring_expect(REG_IDENTITY, 16'hFFFF, identity_value, {what, ": identity"});
     end
-    wait_settled("traffic across ring_rst_n");
-    ring_expect(REG_MISS_LIMIT, 16'hFFFF, 16'h0003, "miss limit after ring_rst_n");
-    ring_expect(REG_IDENTITY, 16'hFFFF, identity_value, "identity after ring_rst_n");
 
-    // both resets, and rst_n alone, from random traffic
-    for (int trial = 0; trial < 16; trial++) begin
+    // Each reset at its minimum from random traffic, just after ring writes:
+    // both resets with rst_n released first, rst_n alone, both with
+    // ring_rst_n released first, and ring_rst_n alone.
+    for (int trial = 0; trial < 24; trial++) begin
+      kind = trial % 4;
+      what = $sformatf("random reset trial %0d", trial);
       act_gap_percent = $urandom_range(40);
       act_split_percent = $urandom_range(40);
       act_gap_max = $urandom_range(4, 1);
       res_ready_percent = $urandom_range(100, 50);
       queue_rows(SET_RANDOM, 0, set_rows[SET_RANDOM]);
       clk_cycles($urandom_range(300, 20));
+      limit = 16'($urandom_range(15, 1));
+      ring_write(REG_MISS_LIMIT, limit);
+      ring_write(REG_CONTROL, 16'h0001);
+      #(real'($urandom_range(600)) / 10.0);
       off_edge();
-      if (trial % 2 == 0) begin
-        both_resets();
-      end else begin
-        main_reset();
-      end
-      act_queue.delete();
-      if (!wgt_busy) begin
-        panel_queue.push_back(SET_RANDOM);
+      case (kind)
+        0: begin
+          fork
+            both_resets(1'b0);
+            release_frames(what);
+          join
+        end
+        1: begin
+          main_reset();
+        end
+        2: begin
+          fork
+            both_resets(1'b1);
+            release_frames(what);
+          join
+        end
+        default: begin
+          fork
+            ring_reset();
+            release_frames(what);
+          join
+        end
+      endcase
+      if (kind != 3) begin
+        act_queue.delete();
+        if (!wgt_busy) begin
+          panel_queue.push_back(SET_RANDOM);
+        end
       end
       queue_rows(SET_RANDOM, 0, 8);
-      wait_settled($sformatf("random reset trial %0d", trial));
-      ring_expect(REG_IDENTITY, 16'hFFFF, identity_value, "identity after a random reset");
-      ring_expect(REG_MISSES, 16'hFFFF, 16'h0000, "miss count after a random reset");
+      wait_settled(what);
+      ring_expect(REG_MISS_LIMIT, 16'hFFFF, kind == 1 ? limit : 16'h0003, {what, ": miss limit"});
+      ring_expect(REG_IDENTITY, 16'hFFFF, identity_value, {what, ": identity"});
+      ring_expect(REG_MISSES, 16'hFFFF, 16'h0000, {what, ": miss count"});
     end
     act_hold_in_reset = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets across the transfer between clocks
+  // ---------------------------------------------------------------------------
+  localparam int RESET_RING       = 0;
+  localparam int RESET_MAIN_FIRST = 1;
+  localparam int RESET_RING_FIRST = 2;
+
+  int sweep_old_words;
+
+  function automatic string reset_name(int kind);
+    case (kind)
+      RESET_RING:       return "ring_rst_n alone";
+      RESET_MAIN_FIRST: return "both resets, rst_n released first,";
+      default:          return "both resets, ring_rst_n released first,";
+    endcase
+  endfunction
+
+  // The ring side loads its holding register at the third ring_clk edge after
+  // the release of ring_rst_n and at every third edge after that, because at
+  // these clocks each acknowledge is back within two ring_clk edges (ring
+  // node, sections 4.1 and 5.1). The first ring_clk edge comes half a period
+  // after ring_start_ns.
+  function automatic real next_load_ns(real after_ns);
+    real first_edge_ns;
+    real load_ns;
+    first_edge_ns = ring_start_ns + RING_PERIOD_NS / 2.0;
+    load_ns = first_edge_ns + RING_PERIOD_NS * ($ceil((ring_release_ns - first_edge_ns) / RING_PERIOD_NS) + 2.0);
+    if (after_ns > load_ns) begin
+      load_ns += 3.0 * RING_PERIOD_NS * $ceil((after_ns - load_ns) / (3.0 * RING_PERIOD_NS));
+    end
+    return load_ns;
+  endfunction
+
+  // The clk side captures the word and answers at its third edge after a
+  // load. A clk edge in the time step of the load samples the old request,
+  // so the rounding is kept from moving it before the load.
+  function automatic real answer_ns(real load_ns);
+    return low_ns + period_ns * ($floor((load_ns - low_ns) / period_ns + 0.0001) + 3.0);
+  endfunction
+
+  task automatic wait_until(input real time_ns);
+    if (time_ns > $realtime) begin
+      #(time_ns - $realtime);
+    end
+  endtask
+
+  // One reset, started step clk periods after a ring load or after the clk
+  // side's answer to it.
+  task automatic transfer_reset(input int kind, input bit from_answer, input int step);
+    string      what;
+    real        start_ns;
+    int         mark;
+    int         falls;
+    int         kept;
+    int         early_rows;
+    int         late_rows;
+    longint     beat1;
+    longint     old_limit;
+    longint     new_limit;
+    logic [2:0] outcome;
+
+    what = $sformatf("%s %0d clk cycles after a %s", reset_name(kind), step, from_answer ? "clk-side answer" : "ring load");
+
+    // limit 1, persistent injection, both toggles set and the flag high
+    ring_write(REG_MISS_LIMIT, 16'h0001);
+    ring_write(REG_INJECT, inject_word(1'b1, 1'b1, 0, 4, 47));
+    ring_write(REG_CONTROL, 16'h0001);
+    config_settle();
+    queue_rows(SET_EXACT, 0, 1);
+    wait_settled({what, ": row that raises the flag"});
+    check(fault_flag, {what, ": fault_flag low before the reset"});
+
+    // exact rows from 25 ns ahead of the reset
+    start_ns = next_load_ns($realtime + 30.0);
+    if (from_answer) begin
+      start_ns = answer_ns(start_ns);
+    end
+    start_ns += 0.1 + real'(step) * period_ns;
+    wait_until(start_ns - 25.0);
+    mark = result_rows.size();
+    falls = flag_falls;
+    for (int i = 0; i < 4; i++) begin
+      queue_rows(SET_EXACT, 0, EXACT_ROWS);
+    end
+    wait_until(start_ns);
+
+    // reset and the frames after the release
+    fork
+      case (kind)
+        RESET_RING:       ring_reset();
+        RESET_MAIN_FIRST: both_resets(1'b0);
+        default:          both_resets(1'b1);
+      endcase
+      release_frames(what);
+    join
+
+    // Rows that left before rst_n fell passed the aligners with the old
+    // configuration. Later rows are numbered from 0 again.
+    if (kind != RESET_RING) begin
+      for (int i = mark; i < result_rows.size(); i++) begin
+        check(result_rows[i].outcome == KEPT_MISS,
+              $sformatf("%s: row %0d left ahead of rst_n with outcome %0d, kept miss expected", what,
+                        result_rows[i].id, result_rows[i].outcome));
+      end
+      mark = result_rows.size();
+      if (!wgt_busy) begin
+        panel_queue.push_back(SET_EXACT);
+      end
+    end
+    wait_settled(what);
+
+    // No word from after the release reaches the clk side before the third
+    // ring_clk edge and two clk edges of synchronizer, and a row leaves 15
+    // edges after its beat 1, so a row whose beat 1 comes up to 2 Tr less 15
+    // edges after the release has passed the aligners with the old
+    // configuration. The reset values hold at the clk side within
+    // 3 Tr + 4 Tc, and at the aligners two edges later.
+    old_limit = ring_release_edge + longint'($floor(2.0 * RING_PERIOD_NS / period_ns)) - LATENCY_EDGES;
+    new_limit = ring_release_edge + longint'($ceil((3.0 * RING_PERIOD_NS + 4.0 * period_ns) / period_ns)) + 2;
+    kept = 0;
+    early_rows = 0;
+    late_rows = 0;
+    for (int i = mark; i < result_rows.size(); i++) begin
+      outcome = result_rows[i].outcome;
+      beat1 = accepted[result_rows[i].id].beat1_edge;
+      check(outcome == PASS || outcome == KEPT_MISS,
+            $sformatf("%s: row %0d (beat 1 at edge %0d, release at %0d) has outcome %0d", what, result_rows[i].id,
+                      beat1, ring_release_edge, outcome));
+      if (kind == RESET_RING && beat1 < old_limit) begin
+        early_rows++;
+        check(outcome == KEPT_MISS,
+              $sformatf("%s: row %0d with beat 1 at edge %0d, %0d edges after the release, passed: the clk side dropped its configuration",
+                        what, result_rows[i].id, beat1, beat1 - ring_release_edge));
+      end
+      if (beat1 >= new_limit) begin
+        late_rows++;
+        check(outcome == PASS,
+              $sformatf("%s: row %0d with beat 1 at edge %0d, %0d edges after the release, has outcome %0d: the reset values had not arrived",
+                        what, result_rows[i].id, beat1, beat1 - ring_release_edge, outcome));
+      end
+      if (outcome == KEPT_MISS) begin
+        kept++;
+      end
+    end
+    check(late_rows > 0 && (kind != RESET_RING || early_rows > 0),
+          $sformatf("%s: %0d rows ahead of the new word and %0d after it", what, early_rows, late_rows));
+
+    // A clear from the toggles of the first words would lower the flag. A
+    // single injection from them would use the reset fields (tile 0, sum 0,
+    // bit 0) and change an exact result in the scoreboard.
+    if (kind == RESET_RING) begin
+      check(flag_falls == falls && fault_flag, $sformatf("%s: fault_flag fell", what));
+    end else begin
+      check(fault_flag == (kept > 0), $sformatf("%s: fault_flag %0d after %0d kept misses", what, fault_flag, kept));
+      if (kept > 0) begin
+        sweep_old_words++;
+      end
+    end
+  endtask
+
+  // ring_rst_n at its minimum, alone and with rst_n at its own in either
+  // order of release, started at every clk period across two round trips of
+  // the transfer, from a ring load and from the clk side's answer
+  task automatic transfer_sweep();
+    int                steps;
+    inversion_t        none [$];
+    inversion_t        reset_fields [$];
+
+    // exact rows that show an injection into the reset fields
+    check(build_exact() == 0, "the exact set is not exact");
+    reset_fields.push_back(inversion(0, 0, 0));
+    for (int row = 0; row < EXACT_ROWS; row++) begin
+      check(inverted_results(row, reset_fields) != inverted_results(row, none),
+            $sformatf("an injection into bit 0 of column 0 of tile 0 does not change exact row %0d", row));
+    end
+    load(SET_EXACT);
+
+    fault_policy = FAULTS_POSSIBLE;
+    sweep_old_words = 0;
+    steps = int'($ceil(6.0 * RING_PERIOD_NS / period_ns));
+    for (int kind = RESET_RING; kind <= RESET_RING_FIRST; kind++) begin
+      for (int aligned = 0; aligned < 2; aligned++) begin
+        for (int step = 0; step < steps; step++) begin
+          transfer_reset(kind, aligned == 1, step);
+        end
+      end
+    end
+    note($sformatf("%0d steps per sweep, and after %0d of %0d resets of both the first rows kept the old configuration",
+                   steps, sweep_old_words, 4 * steps));
+    quiet_faults();
   endtask
 
   // ===========================================================================
@@ -1036,7 +1314,6 @@ module gemm_engine_tb;
   task automatic test_crossings();
     int tile;
     int mark;
-    int falls;
 
     start();
     load(SET_WORKLOAD);
@@ -1066,16 +1343,16 @@ module gemm_engine_tb;
     // rst_n in each clk cycle of a transfer; the first row sees limit 1 and
     // the injection
     for (int offset = 0; offset < 64; offset++) begin
-      @(posedge ring_clk);
+      wait_until(next_load_ns($realtime));
       repeat (offset) @(posedge clk);
       off_edge();
       main_reset();
       mark = result_rows.size();
       panel_queue.push_back(SET_WORKLOAD);
       queue_rows(SET_WORKLOAD, offset, 2);
-      wait_settled($sformatf("rst_n %0d clk cycles after a ring edge", offset));
+      wait_settled($sformatf("rst_n %0d clk cycles after a ring load", offset));
       check(result_rows.size() > mark && result_rows[mark].outcome == KEPT_MISS,
-            $sformatf("rst_n %0d cycles after a ring edge: the first row did not see the configuration", offset));
+            $sformatf("rst_n %0d cycles after a ring load: the first row did not see the configuration", offset));
     end
 
     // rst_n in each clk cycle of a transfer with a once command pending: the
@@ -1086,45 +1363,13 @@ module gemm_engine_tb;
     fault_policy = FAULTS_NONE;
     for (int offset = 0; offset < 64; offset++) begin
       ring_write(REG_INJECT, inject_word(1'b0, 1'b1, tile, 4, 47));
-      @(posedge ring_clk);
+      wait_until(next_load_ns($realtime));
       repeat (offset) @(posedge clk);
       off_edge();
       main_reset();
       panel_queue.push_back(SET_WORKLOAD);
       queue_rows(SET_WORKLOAD, offset, 2);
       wait_settled($sformatf("rst_n %0d clk cycles after a once command", offset));
-    end
-
-    // ring_rst_n in each ring cycle of a transfer, with the toggles set and
-    // the flag high: no clear and no injection follow
-    for (int offset = 0; offset < 8; offset++) begin
-      ring_write(REG_MISS_LIMIT, 16'h0001);
-      ring_write(REG_INJECT, inject_word(1'b1, 1'b0, tile, 4, 47));
-      config_settle();
-      fault_policy = FAULTS_CERTAIN;
-      queue_rows(SET_WORKLOAD, 0, 1);
-      wait_settled("flag for the ring reset");
-      ring_write(REG_CONTROL, 16'h0001);
-      wait_flag(1'b0, "clear before the ring reset");
-      queue_rows(SET_WORKLOAD, 1, 1);
-      wait_settled("flag again for the ring reset");
-      ring_write(REG_INJECT, inject_word(1'b0, 1'b1, tile, 4, 47));
-      config_settle();
-      queue_rows(SET_WORKLOAD, 2, 1);
-      wait_settled("once command used before the ring reset");
-      check(fault_flag, "fault_flag low before the ring reset");
-      falls = flag_falls;
-      repeat (offset + 1) @(posedge ring_clk);
-      #(RING_PERIOD_NS * (0.1 + 0.8 * real'($urandom_range(1000)) / 1000.0));
-      ring_reset();
-      ring_cycles(24);
-      fault_policy = FAULTS_NONE;
-      queue_rows(SET_WORKLOAD, 3, 4);
-      wait_settled($sformatf("rows after ring_rst_n %0d ring cycles into a transfer", offset));
-      check(flag_falls == falls && fault_flag,
-            $sformatf("ring_rst_n %0d cycles into a transfer cleared fault_flag", offset));
-      ring_write(REG_CONTROL, 16'h0001);
-      wait_flag(1'b0, "clear after the ring reset");
     end
 
     // A clear written twice in adjacent ring cycles gives two actions. With
@@ -1160,6 +1405,8 @@ module gemm_engine_tb;
     check(count_outcome(mark, MISS) == 2, $sformatf("a once command written twice gave %0d misses",
                                                      count_outcome(mark, MISS)));
     quiet_faults();
+
+    transfer_sweep();
   endtask
 
   // ===========================================================================

@@ -53,9 +53,9 @@ module ring_controller
       live_edges = 0;
       sent_live = 1'b0;
     end else begin
-      // no valid frame until the second cycle after the release
-      if (live_edges < 2) begin
-        check(!ring_out[31], "valid frame on ring_out in the first cycle after ring_rst_n");
+      // no valid frame before the fourth cycle after the release
+      if (live_edges < 3) begin
+        check(!ring_out[31], $sformatf("valid frame on ring_out in cycle %0d after ring_rst_n", live_edges + 1));
       end
       if (sent_live) begin
         if (!sent[31]) begin
@@ -89,6 +89,23 @@ module ring_controller
     drive = frame;
     @(negedge ring_clk);
     drive = idle_frame();
+    @(negedge ring_clk);
+  endtask
+
+  // Called at the release of ring_rst_n: one frame for each ring_clk edge
+  // after it, from the first edge on, then idle until the last frame has
+  // left the node.
+  task automatic send_after_release(input logic [RING_W-1:0] frames [$]);
+    foreach (frames[i]) begin
+      if (i > 0) begin
+        @(negedge ring_clk);
+      end
+      drive = frames[i];
+      @(posedge ring_clk);
+    end
+    @(negedge ring_clk);
+    drive = idle_frame();
+    @(posedge ring_clk);
     @(negedge ring_clk);
   endtask
 

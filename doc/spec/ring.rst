@@ -248,22 +248,78 @@ is fresh and every output is defined.
 6 Verification
 ==============
 
-A testbench of two chained nodes was run in Verilator with randomized
-initial state, at clock pairs (Tc, Tr) of 0.889 and 10 ns, 10 and 0.889 ns,
-10 and 9.73 ns, 3.1 and 2.9 ns, and 37 and 10 ns. It checks every frame
-against a model of both nodes, covering every address, the hop rule and
-invalid frames. It also checks the ``cfg_*`` outputs against the register
-model within the bounds of 4.5, and every status read against the history of
-the ``sts_*`` inputs. Pulses are counted against commands, with repeated
-commands in adjacent ring cycles. Each reset alone and both together were
-asserted at every step of the fastest clock across 1.3 round trips, aligned to
-a ring load and to a ``clk`` answer. Each reset was held for its minimum
-length, and accesses followed in the first ring cycle after each reset. A
-ring reset shorter than Tr + 4 Tc produced extra pulses in this testbench at
-the reverse and equal clock ratios. A four-state simulation in Icarus showed
-no unknown control output after both resets at their minimum lengths, and
-none after each reset alone.
+6.1 Engine testbench
+--------------------
 
-Metastability is not simulated. The stability of each holding register
-while it is taken, and the settling that 5.1 requires, rest on the
-derivations above.
+The node is verified inside the engine by the engine testbench
+(Wineberry-GEMM verification, section 3), which reaches it only through the
+engine ports. Every run uses a ``clk`` period of 0.889 ns and a ``ring_clk``
+period of 10 ns, with the first ``ring_clk`` edge placed by the seed between
+6 and 10 ns. The testbench's ring controller drives one frame per
+``ring_clk`` cycle on ``ring_in`` and checks every frame on ``ring_out``
+against the hop rule. In its loop mode ``ring_out`` is fed back to
+``ring_in``, so that a frame passes the node twice, as it would pass two
+nodes in a chain. The ``cfg_*`` outputs are not visible, and their effect is
+seen in the outcome of rows: the miss limit and the injection in misses,
+kept misses and results, a clear in the fall of ``fault_flag``.
+
+The runs that exercise the node are listed below.
+
+===============  ===========================================================================
+Run              Node behaviour checked
+===============  ===========================================================================
+``ring``         reset values, every field, unused addresses, read-only registers, a frame
+                 for a later node, status and counters under injection, status read 0 at
+                 the third and fourth edges after ``ring_rst_n``, hop 1 taken on the
+                 second pass of the loop, and a once command that passes the node again
+                 after it was taken
+``resets``       ``ring_rst_n`` alone in traffic for 4 cycles and for Tr + 4 Tc, and each
+                 reset alone or both together at their minimum lengths from random
+                 traffic just after ring writes
+``crossings``    ``rst_n`` after 2 to 5 writes and in each of 64 ``clk`` cycles after a
+                 load, commands written twice in adjacent ring cycles, and the reset
+                 sweep below
+``inject_once``  single injections that meet at one row, one of them followed by a
+                 ``ring_rst_n`` of Tr + 4 Tc
+``mixed``        ``rst_n`` and ``ring_rst_n`` in random traffic with once commands
+===============  ===========================================================================
+
+In the reset sweep ``ring_rst_n`` is held for Tr + 4 Tc, alone and together
+with ``rst_n`` held for 4 Tc and released before or after it. Its start is
+stepped by Tc across 68 ``clk`` periods, two round trips of the handshake,
+once from a ring-side load and once from the ``clk`` side's answer. The
+ports do not show these edges, so the testbench derives them from its
+release of ``ring_rst_n`` by 4.1 and 5.1: the first load at the third edge,
+a load at every third edge after it, and the answer at the third ``clk``
+edge after a load. Before each reset the ring holds limit 1 and a persistent
+injection, both toggles are set on both sides, and ``fault_flag`` is high.
+After ``ring_rst_n`` alone, the rows that reach the aligners before a word
+from after the release can arrive must still see the injection, and
+``fault_flag`` must not fall. In every case the rows from 3 Tr + 4 Tc and two
+``clk`` edges after the release must pass with exact results, which a single
+injection into the reset fields would change. After every release of
+``ring_rst_n``, writes sampled at the first and second edges are lost and a
+read at the third edge returns the reset value.
+
+6.2 Four-state reset check
+--------------------------
+
+``scripts/reset_xcheck.py`` simulates the engine in Icarus with four-state
+values, on the RTL or on the latest netlist. Both resets are asserted
+together 1 ps after time 0 and held for Tr + 4 Tc (13.556 ns), with ``clk``
+at 889 ps, ``ring_clk`` at 10 ns with its first edge at 8.137 ns, ``ring_in``
+at 0 and ``res_ready`` high. Both are released together, and ``act_ready``,
+``wgt_ready``, ``res_valid``, ``fault_flag`` and every bit of ``ring_out``
+must be known at every ``clk`` cycle for 100 ns after the release. Each reset
+alone is not simulated there.
+
+6.3 Not simulated
+-----------------
+
+No other clock ratio is simulated, neither the reverse or equal ratios nor
+shift mode, and no reset shorter than its minimum. Metastability is not
+simulated either. Each synchronizer stage takes its input at the first edge,
+so the extra edge that 4.5 allows for a metastable stage never occurs. The
+bounds of 4.5 are checked only as far as rows show them. The stability of
+each holding register while it is taken, and the settling that 5.1 requires,
+rest on the derivations above.
