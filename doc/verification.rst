@@ -344,7 +344,7 @@ a kept miss, which lets the load go ahead after exactly two replays.
 
 The status in section 3 was measured with the case sets in ``tests/cases/``
 at two columns per tile, the value of ``COLUMNS`` in this release. Every run
-passes, and the twelve runs take about 2 s together. Seven runs time 522
+passes, and the twelve runs take about 3.5 s together on the RTL. Seven runs time 522
 replayed rows, and every one of them counts exactly 15 edges, as every timed
 fresh row does.
 
