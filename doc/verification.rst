@@ -343,10 +343,10 @@ a kept miss, which lets the load go ahead after exactly two replays.
 ========
 
 The status in section 3 was measured with the case sets in ``tests/cases/``
-at two columns per tile, the value of ``COLUMNS`` in this release. Every run
-passes, and the twelve runs take about 3.5 s together on the RTL. Seven runs time 522
-replayed rows, and every one of them counts exactly 15 edges, as every timed
-fresh row does.
+at two columns per tile, the value of ``COLUMNS`` in this release, at commit
+17b111d. Every run passes, and the twelve runs take about 3.5 s together on
+the RTL. Seven runs time 514 replayed rows, and every one of them counts
+exactly 15 edges, as every timed fresh row does.
 
 5 Mutants without a port effect
 ===============================
