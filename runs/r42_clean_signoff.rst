@@ -112,19 +112,20 @@ could not place 5 of its buffers::
 
 The gap between the global route's estimate and the extraction (-34.2 ps
 against -121.7 ps) is the largest of any run, and it sits on the long
-replay paths from the west band to the east tiles. R40's gap was 18 ps.
-On the routed database before the round, the four nets of the worst path
-after ``u_replay_mux`` are 108 to 145 um long against 79 to 122 um of
-half-perimeter, and the net that ``place28477`` drives is routed on M1 to
-M4 only, in 157 segments, 105 of them on M3, where its global route guide
-lies mostly on M4 (95 um, against 13 um on M3). The guides of the two nets
-after it reach M6. The lengths per layer of the routed wires were not
-summed, so how much of the gap these detours make is not known. The next
-build should compare the routed length and layers of these nets with
-their global route before the repair round, and the round should take back the change that makes a pin
-lose its access, or route that cell's neighbourhood alone, rather than
-route every net again. The slew stage's buffers need room near their
-loads, which the placement of the center may no longer leave.
+replay paths from the west band to the east tiles. R40's gap was 18 ps. On
+the routed database before the round, the four nets of the worst path after
+``u_replay_mux`` are 108 to 145 um long against 79 to 122 um of
+half-perimeter, and their routed length on each layer is within 6 um of the
+extent of their global route guides on that layer (the net that
+``place28477`` drives: 93.3 um on M4 and 13.5 um on M3, against guides of
+95 and 13 um). The router kept the layers that the estimate took, so the
+gap lies in the delay that the estimate and the extraction give to the same
+wires, which was not compared. The next build should compare the two on
+these nets before the repair round, and the round should take back the
+change that makes a pin lose its access, or route that cell's neighbourhood
+alone, rather than route every net again. The slew stage's buffers need
+room near their loads, which the placement of the center may no longer
+leave.
 
 The engine's sign-off ran the checks that need only the RTL and the
 synthesized netlist. Design, bench (16 items), coverage, mutants and size
