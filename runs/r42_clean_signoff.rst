@@ -54,7 +54,11 @@ The tile's sign-off, run again at commit c31a641::
   figures: ... cell_area_um2=6734.2 ... power_mw=21.524 period_ns=0.889 setup_slack_ns=0.001212 hold_slack_ns=0.003296 ...
 
 The record check wrote the figures instead of comparing them, and they
-equal R40's. The tile's layout is R40's (setup +1.2 ps at SS, hold +3.3 ps
+equal R40's. The tile's sign-off was run once more on the same layout at
+commit c8a4005, with the bench's ring reset cases (``-j 6``, 27 passed,
+the record compared)::
+
+  SIGNOFF PASS gemm_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults The tile's layout is R40's (setup +1.2 ps at SS, hold +3.3 ps
 at FF).
 
 2 Engine stages

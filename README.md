@@ -145,8 +145,9 @@ sign-off, and no `tool:` row stands in `signoff/pending`.
   ae01102 (29 of 30 and 20 of 20 caught), the first-row base of the
   running exponent in `row_checker`, which is proved equivalent on the RTL
   (`make formal`).
-- CI passed 21 steps in 26 minutes on six processors shared with a layout
-  build; it was not timed on a free machine.
+- CI passed 21 steps in 14 minutes on a clean clone of commit 17b111d with
+  `CI_CORES=6`, beside a tile sign-off run; it was not timed on a free
+  machine.
 
 The account of the closure up to R37 is in `runs/closure.rst`, and the
 findings of the later review in `doc/design_review.rst`, section 2.
