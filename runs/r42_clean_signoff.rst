@@ -58,8 +58,9 @@ equal R40's. The tile's sign-off was run once more on the same layout at
 commit c8a4005, with the bench's ring reset cases (``-j 6``, 27 passed,
 the record compared)::
 
-  SIGNOFF PASS gemm_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults The tile's layout is R40's (setup +1.2 ps at SS, hold +3.3 ps
-at FF).
+  SIGNOFF PASS gemm_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+The tile's layout is R40's (setup +1.2 ps at SS, hold +3.3 ps at FF).
 
 2 Engine stages
 ===============
