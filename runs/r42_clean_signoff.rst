@@ -123,14 +123,24 @@ the routed database before the round, the four nets of the worst path after
 half-perimeter, and their routed length on each layer is within 6 um of the
 extent of their global route guides on that layer (the net that
 ``place28477`` drives: 93.3 um on M4 and 13.5 um on M3, against guides of
-95 and 13 um). The router kept the layers that the estimate took, so the
-gap lies in the delay that the estimate and the extraction give to the same
-wires, which was not compared. The next build should compare the two on
-these nets before the repair round, and the round should take back the
-change that makes a pin lose its access, or route that cell's neighbourhood
-alone, rather than route every net again. The slew stage's buffers need
-room near their loads, which the placement of the center may no longer
-leave.
+95 and 13 um). The router kept the layers that the estimate took, but not
+their straight runs. The net that ``place28477`` drives has 66 M3 to M4
+vias (33 jogs over its 93 um on M4, one every 2.8 um), and its extracted
+resistance is 3,513 ohm, where its lengths give about 2,400 ohm at the
+layer values of the estimate. At 17.2 ohm a via, the jogs make up the
+difference. Its capacitance is about what the estimate gives (21.3 fF
+against about 20 fF). The two nets after it, on M5 and M6, have 12 and 10
+vias and extract within 11% of the estimate. The supply grid is a likely
+cause: the M5 straps, in pairs at a pitch of 5.4 um, are joined to the M2
+rails by via stacks that pass through M3 and M4 (the grid's connection of
+M2 to M5 in ``flow/gemm_engine/pdn.tcl``). That the stacks are what the net
+steps around was not checked in the layout. The next build should keep long
+spine nets off M4 where the stacks stand, or join the straps to the rails
+with fewer stacks in the spine, and judge the gap at the route stage. The
+repair round should take back the change that makes a pin lose its access,
+or route that cell's neighbourhood alone, rather than route every net
+again. The slew stage's buffers need room near their loads, which the
+placement of the center may no longer leave.
 
 The engine's sign-off ran the checks that need only the RTL and the
 synthesized netlist. Design, bench (16 items), coverage, mutants and size

@@ -100,8 +100,10 @@ sign-off, and no `tool:` row stands in `signoff/pending`.
   `u_center/g_column_first[0].u_first/u_low/_173_/A`, and the full route
   that followed had ended at 781 violations. Extraction put setup at -121.7 ps before the round, against
   -34.2 ps after global routing, on the replay paths from the west SRAMs
-  to the activation inputs of tiles 2 and 3; the cause of that gap was not
-  found (R42 record, section 3).
+  to the activation inputs of tiles 2 and 3. One 93 um M4 net of the worst
+  path steps down to M3 and back 33 times, and its 66 vias add about
+  1.1 kohm to its resistance; the via stacks of the supply straps are the
+  likely cause, which was not checked in the layout (R42 record, section 3).
 - In R40, the last full build (center RTL before the injection fix), the
   engine missed the port register clock skew at SS (46.3 ps against
   44.45 ps, 28 of 1,464 registers), because the input register's gated
