@@ -130,17 +130,20 @@ resistance is 3,513 ohm, where its lengths give about 2,400 ohm at the
 layer values of the estimate. At 17.2 ohm a via, the jogs make up the
 difference. Its capacitance is about what the estimate gives (21.3 fF
 against about 20 fF). The two nets after it, on M5 and M6, have 12 and 10
-vias and extract within 11% of the estimate. The supply grid is a likely
-cause: the M5 straps, in pairs at a pitch of 5.4 um, are joined to the M2
-rails by via stacks that pass through M3 and M4 (the grid's connection of
-M2 to M5 in ``flow/gemm_engine/pdn.tcl``). That the stacks are what the net
-steps around was not checked in the layout. The next build should keep long
-spine nets off M4 where the stacks stand, or join the straps to the rails
-with fewer stacks in the spine, and judge the gap at the route stage. The
-repair round should take back the change that makes a pin lose its access,
-or route that cell's neighbourhood alone, rather than route every net
-again. The slew stage's buffers need room near their loads, which the
-placement of the center may no longer leave.
+vias and extract within 11% of the estimate. The jogs stand at the supply
+grid's via stacks. The M5 straps, in pairs at a pitch of 5.4 um, are joined
+to the M2 rails by stacks of vias from M2 up to M5, which cross M3 and M4
+(the grid's connection of M2 to M5 in ``flow/gemm_engine/pdn.tcl``). Along
+the net's band (y 237.2 to 237.4 um) the stacks stand at x 206.58 and
+206.77, 211.98 and 212.17, 217.38 and 217.57 um and so on, and the net's M3
+to M4 vias at x 206.65 to 206.90, 212.30 and 217.70 um and so on, next to
+each pair. The next build should keep long spine nets off M4 where the
+stacks stand, or join the straps to the rails with fewer stacks in the
+spine, and judge the gap at the route stage. The repair round should take
+back the change that makes a pin lose its access, or route that cell's
+neighbourhood alone, rather than route every net again. The slew stage's
+buffers need room near their loads, which the placement of the center may
+no longer leave.
 
 The engine's sign-off ran the checks that need only the RTL and the
 synthesized netlist. Design, bench (16 items), coverage, mutants and size

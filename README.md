@@ -102,8 +102,9 @@ sign-off, and no `tool:` row stands in `signoff/pending`.
   -34.2 ps after global routing, on the replay paths from the west SRAMs
   to the activation inputs of tiles 2 and 3. One 93 um M4 net of the worst
   path steps down to M3 and back 33 times, and its 66 vias add about
-  1.1 kohm to its resistance; the via stacks of the supply straps are the
-  likely cause, which was not checked in the layout (R42 record, section 3).
+  1.1 kohm to its resistance. The jogs stand next to the via stacks that
+  join the M5 supply straps to the M2 rails every 5.4 um (R42 record,
+  section 3).
 - In R40, the last full build (center RTL before the injection fix), the
   engine missed the port register clock skew at SS (46.3 ps against
   44.45 ps, 28 of 1,464 registers), because the input register's gated
