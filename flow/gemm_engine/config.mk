@@ -124,6 +124,18 @@ export HOLD_SLACK_MARGIN  = 5
 # Routing
 # -----------------------------------------------------------------------------
 
+# The global router assigns layers by resistance on the nets that limit
+# timing (ENABLE_RESISTANCE_AWARE), here and in the repair stages. On R42's
+# tree database, a global route with the stock assignment used 0.6% of M7
+# and read setup -130.7 ps before repair, on the replay and weight paths to
+# the far tiles. With the assignment by resistance, setup read -29.0 ps, on
+# paths inside the center, and the guides of nets over 80 um of
+# half-perimeter held 33.0 mm of M7 and 172.6 mm of M6, against 4.0 mm and
+# 119.7 mm (R43 probe). On R42's routed database, a 93 um M4 net of the
+# worst path stepped to M3 and back at each pair of the supply grid's
+# M2-to-M5 via stacks, which M6 and M7 do not cross.
+export ENABLE_RESISTANCE_AWARE = 1
+
 # M8 and M9 carry no resistance in the platform, which stops the final drop
 # analysis, so they get the extraction rules' values first.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

@@ -431,6 +431,10 @@ set grt_args $::env(GLOBAL_ROUTE_ARGS)
 if {[env_var_equals ECO_ALLOW_CONGESTION 1]} {
   lappend grt_args -allow_congestion
 }
+# The routing stage's layer assignment by resistance holds here too.
+if {[env_var_equals ENABLE_RESISTANCE_AWARE 1]} {
+  lappend grt_args -resistance_aware
+}
 
 if {$keep_wires} {
   # The changed nets are routed again; every other net keeps its wires and
@@ -471,14 +475,51 @@ if {$keep_wires} {
   puts "ECO: guides of [dict size $kept_guides] routed nets put back"
 
   # An incremental detailed route can stop on a pin without an access point
-  # on a net that the repair did not touch (DRT-1231). The route is then
-  # made again from a new global route, with every signal wire taken up.
-  if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/${eco_name}_drc.rpt -verbose 1 {*}$route_args} message]} {
-    puts "ECO: incremental detailed route stopped: $message"
+  # on a net that the repair did not touch (DRT-1231; R27's second round,
+  # R37 and R42, in R42 in its second iteration). The nets of the pins that
+  # it names then lose their wires too, and the route is made again, up to
+  # three times. Should it still stop, every signal wire is taken up and
+  # the nets are routed again in their guides, without a new global route:
+  # in R42 a new global route of every net ended at 781 violations.
+  set route_drc $::env(REPORTS_DIR)/${eco_name}_drc.rpt
+  set routed 0
+  for {set attempt 1} {$attempt <= 3 && !$routed} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $route_drc -verbose 1 {*}$route_args} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+      set routed 1
+      break
+    }
+    puts "ECO: incremental detailed route $attempt stopped: $message"
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+    set nets {}
+    foreach {line pin_name} $pins {
+      set iterm [$block findITerm $pin_name]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+      }
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        puts "ECO: pin $pin_name named by DRT-1231 not found"
+        continue
+      }
+      lappend nets [$iterm getNet]
+    }
+    if {[llength $nets] == 0} {
+      puts "ECO: no net named by DRT-1231 in the route's output"
+      break
+    }
+    foreach net [lsort -unique $nets] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "ECO: wires of [$net getName] taken up (DRT-1231)"
+    }
+  }
+  if {!$routed} {
     set taken [eco_take_up $block eco_any_net]
-    puts "ECO: wires of $taken nets taken up"
-    global_route -congestion_report_file $::env(REPORTS_DIR)/${eco_name}_congestion.rpt {*}$grt_args
-    detailed_route -output_drc $::env(REPORTS_DIR)/${eco_name}_drc.rpt -verbose 1 {*}$route_args
+    puts "ECO: wires of $taken nets taken up, guides kept"
+    detailed_route -output_drc $route_drc -verbose 1 {*}$route_args
   }
   # The kit has no antenna diode (GRT-0246 in the routing stage), so the
   # antennas are checked and reported only.

@@ -144,6 +144,10 @@ set grt_args $::env(GLOBAL_ROUTE_ARGS)
 if {[env_var_equals ECO_ALLOW_CONGESTION 1]} {
   lappend grt_args -allow_congestion
 }
+# The routing stage's layer assignment by resistance holds here too.
+if {[env_var_equals ENABLE_RESISTANCE_AWARE 1]} {
+  lappend grt_args -resistance_aware
+}
 global_route -congestion_report_file $::env(REPORTS_DIR)/5_5_slew_congestion.rpt {*}$grt_args
 dict for {name guides} $kept_guides {
   set net [$block findNet $name]
