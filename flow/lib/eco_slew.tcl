@@ -59,6 +59,35 @@ foreach line [split $slew_report "\n"] {
 # Clock nets are left to the clock tree.
 set dbu [$block getDbUnitsPerMicron]
 set split_nets {}
+
+# Halfway between a driver and its loads can fall inside a tile or an SRAM,
+# further from a row than the detailed placer moves a cell: in R42 five of
+# 24 buffers found no place (DPL-0036), some at points over the tiles. A
+# point inside a macro goes to the nearest point 1 um outside its edge.
+set slew_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend slew_macros [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                           [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+}
+proc slew_outside_macros {x y} {
+  global slew_macros
+  foreach box $slew_macros {
+    lassign $box x1 y1 x2 y2
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+      set moves [list [list [expr {$x1 - 1.0}] $y [expr {$x - $x1}]] \
+                      [list [expr {$x2 + 1.0}] $y [expr {$x2 - $x}]] \
+                      [list $x [expr {$y1 - 1.0}] [expr {$y - $y1}]] \
+                      [list $x [expr {$y2 + 1.0}] [expr {$y2 - $y}]]]
+      lassign [lindex [lsort -real -index 2 $moves] 0] new_x new_y
+      puts [format "slew: buffer point (%.1f, %.1f) inside a macro, moved to (%.1f, %.1f)" $x $y $new_x $new_y]
+      return [list $new_x $new_y]
+    }
+  }
+  return [list $x $y]
+}
 dict for {net_name pins} $slow_loads {
   set load_net [get_nets -of_objects [lindex $pins 0]]
   set net [sta::sta_to_db_net $load_net]
@@ -80,6 +109,7 @@ dict for {net_name pins} $slow_loads {
   }
   set x [expr {($driver_x + double($sum_x) / [llength $pins]) / 2 / $dbu}]
   set y [expr {($driver_y + double($sum_y) / [llength $pins]) / 2 / $dbu}]
+  lassign [slew_outside_macros $x $y] x y
   insert_buffer -net $load_net -load_pins $pins \
                 -buffer_cell $::env(ECO_SLEW_BUFFER) -location [list $x $y] \
                 -buffer_name slew_buffer -net_name slew_buffer_net
@@ -103,11 +133,55 @@ foreach inst [$block getInsts] {
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
+# Should a buffer find no place, the cells within 10 um of it are freed and
+# placement runs again. The nets of freed cells that move then take a new
+# global route below, as the split nets do.
+utl::teeStringBegin
+set failed [catch {detailed_placement} message]
+set placement_log [utl::teeStringEnd]
+set freed [dict create]
+if {$failed} {
+  set window [expr {10 * $dbu}]
+  foreach {line name} [regexp -all -inline {DPL-0035\]\s+(\S+)} $placement_log] {
+    set buffer [$block findInst $name]
+    if {$buffer eq "NULL"} {
+      error "slew: $name, named by DPL-0035, not found"
+    }
+    lassign [$buffer getLocation] bx by
+    foreach inst $locked {
+      lassign [$inst getLocation] ix iy
+      if {abs($ix - $bx) <= $window && abs($iy - $by) <= $window && [$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+        dict set freed [$inst getName] [list $ix $iy]
+      }
+    }
+  }
+  puts "slew: placement stopped ($message), [dict size $freed] cells near the unplaced buffers freed"
+  if {[dict size $freed] == 0} {
+    error "slew: no cell freed near the unplaced buffers"
+  }
+  detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+set moved_nets 0
+dict for {name location} $freed {
+  set inst [$block findInst $name]
+  if {[$inst getLocation] ne $location} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $split_nets [$net getName]] < 0} {
+        lappend split_nets [$net getName]
+        incr moved_nets
+      }
+    }
+  }
+}
+if {$failed} {
+  puts "slew: $moved_nets nets of moved cells take a new global route"
+}
 
 # -----------------------------------------------------------------------------
 # Routing
