@@ -196,10 +196,16 @@ export ECO_KEEP_WIRES               = 1
 # the round alone).
 export ECO_SKIP_BUFFER_REMOVAL      = 1
 
-# A second round (ECO_ROUNDS = 2) on R27's first round repaired 108 cells,
-# and its detailed route stopped on a pin without an access point
-# (DRT-1231, u_center/u_check_sum/u_level2/_101_/A, a cell that the round
-# left alone), so the engine repairs in one round.
+# The engine repairs in two rounds, the second on the first's extraction.
+# In R43 the first round read setup -79.0 ps before repair and reached
+# +10.0 ps on its own view, where the 285 buffers of its slew repair and
+# the nets they drive were priced by the placement estimate; once they were
+# routed, extraction read -71.1 ps. On the worst path
+# (u_replay_mux/slice_select[7] to u_tile_7/act_data[10]) the repair's new
+# net into place26881 took 105 um of M2 to M4 with 58 vias. A second round
+# starts from every net extracted. In R27 a second round's route stopped on
+# DRT-1231, which the round now handles by routing that pin's net again.
+export ECO_ROUNDS                   = 2
 
 # -----------------------------------------------------------------------------
 # Views
