@@ -98,9 +98,15 @@ engine_checks() {
 engine_checks &
 engine_pid=$!
 
+# The engine's check of its levels reads the tile's sign-off report, so the
+# engine's sign-off waits for the tile's. In R43 the engine's layout was up
+# to date, both sign-offs started together, and the engine's levels check
+# found no tile run that had judged the tile's GDS.
+wait "$tile_pid"
+
 step engine_signoff signoff run signoff/gemm_engine.toml -j "$CORES" --out "$OUT/gemm_engine" $(record_flag engine_layout)
 
-wait "$tile_pid" "$engine_pid"
+wait "$engine_pid"
 
 # ------------------------------------------------------------------------------
 # Checks that read both levels' sign-off runs
