@@ -60,6 +60,9 @@ R40    gemm_engine   sign-off         +3.6      0         +3.9      0         0 
 R41    gemm_engine   global route     -21.0     -64.6     +5.0      0         n/a    n/a (scan chain order trial on R40's placement)
 R42    gemm_tile     sign-off         +1.2      0         +3.3      0         0      6,734
 R42    gemm_engine   repair (flow)    -122.8    -11452    -50.4     n/a       781    n/a (layout stopped in the slew stage)
+R43    gemm_engine   global route     +10.0     0         +5.0      0         n/a    n/a (flow estimate; layers by resistance)
+R43    gemm_tile     sign-off         +1.2      0         +3.3      0         0      6,734
+R43    gemm_engine   sign-off         -50.0     -50       +3.4      0         0      9,646 (own cells)
 =====  ============  ===============  ========  ========  ========  ========  =====  ==========
 
 The records are R01 (first synthesis of the tile), R02 (first placement of
@@ -103,6 +106,8 @@ global routing) are in one record. R40 (``make signoff`` from a clean
 checkout of commit e04184e in a fresh folder) and R41 (the scan chains in
 the order of the clock tree, judged at the tree stage and global routing)
 are in one record, with the probe of the two engine layouts. R42 (``make
-signoff`` after the fix of the single injections) has a record of its own.
+signoff`` after the fix of the single injections) has a record of its own,
+as has R43 (the engine laid out again from R42's clock tree, with layers
+assigned by resistance and two repair rounds, and signed off).
 GR marks an overflow from a scratch global route of the placement. The R12 figures include the scan-enable
 paths that the flow times and sign-off holds constant.

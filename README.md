@@ -9,22 +9,34 @@ center reduction, the checker, the output queue and a register ring node. A
 cycles. A check column carried through the same datapath catches arithmetic
 faults, and a failed 64-row block is replayed from the buffer.
 
-![Engine after the repair round of run R42, the last database of that run](runs/pictures/engine_eco_r42.png)
+![Engine final layout of run R43, with its eight largest units in colour](runs/pictures/engine_final_r43.png)
 
 The center RTL changed after the freeze (specification, section 10): every
 single fault injection that waits for a row is now held as a bit mask of
 its tile and sum, so that injections that meet at one row all act on it
-with their own fields. `make signoff` from a clean checkout in a fresh
-folder (R42, commit 6abf8d0) signed off the tile again. The engine's layout
-at the new RTL did not finish: the repair round's incremental route stopped
-on a pin without an access point (DRT-1231), the full route that followed
-ended at 781 violations with setup at -122.8 ps, and the slew stage then
-failed to place five buffers. The engine at the current RTL therefore has
-no final database and is not signed off. The engine figures below are from
-R40, the last full build, which was made from the center RTL before the
-change. There, the engine met setup (+3.6 ps at SS), hold (+3.9 ps at FF)
-and every electrical limit, and missed the port registers' clock spread
-(46.3 ps at SS against 44.45 ps). No release has been made.
+with their own fields. The tile is unchanged and signed off (R43, `make
+signoff` at commit 26754c8: SIGNOFF PASS, 27 passed). The engine was laid
+out again at the new RTL in R43, from R42's clock tree database on, with
+layer assignment by resistance in global routing and two repair rounds on
+the routed database. It reached a final layout, GDS and views, and is not
+signed off. Its first sign-off run passed 26 checks and failed three:
+
+- setup at SS misses by 50.0 ps on one of 17,256 endpoints
+  (`u_replay_mux/slice_select[7]` to `u_tile_7/act_data[10]`);
+- the `clk` port registers stand up to 60.3 ps from the mean clock arrival
+  at SS (21 of 1,467) and 44.8 ps at TT, against 44.45 ps;
+- the check of the levels found no tile run for the tile's GDS, because
+  the engine's sign-off had started beside the tile's, before the tile's
+  report was written. Run again (`--only levels,power,ir,slack,clocks`)
+  once that report was there, the check passed, and power then counted
+  each tile at its own run's 21.5 mW: 266.4 mW in all, against 94.2 mW.
+  `scripts/signoff.sh` now starts the engine's sign-off after the tile's.
+  The engine's whole sign-off, run again at commit 32c5b7b with the
+  tile's report in place, read SIGNOFF OPEN: 27 passed, slack and clocks
+  open, and wrote the engine's figures to `runs/signoff.csv`.
+
+Hold (+3.4 ps at FF), every electrical limit, the IR budget, DRC, LVS and
+the routing check pass. No release has been made.
 
 The engine's repair stages are steps of its flow (`flow/lib/eco*.tcl`). No
 ECO script or metal patch for one particular layout is kept in the tree.
@@ -32,29 +44,29 @@ ECO script or metal patch for one particular layout is kept in the tree.
 ## Targets
 
 The table gives each target of the specification against the figure of
-run R40 (`make signoff` from a clean checkout of commit e04184e, the center
-RTL before the injection fix), unless another run is named. R42 repeated
-every tile figure. Records are in `runs/`, and the run table is
-`runs/runs.rst`.
+run R43 (the engine laid out again from R42's clock tree, and `make
+signoff` on both levels at commit 26754c8), unless another run is named.
+The tile's layout is R40's, rebuilt unchanged in R42 and R43. Records are
+in `runs/`, and the run table is `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, tile | 889 ps at SS, 5% OCV | +1.2 ps setup at SS, +3.3 ps hold at FF (sign-off passed) | R40, R42 |
-| Main clock, engine | 889 ps at SS, 5% OCV | +3.6 ps setup at SS, +3.9 ps hold at FF (slack passed); port registers within 46.3 ps of the mean clock arrival against 44.45 ps (open) | R40 |
-| Outline, tile | 11,557 um2 at most (specification, section 5.3) | 107.503 um square, 11,556.9 um2 | R40 |
-| Outline, engine | 212,576 um2 at most, 1.6:1, channels at most 12 um | 582.336 x 365.040 um (1.595:1), 212,575.9 um2, 10.4 um tile channels | R40, R13 |
-| Throughput | 2.0 cycles per row at most | 2.000 | R40 |
-| Latency | 17 edges at most | 15, fresh and replayed rows, on the RTL and on the final netlists (R40); 15 on the current RTL (R42) | R40, R42 |
-| Fault flag | rises at the set count | at the expected edge after 3 failed attempts (and 5 on the RTL) (R40); at the expected edge on the current RTL (R42) | R40, R42 |
-| Tile size | 27,000 cells planned, 48,019 after the correction | 48,051 at synthesis, 51,358 placed and routed | R11, R40 |
-| Engine own size | 20,000 cells planned, 50,222 after the correction | 50,659 at synthesis, 76,264 placed and routed (R40); 53,268 at synthesis at the current RTL, the flow's count (R42) | R40, R42 |
+| Main clock, tile | 889 ps at SS, 5% OCV | +1.2 ps setup at SS, +3.3 ps hold at FF (sign-off passed) | R43 |
+| Main clock, engine | 889 ps at SS, 5% OCV | setup -50.0 ps at SS on 1 of 17,256 endpoints (open), +3.4 ps hold at FF; port registers within 60.3 ps of the mean clock arrival at SS against 44.45 ps (open) | R43 |
+| Outline, tile | 11,557 um2 at most (specification, section 5.3) | 107.503 um square, 11,556.9 um2 | R43 |
+| Outline, engine | 212,576 um2 at most, 1.6:1, channels at most 12 um | 582.336 x 365.040 um (1.595:1), 212,575.9 um2, 10.4 um tile channels | R43, R13 |
+| Throughput | 2.0 cycles per row at most | 2.000 | R43 |
+| Latency | 17 edges at most | 15, fresh and replayed rows, on the RTL and on the final netlists | R43 |
+| Fault flag | rises at the set count | at the expected edge, on the RTL and on the final netlists | R43 |
+| Tile size | 27,000 cells planned, 48,019 after the correction | 48,051 at synthesis, 51,358 placed and routed | R11, R43 |
+| Engine own size | 20,000 cells planned, 50,222 after the correction | 53,251 at synthesis (48,828 without buffers and ties), 76,519 placed and routed | R43 |
 | Tile utilization | 58% | 57.3% placed, 61.1% routed | R40 |
-| SLVT share | 25% of cells at most | tile 0.56%, engine 4.81% | R40 |
-| Static IR drop | 3% per rail (1.0% tile, 2.0% engine) | tile 0.284% VDD and 0.276% VSS, engine 0.860% and 0.939%, 1.144% and 1.215% in sum | R40 |
+| SLVT share | 25% of cells at most | tile 0.56%, engine 6.33% | R43 |
+| Static IR drop | 3% per rail (1.0% tile, 2.0% engine) | tile 0.284% VDD and 0.276% VSS, engine 0.979% and 0.857%, 1.263% and 1.133% in sum | R43 |
 | Layers | tile M1 to M6, engine M1 to M7 | as specified | R11, R13 |
-| Power, workload at TT | none given | tile 21.5 mW, engine 264.9 mW | R40 |
-| DRC | none | tile 0, engine 0 (routing check, LVS and the deck pass) | R40 |
-| Flat timing (own check) | setup and hold met at SS and FF, register clock skew 40 ps | setup +3.5 ps at SS, hold -2.5 ps at FF inside the tiles, register clock skew 105.8 ps at SS (missed) | R40 |
+| Power, workload at TT | none given | tile 21.5 mW, engine 266.4 mW, 225.8 mW of it in the tiles and SRAMs | R43 |
+| DRC | none | tile 0, engine 0 (routing check, LVS and the deck pass) | R43 |
+| Flat timing (own check) | setup and hold met at SS and FF, register clock skew 40 ps | setup -37.0 ps at SS (1 endpoint), hold -2.8 ps at SS (1 endpoint) and +0.9 ps at FF, register clock skew 124.2 ps at SS (missed) | R43 |
 
 ## Build and sign-off
 
@@ -94,38 +106,40 @@ sign-off, and no `tool:` row stands in `signoff/pending`.
 
 ## Open
 
-- The engine is not signed off at the current RTL. R42's layout stopped
-  in the slew stage (DPL-0036, five slew buffers not placed), after the
-  repair round's incremental route had stopped on DRT-1231 at
-  `u_center/g_column_first[0].u_first/u_low/_173_/A`, and the full route
-  that followed had ended at 781 violations. Extraction put setup at -121.7 ps before the round, against
-  -34.2 ps after global routing, on the replay paths from the west SRAMs
-  to the activation inputs of tiles 2 and 3. One 93 um M4 net of the worst
-  path steps down to M3 and back 33 times, and its 66 vias add about
-  1.1 kohm to its resistance. The jogs stand next to the via stacks that
-  join the M5 supply straps to the M2 rails every 5.4 um (R42 record,
-  section 3).
-- In R40, the last full build (center RTL before the injection fix), the
-  engine missed the port register clock skew at SS (46.3 ps against
-  44.45 ps, 28 of 1,464 registers), because the input register's gated
-  leaves stand early (`signoff/pending`).
-- The integration notes still give R37's figures. R40 is later, and R42
-  has no engine figures, so they were not taken again.
-- The scan chains are put in the order of the clock tree since commit
-  cdb9d47. R42 is the first clean build with it: 3,837 chain links between
-  leaf buffers became 1,287, with 10,595 hold buffers at the tree stage
-  (R40, without it, 12,269).
-- Flat timing (`scripts/flat_timing.py`) meets setup in R40 (+3.5 ps at SS) but misses hold by 2.5 ps at FF on 5 endpoints inside the tiles, which the tile's own sign-off reads as met. The tile's views take
-  their clock-to-output arcs with an ideal edge at the clock pin, which
-  hides about 18 ps on the traced setup path, and the tile's constraints
-  drive its clock port with a BUFx8, which hides the hold miss inside the
-  tiles (R40 record, section 5). A fix of the views and the tile's
-  constraints is described there. It needs a tile rebuild, was not built,
-  and its patch is not in the repository.
-- The engine's register clock skew is 105.8 ps at SS in R40 (184.0 ps in
-  R37) against the flat script's 40 ps: the far leaf buffers on the north edge end late and the
-  gated leaves of the input and weight registers on the west edge early.
-  The tree has no designed trunk to both yet.
+- The engine misses setup at SS by 50.0 ps on one path, from
+  `u_replay_mux/slice_select[7]` in the west band to
+  `u_tile_7/act_data[10]` in the south-east corner (R43). The repair rounds
+  judge the nets they build or resize by the placement estimate. On this
+  path the estimate put the tile's clock pin 60 ps later than extraction
+  did and gave the long nets less capacitance, so each round ended at
+  +10 ps on its own view and far lower once extracted (round 1 -71.1 ps,
+  round 2 -53.8 ps); the threshold swaps then cleared every other endpoint.
+  The launch register's leaf hangs behind a far leaf pair and clocks it
+  37 ps after the mean. A move of its clock pin onto the far trunk (about
+  80 ps earlier) was read in a probe and not built: it needs
+  `slice_select[6]` to move with it and a hold buffer on the next scan
+  link (R43 record, section 4).
+- The engine's `clk` port registers stand up to 60.3 ps from the mean
+  clock arrival at SS (21 of 1,467, latest the `rst_n` synchronizer's
+  output flop) and 44.8 ps at TT, against 44.45 ps (R43). The swap stage
+  only slows early leaves; the late leaves were not traced.
+- The current engine layout was built in the project's folder from R42's
+  databases up to the clock tree, not from a clean checkout
+  (`signoff/pending`, clean_rebuild).
+- Flat timing (`scripts/flat_timing.py`, R43) misses setup by 37.0 ps at SS
+  on the same path and hold by 2.8 ps at SS at `wgt_valid` to `load_seen`,
+  where the engine's own sign-off reads +7.5 ps; that gap was not traced.
+  Hold at FF is met (+0.9 ps). In R40 flat hold missed by 2.5 ps at FF
+  inside the tiles: the tile's views take their clock-to-output arcs with
+  an ideal edge at the clock pin, and the tile's constraints drive its
+  clock port with a BUFx8 (R40 record, section 5). A fix of the views and
+  the tile's constraints is described there. It needs a tile rebuild, was
+  not built, and its patch is not in the repository.
+- The engine's register clock skew is 124.2 ps at SS in R43 (105.8 ps in
+  R40) against the flat script's 40 ps. In R37 the far leaf buffers on the
+  north edge ended late and the gated leaves of the input and weight
+  registers on the west edge early; R43's skew was not read again. The
+  tree has no designed trunk to both yet.
 - 9,303 of the clock tree stage's 10,016 hold buffers stand behind the
   west input ports (R41). Their hold counts from the reference register's
   early clock arrival to the capture register's late one, with a minimum
@@ -134,7 +148,9 @@ sign-off, and no `tool:` row stands in `signoff/pending`.
 - The tile's repair round still reads the routing stage's written
   constraints. The engine's reads them afresh since commit e04184e.
 - The repair round's incremental route stopped on a pin without an access
-  point (DRT-1231) in R37 and R42 and not in R40. The cause was not traced.
+  point (DRT-1231) in R37 and R42. Since commit 1ede381 the round routes
+  that pin's net again; R43's two rounds met no DRT-1231, so that path has
+  run only against a stand-in router. The cause was not traced.
 - Two names at the engine top contain `/` (a clone of the input register's
   clock gate and its net), and a SPEF read on the database does not match
   them, so the engine's Liberty views were written with those two nets
@@ -144,13 +160,16 @@ sign-off, and no `tool:` row stands in `signoff/pending`.
   models (`doc/verification.rst`, section 9).
 - The limit that adds 3.0 mW to each SRAM's own Liberty power overstates
   the specification's 3 mW per SRAM. The engine's IR check passes with it.
+- The engine's equivalence check passed with 583 of 25,287 compare points
+  resting on 20,000 random cycles rather than a proof (R43, sign-off note).
 - The engine's mutant check passes with one survivor in CI at commit
   ae01102 (29 of 30 and 20 of 20 caught), the first-row base of the
   running exponent in `row_checker`, which is proved equivalent on the RTL
   (`make formal`).
-- CI passed 21 steps in 14 minutes on a clean clone of commit 17b111d with
-  `CI_CORES=6`, beside a tile sign-off run; it was not timed on a free
-  machine.
+- CI passed 21 steps on a clean clone of commit f027be1 with `CI_CORES=6`,
+  beside the engine's layout; it was not timed on a free machine. The
+  later commits change the engine's repair settings, the sign-off script's
+  order, records and documents.
 
 The account of the closure up to R37 is in `runs/closure.rst`, and the
 findings of the later review in `doc/design_review.rst`, section 2.
