@@ -214,7 +214,8 @@ $$($(2)_OUT)/$$($(2)_ECO_OUT): $$($(2)_OUT)/5_3_routed.odb $$($(2)_DIR)/stamps/e
 ifneq ($$($(2)_ECO_SLEW),)
 $(2)_SLEW_OUT := $$(if $$($(2)_ECO_SWAP),5_5_slew.odb,5_route.odb)
 $$(eval $$(call stamp,$$($(2)_DIR)/stamps/slew,$$(call inputs_hash,$$($(2)_CONFIG),$$(if $$($(2)_ECO_SWAP),Threshold swaps,End),\
-  $(ROOT)/flow/lib/eco_slew.tcl $(ROOT)/flow/lib/eco_extract.tcl $$($(2)_SDC_ALL) $(11))))
+  $(ROOT)/flow/lib/eco_slew.tcl $(ROOT)/flow/lib/eco_extract.tcl $(ROOT)/flow/lib/eco_timing.tcl \
+  $(ROOT)/flow/lib/eco_size.tcl $(ROOT)/flow/lib/eco_leaves.tcl $$($(2)_SDC_ALL) $(11))))
 
 $$($(2)_OUT)/$$($(2)_SLEW_OUT): $$($(2)_OUT)/5_4_eco.odb $$($(2)_DIR)/stamps/slew
 	$$(call orfs_run,$(1),$(3),eco_slew.tcl,5_5_slew,ECO_ODB=5_4_eco.odb FLOW_SDC=$(strip $(or $(11),$(3))) \
@@ -226,7 +227,7 @@ ifneq ($$($(2)_ECO_SWAP),)
 $(2)_SWAP_IN   := $$(if $$($(2)_ECO_SLEW),5_5_slew.odb,5_4_eco.odb)
 $(2)_SWAP_SPEF := $$(if $$($(2)_ECO_SLEW),5_5_slew_after.spef,$$($(2)_ECO_SPEF))
 $$(eval $$(call stamp,$$($(2)_DIR)/stamps/swap,$$(call inputs_hash,$$($(2)_CONFIG),End,\
-  $(ROOT)/flow/lib/eco_swap.tcl $$($(2)_SDC_ALL) $(11))))
+  $(ROOT)/flow/lib/eco_swap.tcl $(ROOT)/flow/lib/eco_timing.tcl $$($(2)_SDC_ALL) $(11))))
 
 $$($(2)_OUT)/5_route.odb: $$($(2)_OUT)/$$($(2)_SWAP_IN) $$($(2)_DIR)/stamps/swap
 	$$(call orfs_run,$(1),$(3),eco_swap.tcl,5_5_swap,ECO_ODB=$$($(2)_SWAP_IN) FLOW_SDC=$(strip $(or $(11),$(3))) \

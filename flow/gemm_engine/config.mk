@@ -222,6 +222,29 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(wildcard $(
 export ECO_SLEW_LIMIT               = 300
 export ECO_SLEW_BUFFER              = BUFx6f_ASAP7_75t_SL
 
+# Before the slew buffers, on the same extraction: a buffer on the worst
+# path of an endpoint under 5 ps at SS takes the drive that gains most
+# (flow/lib/eco_size.tcl), the swap stage's setup target, since the repair
+# rounds priced the long nets by the placement estimate (R43 record,
+# section 4).
+export ECO_SIZE_TARGET              = 5
+export ECO_SIZE_HOLD_GUARD          = 5
+export ECO_SIZE_BUFFERS             = BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f
+# A leaf of clk with a port register more than 38 ps from the mean at SS or
+# FF moves up its chain if late, or takes a delay buffer if early
+# (flow/lib/eco_leaves.tcl): 38 ps as for the swap stage's leaves. The step
+# of a BUFx12 delay buffer is the clock tree stage's (24 ps at SS, 14 ps at
+# FF). Hold keeps 8 ps and setup 10 ps on the predicted steps, and a new
+# input wire is at most 60 um long.
+export ECO_LEAF_CLOCK               = clk
+export ECO_LEAF_TARGET              = 38
+export ECO_LEAF_HOLD_GUARD          = 8
+export ECO_LEAF_SETUP_GUARD         = 10
+export ECO_LEAF_WIRE_UM             = 60
+export ECO_LEAF_STEP                = 24 14
+export ECO_LEAF_DELAY_BUFFER        = BUFx12_ASAP7_75t_L
+export ECO_LEAF_SKIP_PORTS          = scan_en
+
 # -----------------------------------------------------------------------------
 # Threshold swaps
 # -----------------------------------------------------------------------------
@@ -245,6 +268,10 @@ export ECO_SWAP_BARRED              = X*OR2*_ASAP7_75t_R HA*_ASAP7_75t_R
 # (R32 probe on R31's database).
 export ECO_SWAP_CLOCK               = clk
 export ECO_SWAP_CLOCK_TARGET        = 38
+# A buffer shared with other leaves takes a slower twin for the early ones
+# only if every other leaf below it stays 10 ps inside the target, about
+# two steps of a BUFx12 from LVT to RVT at SS (6.3 ps, R32 probe).
+export ECO_SWAP_CLOCK_ROOM          = 10
 
 # -----------------------------------------------------------------------------
 # End

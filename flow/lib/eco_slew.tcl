@@ -31,6 +31,43 @@ if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 set_propagated_clock [all_clocks]
+source [file join $eco_dir eco_timing.tcl]
+
+# Nets that take a new global route, and cells that placement may move.
+set split_nets {}
+set free_cells {}
+
+# -----------------------------------------------------------------------------
+# Buffer drives and clock leaves
+# -----------------------------------------------------------------------------
+
+# Both read the extraction as it stands, so they come before any other
+# change (flow/lib/eco_size.tcl, flow/lib/eco_leaves.tcl).
+proc slew_cell_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+if {[env_var_exists_and_non_empty ECO_SIZE_TARGET]} {
+  source [file join $eco_dir eco_size.tcl]
+  foreach name [size_buffers $::env(ECO_SIZE_TARGET) $::env(ECO_SIZE_HOLD_GUARD) $::env(ECO_SIZE_BUFFERS)] {
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    lappend free_cells [$inst getName]
+    lappend split_nets {*}[slew_cell_nets $inst]
+  }
+}
+if {[env_var_exists_and_non_empty ECO_LEAF_TARGET]} {
+  source [file join $eco_dir eco_leaves.tcl]
+  lassign [leaf_changes] leaf_cells leaf_nets
+  lappend free_cells {*}$leaf_cells
+  lappend split_nets {*}$leaf_nets
+}
+set split_nets [lsort -unique $split_nets]
 
 # -----------------------------------------------------------------------------
 # Buffers
@@ -58,7 +95,6 @@ foreach line [split $slew_report "\n"] {
 # STA found no net by the name of a port's bus bit (wgt_data[11], R36).
 # Clock nets are left to the clock tree.
 set dbu [$block getDbUnitsPerMicron]
-set split_nets {}
 
 # Halfway between a driver and its loads can fall inside a tile or an SRAM,
 # further from a row than the detailed placer moves a cell: in R42 five of
@@ -125,7 +161,8 @@ puts "slew: [llength $split_nets] nets split"
 # A buffer inserted inside a module carries the module's path (R36).
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match slew_buffer* [file tail [$inst getName]]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match slew_buffer* [file tail [$inst getName]]] &&
+      [lsearch -exact $free_cells [$inst getName]] < 0} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

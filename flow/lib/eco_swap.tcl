@@ -20,6 +20,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [file normalize [info script]]] eco_timing.tcl]
 read_db $::env(RESULTS_DIR)/$::env(ECO_ODB)
 
 # The SPEF is read for each corner by name: read once for all of them, the
@@ -105,44 +106,6 @@ proc swap_twin {ref vt} {
   return $twin
 }
 
-# The cells on a path's data side, as instance name and output pin name,
-# from the startpoint on. Ports and the blocks have no twin and drop out.
-proc swap_path_cells {path} {
-  set cells {}
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output" || [catch {get_cells -of_objects $pin} inst]} {
-      continue
-    }
-    if {$inst ne ""} {
-      lappend cells [get_full_name $inst] [get_full_name $pin]
-    }
-  }
-  return $cells
-}
-
-# The worst slack of one kind over a cell's pins. At a register's data pin
-# the check depends on the register's own threshold: in R36 the setup
-# swaps took u_weight_register/dist_wgt_data[155] from LVT to SLVT, its
-# hold time grew, and the hold check at its D pin ended at -2.6 ps at FF
-# while the guard, read at the cell's output alone, saw the slack of the
-# paths that the register launches (R36 probe on the final database).
-# A combinational cell's output carries every path through its inputs, so
-# the inputs change the figure only for registers and clock gates.
-proc swap_cell_slack {name kind} {
-  set worst ""
-  foreach pin [get_pins -of_objects [get_cells $name]] {
-    set slack [get_property $pin slack_$kind]
-    if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
-      set worst $slack
-    }
-  }
-  if {$worst eq ""} {
-    error "swap: no $kind slack on the pins of $name"
-  }
-  return $worst
-}
-
 # One kind of swap in rounds. kind is max (setup) or min (hold); a path
 # under target takes its cells whose threshold is in the map (from to ...),
 # all of them for setup, and for hold as many as its miss needs at 'gain'
@@ -158,7 +121,7 @@ proc swap_rounds {kind corner target map gain guard_kind guard} {
     set work {}
     foreach path [find_timing_paths -path_delay $kind -corner $corner -slack_max $target \
                     -group_path_count 100000 -endpoint_path_count 1] {
-      lappend work [get_property $path slack] [swap_path_cells $path]
+      lappend work [get_property $path slack] [path_cells $path]
     }
     set changed {}
     foreach {slack cells} $work {
@@ -192,7 +155,7 @@ proc swap_rounds {kind corner target map gain guard_kind guard} {
     set back 0
     foreach {name pin ref} $changed {
       set inst [get_cells $name]
-      if {[swap_cell_slack $name $guard_kind] < $guard} {
+      if {[cell_slack $name $guard_kind] < $guard} {
         replace_cell $inst $ref
         dict set barred $name 1
         incr back
@@ -219,7 +182,9 @@ proc swap_rounds {kind corner target map gain guard_kind guard} {
 # With ECO_SWAP_CLOCK_TARGET (ps), a leaf of clock ECO_SWAP_CLOCK whose
 # registers arrive at the slow corner earlier than the mean of all its
 # registers by more than the target takes the slower twin, on its driver or
-# on a buffer that feeds that driver alone, one cell a round. In R31 the
+# on a buffer that feeds that driver alone, one cell a round, and after
+# those on a buffer above that it shares with leaves that are early too or
+# stand ECO_SWAP_CLOCK_ROOM (ps) inside the target on the late side. In R31 the
 # leaves of the gated input and weight trees sat 45 to 55 ps before the mean
 # at SS and only 12 to 33 ps before it at FF, since the tree stage balances
 # on the mean of both corners. A slower twin adds more delay at SS than at
@@ -238,20 +203,6 @@ proc clock_leaves {clock} {
     }
   }
   return $leaves
-}
-
-# the latest rising arrival at a pin, at one corner
-proc clock_arrival {pin corner} {
-  set latest 0
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[string match "* $corner *" " [$path tag] "] && [$path arrival] > $latest} {
-      set latest [$path arrival]
-    }
-  }
-  $paths finish
-  return $latest
 }
 
 # leaf driver -> earliest and latest register at each corner, in ps from
@@ -312,30 +263,106 @@ proc clock_leaf_chain {driver_name} {
   return $chain
 }
 
-proc clock_leaf_swaps {clock target} {
+# the slower twin of a clock cell, or nothing
+proc clock_slower_twin {inst} {
+  set ref [[$inst getMaster] getName]
+  if {[regexp {_(L|SL)$} $ref -> vt]} {
+    return [swap_twin $ref [dict get {SL L L R} $vt]]
+  }
+  return ""
+}
+
+# Whether a buffer may take a slower twin for the early leaves below it:
+# every clock sink below it is a leaf driver whose earliest register stands
+# more than the target before the mean at slow, or whose latest stands at
+# least 'room' ps inside the target after the mean. Buffers are followed
+# down; any other sink (a clock gate, a block) answers no.
+proc clock_may_delay {inst spread target room} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach sink [[$iterm getNet] getITerms] {
+      if {![$sink isInputSignal]} {
+        continue
+      }
+      set load [$sink getInst]
+      set name [$load getName]
+      if {[dict exists $spread $name]} {
+        lassign [dict get $spread $name] slow_min slow_max
+        if {$slow_min >= -$target && $slow_max > $target - $room} {
+          return 0
+        }
+      } elseif {![string match BUF* [[$load getMaster] getName]] || ![clock_may_delay $load $spread $target $room]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Once a leaf's own chain has no slower twin left, the nearest buffer above
+# it that other leaves share takes one, if clock_may_delay allows it. In
+# R44 the weight register's leaves below max_length38182 stood 41.4 to
+# 45.6 ps before the mean at SS with their own drivers at RVT, where
+# sign-off allows 44.45 ps; the same buffer feeds delay chains to leaves
+# 20 to 33 ps before the mean (R44 probe).
+proc clock_shared_buffer {driver spread target room} {
+  set inst [lindex [clock_leaf_chain $driver] end]
+  for {set level 0} {$level < 4} {incr level} {
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input $iterm
+      }
+    }
+    if {$input eq "" || [[$input getNet] getFirstOutput] eq "NULL"} {
+      return ""
+    }
+    set inst [[[$input getNet] getFirstOutput] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || ![clock_may_delay $inst $spread $target $room]} {
+      return ""
+    }
+    if {[clock_slower_twin $inst] ne ""} {
+      return $inst
+    }
+  }
+  return ""
+}
+
+proc clock_leaf_swaps {clock target room} {
   global swap_count
   set leaves [clock_leaves $clock]
   set kept 0
   for {set round 1} {$round <= 6} {incr round} {
     set spread [clock_spread $leaves]
     set changed 0
+    set shared_done [dict create]
     dict for {driver entry} $spread {
       lassign $entry slow_min slow_max fast_min fast_max
       if {$slow_min >= -$target} {
         continue
       }
+      set chosen ""
       foreach inst [clock_leaf_chain $driver] {
-        set ref [[$inst getMaster] getName]
-        if {[regexp {_(L|SL)$} $ref -> vt]} {
-          set twin [swap_twin $ref [dict get {SL L L R} $vt]]
-          if {$twin ne ""} {
-            replace_cell [get_cells [$inst getName]] $twin
-            dict incr swap_count "$ref $twin"
-            incr changed
-            break
-          }
+        if {[clock_slower_twin $inst] ne ""} {
+          set chosen $inst
+          break
         }
       }
+      if {$chosen eq ""} {
+        set chosen [clock_shared_buffer $driver $spread $target $room]
+        if {$chosen eq "" || [dict exists $shared_done [$chosen getName]]} {
+          continue
+        }
+        dict set shared_done [$chosen getName] 1
+        puts "clock: $driver has no slower twin left, shared buffer [$chosen getName] takes one"
+      }
+      set ref [[$chosen getMaster] getName]
+      set twin [clock_slower_twin $chosen]
+      replace_cell [get_cells [$chosen getName]] $twin
+      dict incr swap_count "$ref $twin"
+      incr changed
     }
     incr kept $changed
     puts "clock: round $round, $changed leaves given a slower cell"
@@ -349,7 +376,7 @@ proc clock_leaf_swaps {clock target} {
 
 set swap_count [dict create]
 if {[env_var_exists_and_non_empty ECO_SWAP_CLOCK_TARGET]} {
-  clock_leaf_swaps $::env(ECO_SWAP_CLOCK) $::env(ECO_SWAP_CLOCK_TARGET)
+  clock_leaf_swaps $::env(ECO_SWAP_CLOCK) $::env(ECO_SWAP_CLOCK_TARGET) $::env(ECO_SWAP_CLOCK_ROOM)
   sta::delays_invalid
 }
 swap_report "before"
@@ -421,6 +448,66 @@ proc capture_swaps {target hold_guard} {
 
 capture_swaps $swap_setup_target $swap_hold_guard
 swap_rounds min fast $swap_hold_target {SL L L R} 3 max $swap_setup_guard
+
+# A trial swap of inst from ref to twin is counted if 'keep' is true, or
+# goes back; the verdict is 'kept' or 'back'.
+proc swap_verdict {inst ref twin keep} {
+  global swap_count
+  if {$keep} {
+    dict incr swap_count "$ref $twin"
+    return kept
+  }
+  replace_cell $inst $ref
+  return back
+}
+
+# An endpoint still under the hold target at the fast corner takes the
+# slower twin on its capture register, whose hold time is the shorter: at
+# FF, SDFHx1's hold time at D is -5.1 ps at LVT and -9.2 ps at RVT with the
+# fastest edges (the kit's Liberty). The swap stays only if its hold slack
+# rises and the register's pins keep positive setup slack; the paths that
+# then fall under the setup target take faster cells in one more round of
+# setup swaps, whose hold guard keeps the register's twin. In R44
+# wgt_data[48] reached u_weight_register/dist_wgt_data[48] with 0.00 ps of
+# hold slack at FF through three RVT buffers, once the weight register's
+# leaves had taken slower clock buffers; the register at RVT read 2.8 ps,
+# and the swap went back under a setup guard of 5 ps (R44 build).
+proc register_hold_swaps {target} {
+  global swap_count
+  set kept 0
+  set back 0
+  # A path object does not survive a change to the netlist: the endpoints
+  # are read out first.
+  set endpoints [lmap path [find_timing_paths -path_delay min -corner fast -slack_max $target \
+                              -group_path_count 100000 -endpoint_path_count 1] {get_property $path endpoint}]
+  foreach endpoint $endpoints {
+    if {[catch {get_cells -quiet -of_objects $endpoint} inst] || $inst eq ""} {
+      continue
+    }
+    set name [get_full_name $inst]
+    set ref [get_property $inst ref_name]
+    if {![regexp {^SDFH.*_(L|SL)$} $ref -> vt]} {
+      continue
+    }
+    set twin [swap_twin $ref [dict get {SL L L R} $vt]]
+    if {$twin eq ""} {
+      continue
+    }
+    set before [get_property $endpoint slack_min]
+    replace_cell $inst $twin
+    set after [get_property $endpoint slack_min]
+    set setup [cell_slack $name max]
+    set verdict [swap_verdict $inst $ref $twin [expr {$after > $before && $setup > 0}]]
+    incr $verdict
+    puts [format "hold: %s %s to %s, hold %.2f to %.2f ps, setup %.2f ps, %s" $name $ref $twin $before $after $setup $verdict]
+  }
+  puts "hold: $kept capture registers swapped, $back back"
+  return $kept
+}
+
+if {[register_hold_swaps $swap_hold_target]} {
+  swap_rounds max slow $swap_setup_target {L SL R L} 0 min $swap_hold_guard
+}
 # -----------------------------------------------------------------------------
 # Slew swaps
 # -----------------------------------------------------------------------------
@@ -477,16 +564,9 @@ proc slew_swaps {hold_guard} {
     set slew_before [get_property $pin slew_max]
     replace_cell $inst $twin
     set slew_after [get_property $pin slew_max]
-    set hold [swap_cell_slack $cell min]
-    if {$slew_after < $slew_before && $hold >= $hold_guard} {
-      dict incr swap_count "$ref $twin"
-      incr kept
-      set verdict kept
-    } else {
-      replace_cell $inst $ref
-      incr back
-      set verdict back
-    }
+    set hold [cell_slack $cell min]
+    set verdict [swap_verdict $inst $ref $twin [expr {$slew_after < $slew_before && $hold >= $hold_guard}]]
+    incr $verdict
     puts [format "slew: %s %.1f to %.1f ps, driver %s to %s, hold %.1f ps, %s" \
             $name $slew_before $slew_after $cell $twin $hold $verdict]
   }
