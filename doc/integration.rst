@@ -17,16 +17,12 @@ edge, returns results on its east edge and is configured over a register
 ring on its north edge. The ports and the behaviour behind them are
 specified in the interface specification (Wineberry-GEMM engine: interface).
 
-The figures below come from run R43, the latest full build of both
-levels: the engine laid out again at the current RTL from global routing
-on, and ``make signoff`` on both levels at commit 26754c8. The tile signed
-off. The engine did not: it misses setup at SS by 50.0 ps on one path
-(``u_replay_mux/slice_select[7]`` to ``u_tile_7/act_data[10]``) and the
-``clk`` port register offset of section 4.3 at SS and TT, and meets hold
-(+3.4 ps at FF), every electrical limit and the IR budget. Each engine
-figure quoted here is therefore from a database that has not signed off.
-Figures marked "R43 views" were read from R43's LEF and Liberty views for
-these notes. Figures that rest on the SRAMs' typical-only views, or on the
+The figures below come from run R44, the latest build of both levels:
+the engine's stages after its repair rounds run again on R43's layout, and
+``make signoff`` on both levels at commit c4027fd, with the engine's
+sign-off run again once its pending rows were taken out. Both levels
+signed off. Figures marked "R44 views" were read from R44's LEF and
+Liberty views for these notes. Figures that rest on the SRAMs' typical-only views, or on the
 tiles' Liberty views in place of their layout, are estimates and are
 marked so.
 
@@ -71,7 +67,7 @@ sign-off judged.
 3.1 Size
 --------
 
-The outlines are listed below (R43 views). The engine's outline follows the
+The outlines are listed below (R44 views). The engine's outline follows the
 tile's size and the SRAM band (the specification, section 5.3).
 
 ===============  ===========  ===========  ===========
@@ -90,7 +86,7 @@ tiles MX, so that every tile's pins face the spine.
 --------
 
 Every signal pin is a single shape on the outline. The engine's pins are
-placed as follows (R43 views). Positions are measured from the lower left
+placed as follows (R44 views). Positions are measured from the lower left
 corner of the outline.
 
 ==========================================================  =====  =====  =====  ====================
@@ -124,7 +120,7 @@ sums and scan), and its supply pins are M6 straps.
 
 The engine's abstract obstructs M1 to M9, and the threshold-voltage layers,
 over the whole outline except a strip 1.057 um high along the south edge
-(R43 views). No wire of the level above can cross the engine, and its supply
+(R44 views). No wire of the level above can cross the engine, and its supply
 must land on the engine's M9 pins. The tile's abstract obstructs M1 to M6 over its core
 area, so the engine's signals cross the tiles on M7 only.
 
@@ -132,7 +128,7 @@ The views carry no halo. Inside the engine the standard-cell rows stop
 2.16 um short of every tile and SRAM. The same halo of 2.16 um is
 recommended around the engine, so that no row of the level above abuts its
 pin edges. The engine's own cells keep a core margin of 1.08 um from its
-outline (R43).
+outline (R44).
 
 4 Clocks
 ========
@@ -157,18 +153,17 @@ hold at SS and FF.
 -------------------
 
 The insertion delay of each clock is listed below. The mean is the mean
-clock arrival at the level's registers in R43's sign-off, with the
+clock arrival at the level's registers in R44's sign-off, with the
 ``BUFx2_ASAP7_75t_R`` that the constraints place at the engine's clock
 ports (``BUFx8_ASAP7_75t_L`` at the tile's). The range is the shortest and
-longest clock tree path of the Liberty view for a rising edge (R43 views),
-which starts at the pin with no driver. The engine did not sign off in
-R43, and its ranges are estimates.
+longest clock tree path of the Liberty view for a rising edge (R44 views),
+which starts at the pin with no driver.
 
 ===============  ============  =========  =========  ===============  ===============
 Level            Clock         SS mean    FF mean    SS range         FF range
 ===============  ============  =========  =========  ===============  ===============
-``gemm_engine``  ``clk``       689.1 ps   427.6 ps   559.2-757.9 ps   353.8-475.0 ps
-``gemm_engine``  ``ring_clk``  412.3 ps   254.1 ps   366.0-446.9 ps   222.8-282.1 ps
+``gemm_engine``  ``clk``       691.2 ps   428.7 ps   560.9-767.4 ps   354.8-475.8 ps
+``gemm_engine``  ``ring_clk``  412.2 ps   254.0 ps   365.7-446.9 ps   222.7-282.1 ps
 ``gemm_tile``    ``clk``       262.2 ps   157.6 ps   227.4-272.8 ps   141.9-166.9 ps
 ===============  ============  =========  =========  ===============  ===============
 
@@ -181,20 +176,21 @@ section 9).
 
 The registers on port paths must stand within 5% of the period of their
 clock's mean arrival at every corner, 44.45 ps for ``clk`` and 500 ps for
-``ring_clk``. The widest offsets that R43's sign-off runs read are listed
-below. The engine misses the ``clk`` limit at SS and at TT (44.8 ps).
+``ring_clk``. The widest offsets that R44's sign-off runs read are listed
+below.
 
 ===============  ===============  =========  =========  =========
 Level            Clock            Registers  SS         FF
 ===============  ===============  =========  =========  =========
-``gemm_engine``  ``clk``          1,467      60.3 ps    36.5 ps
-``gemm_engine``  ``ring_clk``     54         42.7 ps    31.0 ps
+``gemm_engine``  ``clk``          1,467      36.8 ps    24.9 ps
+``gemm_engine``  ``ring_clk``     54         42.7 ps    31.1 ps
 ``gemm_tile``    ``clk``          550        15.0 ps    7.7 ps
 ===============  ===============  =========  =========  =========
 
-The widest ``clk`` offset at SS is that of the ``rst_n`` synchronizer's
-output flop (``u_reset/u_sync/rst_n_sync``), 60.3 ps after the mean, and 21
-of the 1,467 registers stand more than 44.45 ps from it.
+The widest ``clk`` offset at SS is that of a weight register flop
+(``u_weight_register/dist_wgt_data[141]``), 36.8 ps before the mean, and at
+FF that of an input register flop (``u_input/captured_data[269]``), 24.9 ps
+before it.
 
 5 Port timing
 =============
@@ -247,7 +243,7 @@ edge, which is their worst case. Output arcs are tables over the load.
 
 The engine has one supply, ``VDD`` with ``VSS``, and its supply pins are 54
 ``VDD`` and 54 ``VSS`` straps on M9, 1.6 um wide and 362.898 um long, at a
-pitch of 10.8 um (R43 views). They run north to south over the whole height
+pitch of 10.8 um (R44 views). They run north to south over the whole height
 of the core. The grid beneath them is listed below.
 
 =========  ==========  ==========  ============================================
@@ -271,22 +267,23 @@ Static IR drop is held within 3% of the supply per rail in total, split as
 1.0% inside a tile and 2.0% in the engine (the specification, section 6).
 The engine thus takes 2.0% of the 3%. Each level's drop is taken with ideal
 supplies at its own supply pins, so a drop in the grid of the level above,
-up to the engine's M9 pins, comes on top of these figures. R43 measured the
-drops below at 0.7 V, on an engine that did not sign off. They are
+up to the engine's M9 pins, comes on top of these figures. R44 measured the
+drops below at 0.7 V. They are
 estimates, because each ``fakeram_256x128`` is taken as 3 mW and the
 ``fakeram7_128x64`` as 1 mW.
 
 =========  ===============  ===============  ================
 Rail       ``gemm_tile``    ``gemm_engine``  Sum (limit 3%)
 =========  ===============  ===============  ================
-``VDD``    0.284%           0.979%           1.263%
-``VSS``    0.276%           0.857%           1.133%
+``VDD``    0.284%           0.981%           1.265%
+``VSS``    0.276%           0.864%           1.140%
 =========  ===============  ===============  ================
 
-The engine's worst drop is at ``sram_clock_buffer_5`` (47.41, 116.37 um on
-``VDD``). On the workload run at TT the engine draws 266.4 mW, of which
-225.8 mW is in its macros, each tile counted at the 21.5 mW of its own
-sign-off (R43, engine not signed off, estimate).
+The engine's worst drop is at the filler cell ``FILLER_426_856`` (47.36,
+116.37 um on ``VDD``). On the
+workload run at TT the engine draws 266.9 mW, of which 225.8 mW is in its
+macros, each tile counted at the 21.5 mW of its own sign-off (R44,
+estimate).
 
 7 Results and fault flag
 ========================
@@ -313,8 +310,7 @@ A replay starts again at row 0 of the failed block, marked first row and
 replayed, and is followed by every row accepted after the block. With
 ``res_ready`` held high, the last result beat of a row leaves 15 clock
 edges after its beat 1 was captured, against the specification's limit of
-17 (R43, the engine's bench runs, which passed in a sign-off that failed
-on other checks).
+17 (R44, the engine's bench runs in its sign-off).
 
 7.2 Fault flag
 --------------
@@ -344,19 +340,19 @@ registers and the transfer into ``clk`` are specified in the interface
 specification, section 7.
 
 The ring ports' arcs in the Liberty views at a 4 fF load, the larger of
-the rise and fall values, are listed below (R43 views, estimates, without
+the rise and fall values, are listed below (R44 views, estimates, without
 derates).
 
 =============================================  =========  =========
 Arc                                            SS         FF
 =============================================  =========  =========
-``ring_clk`` to ``ring_out``, longest          652.8 ps   411.0 ps
+``ring_clk`` to ``ring_out``, longest          652.2 ps   410.4 ps
 ``ring_clk`` to ``ring_out``, shortest         505.6 ps   309.3 ps
-``ring_in`` setup to ``ring_clk``, largest     375.4 ps   202.1 ps
-``ring_in`` hold after ``ring_clk``, largest   328.4 ps   215.2 ps
+``ring_in`` setup to ``ring_clk``, largest     375.6 ps   201.8 ps
+``ring_in`` hold after ``ring_clk``, largest   328.7 ps   215.2 ps
 =============================================  =========  =========
 
-A direct connection between two engines therefore leaves 8,671.8 ps at SS
+A direct connection between two engines therefore leaves 8,672.2 ps at SS
 for the wire and for any lag of the sender's ``ring_clk`` pin behind the
 receiver's, after the 300 ps setup uncertainty. For hold at FF, the
 receiver's ``ring_clk`` pin may lag the sender's by up to 86.1 ps plus the
@@ -396,9 +392,9 @@ minimum length.
 
 In the constraints each reset port is bounded to one period of its clock
 (889 ps for ``rst_n`` in ``func``, 10 ns for ``ring_rst_n``) by a maximum
-delay that ignores clock latency, and its hold check is cut. R43's sign-off
-of the engine, which did not pass, read 814.4 ps of recovery slack at SS
-from ``rst_n`` to its synchronizer.
+delay that ignores clock latency, and its hold check is cut. R44's sign-off
+of the engine read 811.1 ps of recovery slack at SS from ``rst_n`` to its
+synchronizer.
 
 10 Scan
 =======
@@ -409,7 +405,7 @@ held low in ``func`` and high in ``shift``, where each chain shifts from
 ``scan_in[i]`` to ``scan_out[i]`` with both clocks at 100 MHz. Chains 0 to 14
 run through four or five tile chains each and end with the engine's own
 ``clk`` flops, and chain 15 holds the ``ring_clk`` flops. The chains as
-flushed by ``scripts/scan_flush.py`` on R43's final netlist are listed below.
+flushed by ``scripts/scan_flush.py`` on R44's final netlist are listed below.
 An inverted chain shifts out the inverse of what was shifted in.
 
 ========  ============  ================  ===============
@@ -420,6 +416,6 @@ Chains    Clock         Length (flops)    Output
 15        ``ring_clk``  115               inverted
 ========  ============  ================  ===============
 
-The tile has 8 chains of 549 to 553 flops, all inverted (R43). In ``shift``
-mode the engine's sign-off in R43, which did not pass, read 4.355 ns of
-setup slack at SS, and hold as in ``func``.
+The tile has 8 chains of 549 to 553 flops, all inverted (R44). In ``shift``
+mode the engine's sign-off in R44 read 4.355 ns of setup slack at SS, and
+hold as in ``func``.

@@ -63,6 +63,9 @@ R42    gemm_engine   repair (flow)    -122.8    -11452    -50.4     n/a       78
 R43    gemm_engine   global route     +10.0     0         +5.0      0         n/a    n/a (flow estimate; layers by resistance)
 R43    gemm_tile     sign-off         +1.2      0         +3.3      0         0      6,734
 R43    gemm_engine   sign-off         -50.0     -50       +3.4      0         0      9,646 (own cells)
+R44    gemm_engine   slew stage       -33.5     -486      -0.2      0         0      n/a (flow, extracted, before the swaps)
+R44    gemm_tile     sign-off         +1.2      0         +3.3      0         0      6,734
+R44    gemm_engine   sign-off         +4.2      0         +3.6      0         0      9,695 (own cells)
 =====  ============  ===============  ========  ========  ========  ========  =====  ==========
 
 The records are R01 (first synthesis of the tile), R02 (first placement of
@@ -108,6 +111,9 @@ the order of the clock tree, judged at the tree stage and global routing)
 are in one record, with the probe of the two engine layouts. R42 (``make
 signoff`` after the fix of the single injections) has a record of its own,
 as has R43 (the engine laid out again from R42's clock tree, with layers
-assigned by resistance and two repair rounds, and signed off).
+assigned by resistance and two repair rounds, and signed off), and R44
+(the engine's slew and swap stages run again on R43's repair database,
+with buffer drives on the extraction, port-register clock leaves and
+shared clock buffer swaps, and signed off).
 GR marks an overflow from a scratch global route of the placement. The R12 figures include the scan-enable
 paths that the flow times and sign-off holds constant.

@@ -1,19 +1,19 @@
 name,figure,value
 gemm_engine,bench_cycles_per_row,2
 gemm_engine,bench_latency_cycles,15
-gemm_engine,cell_area_um2,9646.29
+gemm_engine,cell_area_um2,9694.91
 gemm_engine,core_area_um2,210534
 gemm_engine,die_area_um2,212576
 gemm_engine,excepted_endpoints,256
 gemm_engine,exceptions,10
-gemm_engine,hold_slack_ns,0.00336
+gemm_engine,hold_slack_ns,0.003639
 gemm_engine,max_delays_ns,10.889
 gemm_engine,period_ns,0.889
-gemm_engine,power_mw,266.429
-gemm_engine,setup_slack_ns,-0.049975
+gemm_engine,power_mw,266.942
+gemm_engine,setup_slack_ns,0.004186
 gemm_engine,synth_cells,53251
 gemm_engine,timed_endpoints,34760
-gemm_engine,wire_length_um,1.32063e+06
+gemm_engine,wire_length_um,1.32256e+06
 gemm_tile,bench_cycles_per_row,2
 gemm_tile,bench_latency_cycles,15
 gemm_tile,cell_area_um2,6734.15
