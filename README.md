@@ -152,10 +152,9 @@ sign-off, and no `tool:` row stands in `signoff/pending`.
   ae01102 (29 of 30 and 20 of 20 caught), the first-row base of the
   running exponent in `row_checker`, which is proved equivalent on the RTL
   (`make formal`).
-- CI passed 21 steps on a clean clone of commit f027be1 with `CI_CORES=6`,
-  beside the engine's layout; it was not timed on a free machine. The
-  later commits change the engine's repair settings, the sign-off script's
-  order, records and documents.
+- CI (`.ci/run` with an empty HOME and `CI_CORES=8`) passed 21 steps in
+  about 11 minutes on a clean clone of commit 864a1b3, on a machine with
+  no other run; the commit after it changes this line alone.
 
 The account of the closure up to R37 is in `runs/closure.rst`, and the
 findings of the later review in `doc/design_review.rst`, section 2.
